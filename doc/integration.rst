@@ -1,0 +1,77 @@
+Integration of lindau-vse
+=========================
+
+The accelerator carries eight engines, one per pair of LPDDR5X-8533 x32 channels. Each engine sits
+next to its memory controller, with the four lanes' memory channels on its south edge, and reaches
+the host fabric and the register bus from its north edge. The engine relies on its neighbours for
+the rules below. Port timing and formats are in the interface document.
+
+Memory controller
+-----------------
+
+- For each query, in the order the host loads queries, the controller streams each lane's shard
+  as headers, ending with a header that has last set. An empty shard is one header with no line and
+  last set.
+- A vector request carries the line ID. The controller must find the line's vector from it and
+  return exactly 8 beats, beat 0 first, in request order.
+- Vector requests must be served whether or not the lane is taking headers. A lane stops taking
+  headers while its ID queue is full, and only returned vectors empty it, so a controller that
+  waits for header room before serving requests deadlocks.
+- Line IDs must be unique across the four shards of a query, since a result record carries no
+  lane number.
+- The header bound must be at least the line's true score. A lane skips any line whose bound is
+  below its threshold, so a line with a low bound can be missing from the result.
+- The controller's queues for this engine must be reset with the engine's ``rst_n``. Requests
+  issued before a core reset are not tracked after it, and beats for them would be taken as beats
+  of new requests.
+
+Host fabric
+-----------
+
+- The query and result channels of this engine must be reset with ``rst_n``. A core reset drops
+  every query in the engine and truncates a result stream in progress, and the engine drops query
+  beats until the next one with ``host_qry_first`` set.
+- Results come back in load order, K records a query, with last on the K-th. Tags are returned
+  as loaded and need not be unique.
+- A predicate entry may be rewritten only after the host has received the last record of every
+  query it sent with that entry, including queries that the engine has not yet accepted. Queries
+  dropped by a core reset are exempt. A zero ``IN_USE`` count does not make a rewrite safe, because
+  a query that selects the entry may still be in the fabric.
+- The engine holds ``host_qry_ready`` low while all 16 slots are in use, so the fabric must not
+  depend on a query being taken while results of earlier queries wait on ``host_res``.
+
+Clocks and resets
+-----------------
+
+=============  ==========  =======  =============================================================
+port           func        shift    requirement
+=============  ==========  =======  =============================================================
+``clk``        1.067 GHz   100 MHz  from the memory controller's clock, at the die's north middle
+``reg_clk``    50 MHz      100 MHz  any phase, asynchronous to ``clk``
+``rst_n``      active low           at least 4 ``clk`` edges low with ``clk`` running
+``reg_rst_n``  active low           at least 4 ``reg_clk`` edges low with ``reg_clk`` running
+=============  ==========  =======  =============================================================
+
+Both resets may be asserted at any time. The engine synchronizes their release. Either may be
+pulsed alone, with the outcome given in the interface document.
+
+Test
+----
+
+``scan_en`` must be static in each mode: 0 in functional mode and 1 during shift. It is buffered
+inside the engine without a register, so the tester drives it directly, and a capture cycle is a
+cycle with ``scan_en`` low. The 8 chains are chain 0 to 3 in lanes 0 to 3, chain 4 in the merge
+partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain. Chain 7
+shifts on ``reg_clk`` and the others on ``clk``.
+
+Physical
+--------
+
+- The engine is about 296 x 162 um, the plan's first estimate, to be replaced by the hardened
+  outline.
+- The engine routes M1 to M7 and carries its M8 and M9 power straps. The parent connects its
+  supply on M9.
+- Static IR drop inside the engine is held to 3% per rail. The parent's own drop adds to it.
+- Input and output delays at the ports are taken from the memory controller (375 ps), the host
+  fabric (515 ps) and the register bus (9 ns), counted from the mean clock arrival at the port
+  registers. Port drivers are assumed no weaker than ``BUFx4_ASAP7_75t_R``.

@@ -1,0 +1,245 @@
+// Core domain register file with identification, status, in-use counts and the predicate table.
+module vse_reg_file
+  import vse_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  input  logic                                access_valid,
+  input  logic                                access_write,
+  input  logic [15:0]                         access_addr,
+  input  logic [31:0]                         access_wdata,
+  output logic [31:0]                         access_rdata,
+
+  input  logic [SLOT_W:0]                     free_slots,
+  input  logic [SLOT_W:0]                     waiting_slots,
+  input  logic                                busy,
+  input  logic                                use_add_valid,
+  input  logic [$clog2(PRED_ENTRIES)-1:0]     use_add_entry,
+  input  logic                                use_drop_valid,
+  input  logic [$clog2(PRED_ENTRIES)-1:0]     use_drop_entry,
+
+  input  logic                                piece_request,
+  input  logic [$clog2(PRED_ENTRIES)-1:0]     piece_entry,
+  input  logic [1:0]                          piece_part,
+  output logic                                piece_valid,
+  output logic [1:0]                          piece_part_out,
+  output logic [255:0]                        piece_data
+);
+
+  localparam int ENTRY_W = $clog2(PRED_ENTRIES);
+  localparam logic [31:0] ID_VALUE = 32'h5653_4531;
+
+  // Word order within a term: mask low, mask high, match low, match high.
+  logic [31:0]           term_word [PRED_ENTRIES][PRED_TERMS][4];
+  logic [PRED_TERMS-1:0] term_enable [PRED_ENTRIES];
+  logic [SLOT_W:0]       in_use [PRED_ENTRIES];
+
+  logic [SLOT_W:0]      free_slots_q;
+  logic [SLOT_W:0]      waiting_slots_q;
+  logic                 busy_q;
+  logic                 use_add_valid_q;
+  logic [ENTRY_W-1:0]   use_add_entry_q;
+  logic                 use_drop_valid_q;
+  logic [ENTRY_W-1:0]   use_drop_entry_q;
+  logic                 piece_request_q;
+  logic [ENTRY_W-1:0]   piece_entry_q;
+  logic [1:0]           piece_part_q;
+
+  logic [8:0]           table_offset;
+  logic                 table_hit;
+  logic                 term_hit;
+  logic                 enable_hit;
+  logic [ENTRY_W-1:0]   hit_entry;
+  logic [1:0]           hit_term;
+  logic [1:0]           hit_word;
+  logic                 table_write;
+  logic [31:0]          table_data;
+  logic [31:0]          read_data;
+  logic [ENTRY_W-1:0]   select_entry;
+  logic [1:0]           select_part;
+  logic [255:0]         table_part;
+  logic                 piece_load;
+  logic                 piece_waiting;
+  logic                 piece_clk;
+
+  // DECODE
+  assign table_offset = access_addr[8:0] - 9'h100;
+  assign table_hit    = access_addr[15:10] == '0 && (access_addr[9:8] == 2'b01 || access_addr[9:8] == 2'b10);
+  assign term_hit     = table_hit && !table_offset[6] && table_offset[1:0] == '0;
+  assign enable_hit   = table_hit && table_offset[6:0] == 7'h40;
+  assign hit_entry    = table_offset[7 +: ENTRY_W];
+  assign hit_term     = table_offset[5:4];
+  assign hit_word     = table_offset[3:2];
+  assign table_write  = access_valid && access_write;
+  assign table_data   = rst_n ? access_wdata : '0;
+
+  // PREDICATE TABLE
+  // Each word has its own clock gate. A core reset opens every gate and clears the table.
+  for (genvar e = 0; e < PRED_ENTRIES; e++) begin : g_entry
+    for (genvar t = 0; t < PRED_TERMS; t++) begin : g_term
+      for (genvar w = 0; w < 4; w++) begin : g_word
+        logic        word_clk;
+        logic        word_load;
+        logic [31:0] word;
+
+        assign word_load = !rst_n || (table_write && term_hit && hit_entry == ENTRY_W'(e)
+                                      && hit_term == 2'(t) && hit_word == 2'(w));
+
+        vse_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (word_load),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          word <= table_data;
+        end
+
+        assign term_word[e][t][w] = word;
+      end
+    end
+
+    logic [PRED_TERMS-1:0] enable;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        enable <= '0;
+      end else if (table_write && enable_hit && hit_entry == ENTRY_W'(e)) begin
+        enable <= access_wdata[PRED_TERMS-1:0];
+      end
+    end
+
+    assign term_enable[e] = enable;
+  end
+
+  // STATUS INPUTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slots_q     <= (SLOT_W + 1)'(SLOTS);
+      waiting_slots_q  <= '0;
+      busy_q           <= 1'b0;
+      use_add_valid_q  <= 1'b0;
+      use_drop_valid_q <= 1'b0;
+      piece_request_q  <= 1'b0;
+    end else begin
+      free_slots_q     <= free_slots;
+      waiting_slots_q  <= waiting_slots;
+      busy_q           <= busy;
+      use_add_valid_q  <= use_add_valid;
+      use_drop_valid_q <= use_drop_valid;
+      piece_request_q  <= piece_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    use_add_entry_q  <= use_add_entry;
+    use_drop_entry_q <= use_drop_entry;
+    piece_entry_q    <= piece_entry;
+    piece_part_q     <= piece_part;
+  end
+
+  // IN-USE COUNTS
+  for (genvar e = 0; e < PRED_ENTRIES; e++) begin : g_count
+    logic            add;
+    logic            drop;
+    logic [SLOT_W:0] count;
+
+    assign add  = use_add_valid_q && use_add_entry_q == ENTRY_W'(e);
+    assign drop = use_drop_valid_q && use_drop_entry_q == ENTRY_W'(e);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + (SLOT_W + 1)'(add) - (SLOT_W + 1)'(drop);
+      end
+    end
+
+    assign in_use[e] = count;
+  end
+
+  // TABLE PART SELECT
+  // One multiplexer serves the predicate parts and the register reads of the table. A read
+  // takes it in its access cycle, and a part request waits for the next cycle.
+  always_comb begin
+    if (access_valid) begin
+      select_entry = hit_entry;
+      select_part  = enable_hit ? 2'd2 : {1'b0, hit_term[1]};
+    end else begin
+      select_entry = piece_entry_q;
+      select_part  = piece_part_q;
+    end
+  end
+
+  always_comb begin
+    table_part = '0;
+    for (int t = 0; t < 2; t++) begin
+      logic [1:0] term;
+      term = 2'(t) + (select_part == 2'd1 ? 2'd2 : 2'd0);
+      for (int w = 0; w < 4; w++) begin
+        table_part[128 * t + 32 * w +: 32] = term_word[select_entry][term][w];
+      end
+    end
+    if (select_part == 2'd2) begin
+      table_part = 256'(term_enable[select_entry]);
+    end
+  end
+
+  // READ
+  always_comb begin
+    read_data = '0;
+    if (access_addr == 16'h0000) begin
+      read_data = ID_VALUE;
+    end else if (access_addr == 16'h0004) begin
+      read_data = {8'd0, 4'(PRED_ENTRIES), 4'(LANES), 8'(SLOTS), 8'(K)};
+    end else if (access_addr == 16'h0008) begin
+      read_data = {15'd0, busy_q, 3'd0, waiting_slots_q, 3'd0, free_slots_q};
+    end else if (access_addr[15:4] == 12'h001 && access_addr[1:0] == 2'b00) begin
+      read_data = 32'(in_use[access_addr[2 +: ENTRY_W]]);
+    end else if (term_hit) begin
+      read_data = table_part[32 * {hit_term[0], hit_word} +: 32];
+    end else if (enable_hit) begin
+      read_data = table_part[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      access_rdata <= read_data;
+    end
+  end
+
+  // PREDICATE PARTS
+  assign piece_load = (piece_request_q || piece_waiting) && !access_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_waiting <= 1'b0;
+      piece_valid   <= 1'b0;
+    end else begin
+      piece_waiting <= (piece_request_q || piece_waiting) && access_valid;
+      piece_valid   <= piece_load;
+    end
+  end
+
+  vse_clock_gate u_piece_gate (
+    .clk         (clk),
+    .enable      (piece_load),
+    .test_enable (scan_en),
+    .gated_clk   (piece_clk)
+  );
+
+  always_ff @(posedge piece_clk) begin
+    piece_data <= table_part;
+  end
+
+  always_ff @(posedge clk) begin
+    if (piece_load) begin
+      piece_part_out <= piece_part_q;
+    end
+  end
+
+endmodule
