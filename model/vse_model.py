@@ -3,7 +3,7 @@ import sys
 from collections import Counter
 
 # SIZES
-K = 24
+K = 16
 LANES = 4
 DIM = 128
 BEATS = 8

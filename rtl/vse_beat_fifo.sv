@@ -55,13 +55,11 @@ module vse_beat_fifo
     .read_data     (read_data[127:64])
   );
 
-`ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(write && (write_pointer - read_pointer) == 8'd128));
     end
   end
-`endif
 
 endmodule

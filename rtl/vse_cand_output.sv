@@ -128,13 +128,11 @@ module vse_cand_output
     end
   end
 
-`ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(push && !pop && count == 3'(DEPTH)));
     end
   end
-`endif
 
 endmodule

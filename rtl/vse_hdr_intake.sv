@@ -91,13 +91,11 @@ module vse_hdr_intake
     end
   end
 
-`ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(in_valid && !pop && count == 4'(DEPTH)));
     end
   end
-`endif
 
 endmodule

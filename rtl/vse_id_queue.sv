@@ -75,7 +75,6 @@ module vse_id_queue
     score_id <= entry[score_pointer[POINTER_W-1:0]];
   end
 
-`ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
@@ -83,6 +82,5 @@ module vse_id_queue
       assert (!(score_taken && empty));
     end
   end
-`endif
 
 endmodule

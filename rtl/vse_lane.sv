@@ -338,13 +338,11 @@ module vse_lane
     .cand_end       (cand_end)
   );
 
-`ifndef SYNTHESIS
   // THRESHOLD LATENCY
   // An update at the pin for the current slot is in the bound check's
   // threshold register two cycles later.
   assert property (@(posedge clk) disable iff (!reset_n)
     $past(thr_valid, 2) && $past(reset_n) && $past(thr_slot_q == slot && !start)
     |-> merge_threshold == $past(thr_score, 2));
-`endif
 
 endmodule

@@ -2,7 +2,7 @@
 package vse_pkg;
 
   // SIZES
-  localparam int K               = 24;
+  localparam int K               = 16;
   localparam int LANES           = 4;
   localparam int DIM             = 128;
   localparam int BEATS           = 8;

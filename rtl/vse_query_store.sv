@@ -96,13 +96,11 @@ module vse_query_store
 
   assign query_half = upper_half ? hold[255:128] : hold[127:0];
 
-`ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(write && buffer_valid && read_now));
     end
   end
-`endif
 
 endmodule
