@@ -39,24 +39,40 @@ module vse_query_loader
   logic [ENTRY_W-1:0] entry_hold;
   logic [127:0]       low_half;
   logic               pin_accept;
+  logic               pin_first;
   logic               pin_open;
   logic               pin_open_next;
   logic [3:0]         pin_beats;
+  logic [3:0]         pin_beats_next;
   logic [SLOT_W:0]    reserved;
   logic [SLOT_W:0]    reserved_next;
   logic               loaded_valid_q;
+  logic               maybe_new;
   logic               pin_slot_ready;
 
   // SLOT RESERVATION AT THE PIN
   // Ready is registered, so a beat 0 can arrive one cycle after the last free slot was taken.
-  // A slot is therefore reserved when beat 0 passes the pin, and ready stays low between
-  // queries unless a slot is left after every reservation.
-  assign pin_accept    = host_qry_valid && host_qry_ready;
-  assign pin_open_next = pin_accept ? (host_qry_first || (pin_open && pin_beats != 4'd7)) : pin_open;
-  assign reserved_next = reserved + (SLOT_W + 1)'(pin_accept && host_qry_first && !pin_open)
-                                  - (SLOT_W + 1)'(loaded_valid_q);
-  assign pin_slot_ready = pin_open_next
-                       || free_slots > reserved_next + (SLOT_W + 1)'(loaded_valid);
+  // A slot is therefore reserved when beat 0 passes the pin. The pin is seen through a
+  // register to keep the 515 ps input budget, so the beat of the current cycle is unknown
+  // and is counted as a new beat 0 whenever it could be one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_accept <= 1'b0;
+    end else begin
+      pin_accept <= host_qry_valid && host_qry_ready;
+    end
+    pin_first <= host_qry_first;
+  end
+
+  assign pin_open_next  = pin_accept ? (pin_first || (pin_open && pin_beats != 4'd7)) : pin_open;
+  assign pin_beats_next = pin_accept && pin_first ? '0
+                        : pin_accept && pin_open  ? pin_beats + 1'b1
+                        : pin_beats;
+  assign reserved_next  = reserved + (SLOT_W + 1)'(pin_accept && pin_first && !pin_open)
+                                   - (SLOT_W + 1)'(loaded_valid_q);
+  assign maybe_new      = host_qry_ready && !pin_open_next;
+  assign pin_slot_ready = (pin_open_next && pin_beats_next < 4'd7)
+                       || free_slots > reserved_next + (SLOT_W + 1)'(loaded_valid) + (SLOT_W + 1)'(maybe_new);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,13 +82,9 @@ module vse_query_loader
       loaded_valid_q <= 1'b0;
     end else begin
       pin_open       <= pin_open_next;
+      pin_beats      <= pin_beats_next;
       reserved       <= reserved_next;
       loaded_valid_q <= loaded_valid;
-      if (pin_accept && host_qry_first) begin
-        pin_beats <= '0;
-      end else if (pin_accept && pin_open) begin
-        pin_beats <= pin_beats + 1'b1;
-      end
     end
   end
 
