@@ -172,6 +172,7 @@ module vse
     vse_lane_slice u_slice (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .up               (core_up),
       .mem_hdr_valid    (mem_hdr_valid[n]),
       .mem_hdr_ready    (mem_hdr_ready[n]),
@@ -479,6 +480,7 @@ module vse
   vse_result_drain u_result_drain (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .up             (core_up),
     .res_valid      (res_valid),
     .res_ready      (res_ready),

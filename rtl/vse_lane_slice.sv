@@ -4,6 +4,7 @@ module vse_lane_slice
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            up,
 
   input  logic            mem_hdr_valid,
@@ -27,27 +28,31 @@ module vse_lane_slice
   output logic [127:0]    lane_vbeat_data
 );
 
-  logic            lane_hdr_ready_q;
-  logic            lane_vbeat_ready_q;
+  logic            started;
+  logic            hdr_accept;
+  logic            hdr_clk;
+  logic            vbeat_accept;
+  logic            vbeat_clk;
   logic            lane_vreq_valid_q;
   logic [ID_W-1:0] lane_vreq_addr_q;
-  logic            hdr_valid;
-  logic [127:0]    hdr_data;
-  logic            hdr_launch;
-  logic            vbeat_valid;
-  logic [127:0]    vbeat_data;
-  logic            vbeat_launch;
 
-  // LANE PIN INPUTS
+  // READY
+  // The memory-side ready is the lane's ready registered once, so a transfer reaches the
+  // lane at most one cycle after its ready fell, well within PORT_SKID. The lane leaves
+  // reset empty in the same cycle as the slice but shows its reset ready for one more
+  // cycle, so that cycle counts the lane as ready and both readies rise at the first
+  // normal update.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_hdr_ready_q   <= 1'b0;
-      lane_vbeat_ready_q <= 1'b0;
-      lane_vreq_valid_q  <= 1'b0;
+      started           <= 1'b0;
+      mem_hdr_ready     <= 1'b0;
+      mem_vbeat_ready   <= 1'b0;
+      lane_vreq_valid_q <= 1'b0;
     end else begin
-      lane_hdr_ready_q   <= lane_hdr_ready;
-      lane_vbeat_ready_q <= lane_vbeat_ready;
-      lane_vreq_valid_q  <= lane_vreq_valid;
+      started           <= 1'b1;
+      mem_hdr_ready     <= up && (lane_hdr_ready || !started);
+      mem_vbeat_ready   <= up && (lane_vbeat_ready || !started);
+      lane_vreq_valid_q <= lane_vreq_valid;
     end
   end
 
@@ -56,74 +61,57 @@ module vse_lane_slice
   end
 
   // HEADER
-  vse_skid_buffer #(
-    .WIDTH (128)
-  ) u_hdr_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .up        (up),
-    .in_valid  (mem_hdr_valid),
-    .in_ready  (mem_hdr_ready),
-    .in_data   (mem_hdr_data),
-    .out_valid (hdr_valid),
-    .out_data  (hdr_data),
-    .out_pop   (hdr_launch)
+  assign hdr_accept = mem_hdr_valid && mem_hdr_ready;
+
+  vse_clock_gate u_hdr_gate (
+    .clk         (clk),
+    .enable      (hdr_accept),
+    .test_enable (scan_en),
+    .gated_clk   (hdr_clk)
   );
 
-  assign hdr_launch = hdr_valid && lane_hdr_ready_q;
+  always_ff @(posedge hdr_clk) begin
+    lane_hdr_data <= mem_hdr_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_hdr_valid <= 1'b0;
     end else begin
-      lane_hdr_valid <= hdr_launch;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hdr_launch) begin
-      lane_hdr_data <= hdr_data;
+      lane_hdr_valid <= hdr_accept;
     end
   end
 
   // VECTOR BEAT
-  vse_skid_buffer #(
-    .WIDTH (128)
-  ) u_vbeat_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .up        (up),
-    .in_valid  (mem_vbeat_valid),
-    .in_ready  (mem_vbeat_ready),
-    .in_data   (mem_vbeat_data),
-    .out_valid (vbeat_valid),
-    .out_data  (vbeat_data),
-    .out_pop   (vbeat_launch)
+  assign vbeat_accept = mem_vbeat_valid && mem_vbeat_ready;
+
+  vse_clock_gate u_vbeat_gate (
+    .clk         (clk),
+    .enable      (vbeat_accept),
+    .test_enable (scan_en),
+    .gated_clk   (vbeat_clk)
   );
 
-  assign vbeat_launch = vbeat_valid && lane_vbeat_ready_q;
+  always_ff @(posedge vbeat_clk) begin
+    lane_vbeat_data <= mem_vbeat_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_vbeat_valid <= 1'b0;
     end else begin
-      lane_vbeat_valid <= vbeat_launch;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (vbeat_launch) begin
-      lane_vbeat_data <= vbeat_data;
+      lane_vbeat_valid <= vbeat_accept;
     end
   end
 
   // VECTOR REQUEST
   vse_port_fifo #(
     .WIDTH (ID_W),
-    .DEPTH (PORT_SKID + 4)
+    .DEPTH (PORT_SKID + 2)
   ) u_vreq_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .up          (up),
     .write_valid (lane_vreq_valid_q),
     .write_data  (lane_vreq_addr_q),

@@ -18,40 +18,51 @@ module vse_merge_arbiter
   output logic                           ends_taken
 );
 
-  localparam int LANE_W = $clog2(LANES);
-
   logic [LANES-1:0]   blocked;
   logic [LANES-1:0]   eligible;
   logic [LANES-1:0]   grant;
-  logic [LANE_W-1:0]  grant_lane;
-  logic [LANE_W-1:0]  last_lane;
+  logic [LANES-1:0]   last_grant;   // lane served most recently, one-hot
   logic               any_grant;
   logic [SCORE_W-1:0] pick_score;
   logic [ID_W-1:0]    pick_id;
   logic [SLOT_W-1:0]  pick_slot;
   logic               pick_end;
 
+  // Lanes that come before a lane in the order that starts after the last one served.
+  function automatic logic [LANES-1:0] lanes_ahead(input int last, input int lane);
+    int distance;
+    lanes_ahead = '0;
+    distance    = (lane - last + LANES) % LANES;
+    if (distance == 0) begin
+      distance = LANES;
+    end
+    for (int offset = 1; offset < LANES; offset++) begin
+      if (offset < distance) begin
+        lanes_ahead[(last + offset) % LANES] = 1'b1;
+      end
+    end
+  endfunction
+
   // A lane whose end marker was taken waits for the drain, so that candidates of the
   // next slot stay in its FIFO.
   assign eligible = head_valid & ~blocked;
 
   // ROUND ROBIN
+  // With the last grant one-hot, each grant is a two-level function of the eligible lanes,
+  // which keeps the path from the FIFO head flags to the pops short.
   always_comb begin
-    grant      = '0;
-    grant_lane = last_lane;
-    any_grant  = 1'b0;
-    for (int offset = 1; offset <= LANES; offset++) begin
-      logic [LANE_W-1:0] lane;
-      lane = last_lane + LANE_W'(offset);
-      if (!any_grant && eligible[lane]) begin
-        grant[lane] = 1'b1;
-        grant_lane  = lane;
-        any_grant   = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      logic in_turn;
+      in_turn = 1'b0;
+      for (int last = 0; last < LANES; last++) begin
+        in_turn = in_turn || (last_grant[last] && (eligible & lanes_ahead(last, n)) == '0);
       end
+      grant[n] = eligible[n] && in_turn;
     end
   end
 
-  assign pop = grant;
+  assign any_grant = grant != '0;
+  assign pop       = grant;
 
   // SELECT
   always_comb begin
@@ -72,7 +83,7 @@ module vse_merge_arbiter
     if (!rst_n) begin
       insert_valid <= 1'b0;
       blocked      <= '0;
-      last_lane    <= '0;
+      last_grant   <= LANES'(1);
       list_slot    <= '0;
     end else begin
       insert_valid <= any_grant && !pick_end;
@@ -82,8 +93,8 @@ module vse_merge_arbiter
         blocked <= blocked | (grant & head_end);
       end
       if (any_grant) begin
-        last_lane <= grant_lane;
-        list_slot <= pick_slot;
+        last_grant <= grant;
+        list_slot  <= pick_slot;
       end
     end
   end
@@ -97,5 +108,12 @@ module vse_merge_arbiter
   end
 
   assign ends_taken = &blocked;
+
+  // ASSERTIONS
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(grant));
+
+  no_grant_after_end: assert property (@(posedge clk) disable iff (!rst_n)
+    (grant & blocked) == '0);
 
 endmodule

@@ -44,7 +44,6 @@ module vse_reg_file
   logic                 use_drop_valid_q;
   logic [ENTRY_W-1:0]   use_drop_entry_q;
   logic                 piece_request_q;
-  logic [ENTRY_W-1:0]   piece_entry_q;
   logic [1:0]           piece_part_q;
 
   logic [8:0]           table_offset;
@@ -57,12 +56,15 @@ module vse_reg_file
   logic                 table_write;
   logic [31:0]          table_data;
   logic [31:0]          read_data;
-  logic [ENTRY_W-1:0]   select_entry;
-  logic [1:0]           select_part;
+  logic [1:0]           read_part;
+  logic [2:0]           word_select [PRED_ENTRIES];   // terms 0 and 1, terms 2 and 3, enables
+  logic [2:0]           piece_select_q [PRED_ENTRIES];
   logic [255:0]         table_part;
   logic                 piece_load;
   logic                 piece_waiting;
   logic                 piece_clk;
+  logic [255:0]         piece_data_n;
+  logic                 read_clk;
 
   // DECODE
   assign table_offset = access_addr[8:0] - 9'h100;
@@ -77,6 +79,8 @@ module vse_reg_file
 
   // PREDICATE TABLE
   // Each word has its own clock gate. A core reset opens every gate and clears the table.
+  // Words are held inverted, since the kit's flops have only an inverted output, so the
+  // read multiplexer needs no inverter per bit.
   for (genvar e = 0; e < PRED_ENTRIES; e++) begin : g_entry
     for (genvar t = 0; t < PRED_TERMS; t++) begin : g_term
       for (genvar w = 0; w < 4; w++) begin : g_word
@@ -95,10 +99,10 @@ module vse_reg_file
         );
 
         always_ff @(posedge word_clk) begin
-          word <= table_data;
+          word <= ~table_data;
         end
 
-        assign term_word[e][t][w] = word;
+        assign term_word[e][t][w] = ~word;
       end
     end
 
@@ -137,8 +141,15 @@ module vse_reg_file
   always_ff @(posedge clk) begin
     use_add_entry_q  <= use_add_entry;
     use_drop_entry_q <= use_drop_entry;
-    piece_entry_q    <= piece_entry;
     piece_part_q     <= piece_part;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PRED_ENTRIES; e++) begin
+      for (int p = 0; p < 3; p++) begin
+        piece_select_q[e][p] <= piece_entry == ENTRY_W'(e) && piece_part == 2'(p);
+      end
+    end
   end
 
   // IN-USE COUNTS
@@ -162,29 +173,35 @@ module vse_reg_file
   end
 
   // TABLE PART SELECT
-  // One multiplexer serves the predicate parts and the register reads of the table. A read
-  // takes it in its access cycle, and a part request waits for the next cycle.
+  // One selector serves the predicate parts and the register reads of the table. A read
+  // takes it in its access cycle, and a part request waits for the next cycle. The selects
+  // are one-hot lines, so each bit of the part is an AND-OR of 8 words.
+  assign read_part = table_offset[6] ? 2'd2 : {1'b0, hit_term[1]};
+
   always_comb begin
-    if (access_valid) begin
-      select_entry = hit_entry;
-      select_part  = enable_hit ? 2'd2 : {1'b0, hit_term[1]};
-    end else begin
-      select_entry = piece_entry_q;
-      select_part  = piece_part_q;
+    for (int e = 0; e < PRED_ENTRIES; e++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (access_valid) begin
+          word_select[e][p] = hit_entry == ENTRY_W'(e) && read_part == 2'(p);
+        end else begin
+          word_select[e][p] = piece_select_q[e][p];
+        end
+      end
     end
   end
 
   always_comb begin
     table_part = '0;
-    for (int t = 0; t < 2; t++) begin
-      logic [1:0] term;
-      term = 2'(t) + (select_part == 2'd1 ? 2'd2 : 2'd0);
-      for (int w = 0; w < 4; w++) begin
-        table_part[128 * t + 32 * w +: 32] = term_word[select_entry][term][w];
+    for (int e = 0; e < PRED_ENTRIES; e++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          table_part[128 * t + 32 * w +: 32] = table_part[128 * t + 32 * w +: 32]
+                                             | ({32{word_select[e][0]}} & term_word[e][t][w])
+                                             | ({32{word_select[e][1]}} & term_word[e][t + 2][w]);
+        end
       end
-    end
-    if (select_part == 2'd2) begin
-      table_part = 256'(term_enable[select_entry]);
+      table_part[PRED_TERMS-1:0] = table_part[PRED_TERMS-1:0]
+                                 | ({PRED_TERMS{word_select[e][2]}} & term_enable[e]);
     end
   end
 
@@ -206,10 +223,15 @@ module vse_reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_rdata <= read_data;
-    end
+  vse_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    access_rdata <= read_data;
   end
 
   // PREDICATE PARTS
@@ -232,9 +254,12 @@ module vse_reg_file
     .gated_clk   (piece_clk)
   );
 
+  // Held inverted, like the table words.
   always_ff @(posedge piece_clk) begin
-    piece_data <= table_part;
+    piece_data_n <= ~table_part;
   end
+
+  assign piece_data = ~piece_data_n;
 
   always_ff @(posedge clk) begin
     if (piece_load) begin

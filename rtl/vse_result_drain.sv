@@ -4,6 +4,7 @@ module vse_result_drain
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        up,
 
   input  logic                        res_valid,
@@ -48,12 +49,14 @@ module vse_result_drain
   assign record = {res_last_q, slot_tag[res_slot_q], res_id_q, res_score_q};
 
   // RECORD FIFO
+  // One entry beyond the skid keeps room high while records flow at one per cycle.
   vse_port_fifo #(
     .WIDTH (64),
-    .DEPTH (PORT_SKID + 4)
+    .DEPTH (PORT_SKID + 3)
   ) u_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .up          (up),
     .write_valid (res_valid_q),
     .write_data  (record),
