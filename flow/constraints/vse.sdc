@@ -107,6 +107,12 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register -max [expr {$port_share * $reg_clk_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[7]}]
 
+# Sign-off holds scan_en by case analysis in both modes, so its budget is never timed there.
+# The flow times the scan_en tree from a zero input delay only so that repair buffers it.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
+
 # RESETS
 set_input_delay {*}$core -max [expr {$port_share * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -82,3 +82,9 @@ set_output_delay {*}$outside -min -$port_min [get_ports scan_out]
 # scan_en is buffered through the top, so it gets the top's own half period.
 set_input_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$outside -min $port_min [get_ports scan_en]
+
+# Sign-off holds scan_en by case analysis in both modes, so its budget is never timed there.
+# The flow times the scan_en tree from a zero input delay only so that repair buffers it.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -1,0 +1,86 @@
+# TOP GRID
+# M1 and M2 rails and M5 straps for the top's own cells, M8 and M9 straps over
+# the whole die, supply pins on M9. The M8 straps lie on the partitions' M6
+# supply straps: those stand 2.88 um apart on the same grid in both partitions
+# (the floorplan keeps the merge a whole number of pitches above the lanes), so
+# VDD every 11.52 um from 11.92 um and VSS 5.824 um above each meet them.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.396 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.096 -pitch 11.52 -offset 5.954 -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.16 -pitch 11.52 -offset 2.0 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# PARTITIONS
+# Each M6 supply pin of a partition joins the M8 strap above it through short
+# M7 landing pads on M7 tracks, one V6 and one V7 cut each, every 2.88 um
+# along the pin. pdngen would join them with one M7 bar the length of the
+# partition, which runs across the M7 tracks that the top's north-south buses
+# use over the partitions.
+proc partition_landing_pads {pitch} {
+  set tech [ord::get_db_tech]
+  set m7 [$tech findLayer M7]
+  set v67 [$tech findVia VIA67]
+  set v78 [$tech findVia VIA78]
+  set dbu [$::block getDbUnitsPerMicron]
+  set step [expr {round($pitch * $dbu)}]
+  set track [expr {round(0.064 * $dbu)}]
+  set track_offset [expr {round(0.016 * $dbu)}]
+  set inset [expr {round(1.0 * $dbu)}]
+  set pad_x [expr {round(0.016 * $dbu)}]
+  set pad_y [expr {round(0.048 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set net [$::block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set pads 0
+    foreach inst [$::block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getOrigin] origin_x origin_y
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+          set covered 0
+          foreach strap $straps {
+            if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
+              set covered 1
+            }
+          }
+          if {!$covered} {
+            continue
+          }
+          set low [expr {$origin_x + [$box xMin] + $inset}]
+          set high [expr {$origin_x + [$box xMax] - $inset}]
+          for {set x $low} {$x <= $high} {incr x $step} {
+            set x_track [expr {$track_offset + (($x - $track_offset) / $track) * $track}]
+            odb::dbSBox_create $swire $m7 [expr {$x_track - $pad_x}] [expr {$y - $pad_y}] \
+              [expr {$x_track + $pad_x}] [expr {$y + $pad_y}] STRIPE
+            odb::dbSBox_create $swire $v67 $x_track $y STRIPE
+            odb::dbSBox_create $swire $v78 $x_track $y STRIPE
+            incr pads
+          }
+        }
+      }
+    }
+    puts "$net_name: $pads M7 landing pads on partition pins"
+  }
+}
+
+partition_landing_pads 2.88

@@ -1,0 +1,3 @@
+partition_grid
+pdngen
+partition_m6_straps 2.88

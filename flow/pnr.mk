@@ -1,0 +1,90 @@
+# FLOORPLAN, POWER GRID, PLACEMENT AND PARTITION VIEWS
+# Stages per level: 2_floorplan (with the scan flop swap), 3_pdn, 4_gplace
+# (timing-driven global placement), 5_place (chains stitched, repaired, legal).
+# Partition views come from 5_place until the routed databases exist.
+
+PNR_STAGES := floorplan pdn place
+PNR_THREADS_vse_lane := 8
+PNR_THREADS_vse_merge := 4
+PNR_THREADS_vse := 4
+PNR_VIEW_CORNERS := SS TT FF
+SCAN_SWAP ?= flow/scripts/scan_swap.tcl
+SCAN_STITCH ?= flow/scripts/scan_stitch.tcl
+
+pnr_libs = $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),$(2))) $(MACRO_LIBS) \
+  $(if $(filter vse,$(1)),$(call partition_libs,$(2)))
+pnr_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter vse,$(1)),$(PARTITION_LEFS))
+
+pnr_env = LEVEL=$(1) \
+  BUILD_DIR=$(BUILD)/$(1) \
+  NETLIST=$(BUILD)/$(1)/1_synth.v \
+  SDC=flow/constraints/$(1).sdc \
+  THREADS=$(PNR_THREADS_$(1)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  PD_LEFS="$(call pnr_lefs,$(1))" \
+  PD_LIBS="$(call pnr_libs,$(1),$(or $(2),SS))" \
+  DONT_USE="$(DONT_USE_CELLS)" \
+  SCAN_SWAP=$(SCAN_SWAP) \
+  SCAN_STITCH=$(SCAN_STITCH) \
+  LANE_FLOORPLAN=$(BUILD)/vse_lane/2_floorplan.odb
+
+# $(1) level, $(2) script, $(3) log name, $(4) corner
+define pnr_run
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "openroad $(2) $(1) $(4) > $(BUILD)/$(1)/logs/$(3).log"
+	@$(call pnr_env,$(1),$(4)) $(if $(4),CORNER=$(4)) $(PIN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl \
+	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# STAGES
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/constraints/%.sdc \
+    flow/scripts/floorplan.tcl flow/floorplan/%.tcl $(SCAN_SWAP)
+	$(call pnr_run,$*,floorplan,2_floorplan)
+
+# The merge puts each lane's candidate pins under that lane, and the top
+# places the partitions from their abstracts.
+$(BUILD)/vse_merge/2_floorplan.odb: $(BUILD)/vse_lane/2_floorplan.odb
+$(BUILD)/vse/2_floorplan.odb: $(PARTITION_LEFS) $(call partition_libs,SS)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flow/pdn/%.tcl
+	$(call pnr_run,$*,pdn,3_pdn)
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/3_pdn.odb flow/scripts/place.tcl $(SCAN_STITCH)
+	$(call pnr_run,$*,place,5_place)
+	@sed -n '/GRT-0096/,/^Total/p' $(BUILD)/$*/logs/5_place.log >> $(BUILD)/$*/reports/place_summary.rpt
+
+# The picture comes from OpenROAD's own viewer, drawn off screen.
+$(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/layout_png.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
+	  > $(BUILD)/$*/logs/layout.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout.log; exit 1; }
+
+# VIEWS
+# The abstract in one session, then each corner's Liberty in a session of its own.
+define pnr_view_rules
+$$(BUILD)/$(1)/views/$(1).lef: $$(BUILD)/$(1)/5_place.odb flow/scripts/views.tcl
+	$$(call pnr_run,$(1),views,views_lef)
+
+$(foreach corner,$(PNR_VIEW_CORNERS),
+$$(BUILD)/$(1)/views/$(1)_$(corner).lib: $$(BUILD)/$(1)/5_place.odb flow/constraints/$(1).sdc flow/scripts/views.tcl
+	$$(call pnr_run,$(1),views,views_$(corner),$(corner))
+)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call pnr_view_rules,$(p))))
+
+# TARGETS
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,$(PNR_STAGES) layout check-floorplan,$(s)-$(l))) \
+  $(foreach p,$(PARTITIONS),views-$(p))
+$(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/2_floorplan.odb))
+$(foreach l,$(LEVELS),$(eval pdn-$(l): $(BUILD)/$(l)/3_pdn.odb))
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb))
+$(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png))
+$(foreach p,$(PARTITIONS),$(eval views-$(p): $(BUILD)/$(p)/views/$(p).lef \
+  $(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)))
+
+# Floorplan and scan targets held against the placed design.
+define pnr_check_rule
+check-floorplan-$(1): $$(BUILD)/$(1)/5_place.odb tests/check_floorplan.tcl
+	@echo "openroad check_floorplan $(1)"
+	@$$(call pnr_env,$(1)) $$(OPENROAD) -no_init -no_splash -exit tests/check_floorplan.tcl
+endef
+$(foreach l,$(LEVELS),$(eval $(call pnr_check_rule,$(l))))

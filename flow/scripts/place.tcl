@@ -1,0 +1,153 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND CONSTRAINTS
+suppress_message STA 1212
+foreach lib $::env(PD_LIBS) {
+  read_liberty $lib
+}
+read_db $build_dir/3_pdn.odb
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS AND LAYERS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$level eq "vse"} {
+  set top_layer M7
+} else {
+  set top_layer M6
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_dont_use $::env(DONT_USE)
+
+# The static scan enable reaches every scan flop. A fanout limit on it makes
+# repair build a buffer tree; slew repair alone strings a chain of some thirty
+# buffers and misses the half period that the enable has inside.
+set_max_fanout 16 [get_ports scan_en]
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+proc utilization {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [area_of $inst]}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      set cells [expr {$cells + [area_of $inst]}]
+    }
+  }
+  set core [$::block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $::dbu / $::dbu}]
+  return [list $cells [expr {$cells / ($core_area - $macros)}]]
+}
+
+# GLOBAL PLACEMENT
+# Target density ten points over the floorplan's utilization, so that the
+# logic spreads over the free area and leaves room for repair and the tree.
+# The top's own logic fills a fifth of its free area; below a target of 0.55
+# the placer diverged there (GPL-0305), so that is the floor.
+lassign [utilization] cell_area start_utilization
+set density [expr {min(max($start_utilization + 0.10, 0.55), 0.90)}]
+puts [format "global placement at density %.2f (utilization %.1f%%)" $density [expr {100 * $start_utilization}]]
+global_placement -timing_driven -density $density
+write_db $build_dir/4_gplace.odb
+
+# SCAN CHAINS
+# Stitched by location once the flops have their places.
+if {$::env(SCAN_STITCH) ne ""} {
+  source $::env(SCAN_STITCH)
+} else {
+  puts "scan stitching not run: no stitch script given"
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+write_db $build_dir/5_place.odb
+
+# REPORTS
+# Ideal clocks at the slow corner, with the SDC's derates and uncertainty.
+estimate_parasitics -placement
+set timing $reports/place_timing.rpt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 1 >> $timing
+
+# Violating endpoints by the unit of their start and end point, to see
+# which part of the design the misses come from. A flop without a hierarchical
+# name is known by the register net that it drives.
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} {
+    regsub {\[\d+\]$} $name "" name
+    return "port $name"
+  }
+  set names [list $inst_name]
+  set inst [$::block findInst $inst_name]
+  if {$inst ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name $names {
+    if {[regexp {^([^/.]+)[/.]} $name -> unit]} {
+      return $unit
+    }
+  }
+  return "(top)"
+}
+
+set units {}
+set functional_slack 0.0
+foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+  dict lappend units $key [get_property $path slack]
+  if {[get_full_name [get_property $path startpoint]] ne "scan_en"} {
+    set functional_slack [expr {min($functional_slack, [get_property $path slack])}]
+  }
+}
+set summary [open $reports/place_units.rpt w]
+puts $summary [format "%-60s %9s %10s" "start unit -> end unit" endpoints "worst (ps)"]
+foreach key [lsort [dict keys $units]] {
+  set slacks [dict get $units $key]
+  puts $summary [format "%-60s %9d %10.1f" $key [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+}
+close $summary
+
+lassign [utilization] cell_area final_utilization
+set instances 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    incr instances
+  }
+}
+set summary [open $reports/place_summary.rpt w]
+puts $summary [format "die %.3f x %.3f um" [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}]]
+puts $summary [format "core %.3f x %.3f um" [expr {double([[$block getCoreArea] dx]) / $dbu}] [expr {double([[$block getCoreArea] dy]) / $dbu}]]
+puts $summary [format "cells %d, area %.1f um2" $instances $cell_area]
+puts $summary [format "utilization %.1f%% with scan flops before placement, %.1f%% placed" [expr {100 * $start_utilization}] [expr {100 * $final_utilization}]]
+puts $summary "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $summary [format "worst slack of the failing endpoints whose worst path is not from scan_en %.1f ps" $functional_slack]
+close $summary
+
+# Routing estimate only, after the database is written; its congestion
+# report (GRT-0096) goes into the summary.
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/place_congestion.rpt
