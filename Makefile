@@ -27,6 +27,7 @@ PIN ?=
 include flow/platform.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/gate.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when
@@ -76,10 +77,7 @@ all: synth $(foreach l,$(LEVELS),place-$(l))
 synth: $(foreach l,$(LEVELS),synth-$(l))
 $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/1_synth.summary.txt))
 
-# Sign-off's quick groups, the main partition through placement, and the
-# early checks of every level on what the flow has at that point.
-ci: place-vse_lane synth
-	$(SIGNOFF) run signoff/vse.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/vse_lane.toml --early $(BUILD)/vse_lane/5_place.odb
-	$(SIGNOFF) run signoff/vse_merge.toml --early $(BUILD)/vse_merge/1_synth.v
-	$(SIGNOFF) run signoff/vse.toml --early $(BUILD)/vse/1_synth.v
+# Sign-off's quick groups, the main partition through placement with its gates, and the
+# early checks of every level, as tests/ci.sh runs them.
+ci:
+	bash tests/ci.sh
