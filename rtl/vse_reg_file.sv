@@ -43,8 +43,6 @@ module vse_reg_file
   logic [ENTRY_W-1:0]   use_add_entry_q;
   logic                 use_drop_valid_q;
   logic [ENTRY_W-1:0]   use_drop_entry_q;
-  logic                 piece_request_q;
-  logic [1:0]           piece_part_q;
 
   logic [8:0]           table_offset;
   logic                 table_hit;
@@ -55,16 +53,30 @@ module vse_reg_file
   logic [1:0]           hit_word;
   logic                 table_write;
   logic [31:0]          table_data;
-  logic [31:0]          read_data;
   logic [1:0]           read_part;
-  logic [2:0]           word_select [PRED_ENTRIES];   // terms 0 and 1, terms 2 and 3, enables
-  logic [2:0]           piece_select_q [PRED_ENTRIES];
-  logic [255:0]         table_part;
-  logic                 piece_load;
+  logic                 read_access;
+  logic                 piece_access;
   logic                 piece_waiting;
+  logic                 read_stage;
+  logic                 piece_stage;
+  logic [2:0]           part_select [PRED_ENTRIES];     // terms 0 and 1, terms 2 and 3, enables
+  logic [2:0]           part_select_q [PRED_ENTRIES];
+  logic [255:0]         table_part;
+  logic                 select_clk;
+  logic                 read_id_q;
+  logic                 read_params_q;
+  logic                 read_status_q;
+  logic                 read_count_q;
+  logic [ENTRY_W-1:0]   read_entry_q;
+  logic [7:0]           read_word_q;                    // one-hot word of the part
+  logic [31:0]          read_data;
+  logic [31:0]          table_word;
+  logic                 word_stage;
+  logic                 read_word_clk;
+  logic [31:0]          read_word;
+  logic                 read_clk;
   logic                 piece_clk;
   logic [255:0]         piece_data_n;
-  logic                 read_clk;
 
   // DECODE
   assign table_offset = access_addr[8:0] - 9'h100;
@@ -127,29 +139,18 @@ module vse_reg_file
       busy_q           <= 1'b0;
       use_add_valid_q  <= 1'b0;
       use_drop_valid_q <= 1'b0;
-      piece_request_q  <= 1'b0;
     end else begin
       free_slots_q     <= free_slots;
       waiting_slots_q  <= waiting_slots;
       busy_q           <= busy;
       use_add_valid_q  <= use_add_valid;
       use_drop_valid_q <= use_drop_valid;
-      piece_request_q  <= piece_request;
     end
   end
 
   always_ff @(posedge clk) begin
     use_add_entry_q  <= use_add_entry;
     use_drop_entry_q <= use_drop_entry;
-    piece_part_q     <= piece_part;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PRED_ENTRIES; e++) begin
-      for (int p = 0; p < 3; p++) begin
-        piece_select_q[e][p] <= piece_entry == ENTRY_W'(e) && piece_part == 2'(p);
-      end
-    end
   end
 
   // IN-USE COUNTS
@@ -174,19 +175,47 @@ module vse_reg_file
 
   // TABLE PART SELECT
   // One selector serves the predicate parts and the register reads of the table. A read
-  // takes it in its access cycle, and a part request waits for the next cycle. The selects
-  // are one-hot lines, so each bit of the part is an AND-OR of 8 words.
-  assign read_part = table_offset[6] ? 2'd2 : {1'b0, hit_term[1]};
+  // takes it in the cycle after its access, and a part request that meets it waits one
+  // cycle. The selects are registered one-hot lines, so each bit of the part is an AND-OR
+  // of 8 words behind a flop.
+  assign read_access  = access_valid && !access_write;
+  assign piece_access = (piece_request || piece_waiting) && !read_access;
+  assign read_part    = table_offset[6] ? 2'd2 : {1'b0, hit_term[1]};
 
   always_comb begin
     for (int e = 0; e < PRED_ENTRIES; e++) begin
       for (int p = 0; p < 3; p++) begin
-        if (access_valid) begin
-          word_select[e][p] = hit_entry == ENTRY_W'(e) && read_part == 2'(p);
+        if (read_access) begin
+          part_select[e][p] = (term_hit || enable_hit) && hit_entry == ENTRY_W'(e) && read_part == 2'(p);
         end else begin
-          word_select[e][p] = piece_select_q[e][p];
+          part_select[e][p] = piece_entry == ENTRY_W'(e) && piece_part == 2'(p);
         end
       end
+    end
+  end
+
+  vse_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_access || piece_access),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    part_select_q <= part_select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_waiting <= 1'b0;
+      read_stage    <= 1'b0;
+      word_stage    <= 1'b0;
+      piece_stage   <= 1'b0;
+    end else begin
+      piece_waiting <= (piece_request || piece_waiting) && read_access;
+      read_stage    <= read_access;
+      word_stage    <= read_stage;
+      piece_stage   <= piece_access;
     end
   end
 
@@ -196,36 +225,65 @@ module vse_reg_file
       for (int t = 0; t < 2; t++) begin
         for (int w = 0; w < 4; w++) begin
           table_part[128 * t + 32 * w +: 32] = table_part[128 * t + 32 * w +: 32]
-                                             | ({32{word_select[e][0]}} & term_word[e][t][w])
-                                             | ({32{word_select[e][1]}} & term_word[e][t + 2][w]);
+                                             | ({32{part_select_q[e][0]}} & term_word[e][t][w])
+                                             | ({32{part_select_q[e][1]}} & term_word[e][t + 2][w]);
         end
       end
       table_part[PRED_TERMS-1:0] = table_part[PRED_TERMS-1:0]
-                                 | ({PRED_TERMS{word_select[e][2]}} & term_enable[e]);
+                                 | ({PRED_TERMS{part_select_q[e][2]}} & term_enable[e]);
+    end
+  end
+
+  // READ DECODE
+  always_ff @(posedge select_clk) begin
+    if (read_access) begin
+      read_id_q     <= access_addr == 16'h0000;
+      read_params_q <= access_addr == 16'h0004;
+      read_status_q <= access_addr == 16'h0008;
+      read_count_q  <= access_addr[15:4] == 12'h001 && access_addr[1:0] == 2'b00;
+      read_entry_q  <= access_addr[2 +: ENTRY_W];
+      read_word_q   <= term_hit ? 8'(1) << {hit_term[0], hit_word} : 8'(1);
     end
   end
 
   // READ
+  // The table word is zero unless the read hit the table, since its selects are then all
+  // low. It is registered on its own and the other registers join it a cycle later, so
+  // that the path through the table ends at read_word.
   always_comb begin
-    read_data = '0;
-    if (access_addr == 16'h0000) begin
+    table_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      table_word = table_word | ({32{read_word_q[w]}} & table_part[32 * w +: 32]);
+    end
+  end
+
+  vse_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_stage),
+    .test_enable (scan_en),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk) begin
+    read_word <= table_word;
+  end
+
+  always_comb begin
+    read_data = read_word;
+    if (read_id_q) begin
       read_data = ID_VALUE;
-    end else if (access_addr == 16'h0004) begin
+    end else if (read_params_q) begin
       read_data = {8'd0, 4'(PRED_ENTRIES), 4'(LANES), 8'(SLOTS), 8'(K)};
-    end else if (access_addr == 16'h0008) begin
+    end else if (read_status_q) begin
       read_data = {15'd0, busy_q, 3'd0, waiting_slots_q, 3'd0, free_slots_q};
-    end else if (access_addr[15:4] == 12'h001 && access_addr[1:0] == 2'b00) begin
-      read_data = 32'(in_use[access_addr[2 +: ENTRY_W]]);
-    end else if (term_hit) begin
-      read_data = table_part[32 * {hit_term[0], hit_word} +: 32];
-    end else if (enable_hit) begin
-      read_data = table_part[31:0];
+    end else if (read_count_q) begin
+      read_data = 32'(in_use[read_entry_q]);
     end
   end
 
   vse_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access_valid),
+    .enable      (word_stage),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -235,21 +293,17 @@ module vse_reg_file
   end
 
   // PREDICATE PARTS
-  assign piece_load = (piece_request_q || piece_waiting) && !access_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      piece_waiting <= 1'b0;
-      piece_valid   <= 1'b0;
+      piece_valid <= 1'b0;
     end else begin
-      piece_waiting <= (piece_request_q || piece_waiting) && access_valid;
-      piece_valid   <= piece_load;
+      piece_valid <= piece_stage;
     end
   end
 
   vse_clock_gate u_piece_gate (
     .clk         (clk),
-    .enable      (piece_load),
+    .enable      (piece_stage),
     .test_enable (scan_en),
     .gated_clk   (piece_clk)
   );
@@ -261,9 +315,9 @@ module vse_reg_file
 
   assign piece_data = ~piece_data_n;
 
-  always_ff @(posedge clk) begin
-    if (piece_load) begin
-      piece_part_out <= piece_part_q;
+  always_ff @(posedge select_clk) begin
+    if (piece_access) begin
+      piece_part_out <= piece_part;
     end
   end
 

@@ -34,6 +34,7 @@ module vse_reg_port (
   logic        core_busy;
   logic        core_ack;
   logic        begin_access;
+  logic [1:0]  access_stage;
 
   // REGISTER CLOCK SIDE
   always_ff @(posedge reg_clk) begin
@@ -102,19 +103,23 @@ module vse_reg_port (
 
   assign begin_access = request_seen && !core_busy;
 
+  // The register file takes three cycles for a read, from the decoded select to
+  // access_rdata, so the acknowledge waits for the last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      access_stage <= '0;
       core_busy    <= 1'b0;
       core_ack     <= 1'b0;
     end else begin
       access_valid <= begin_access;
+      access_stage <= {access_stage[0], access_valid};
       if (begin_access) begin
         core_busy <= 1'b1;
       end else if (core_ack && !request_seen) begin
         core_busy <= 1'b0;
       end
-      if (access_valid) begin
+      if (access_stage[1]) begin
         core_ack <= 1'b1;
       end else if (!request_seen) begin
         core_ack <= 1'b0;
