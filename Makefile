@@ -28,6 +28,7 @@ include flow/platform.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/gate.mk
+include flow/targets.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when

@@ -1,0 +1,97 @@
+# SPECIFICATION TARGETS
+# The targets that signoff does not measure, each judged by a script in
+# tests/targets. A script fails when its input is missing, so these rules do
+# not build the databases they read; run them after the flow.
+# make -k targets runs every one that the flow's outputs allow.
+
+TARGET_SCRIPTS := tests/targets
+TARGET_BUILD := $(BUILD)/targets
+TARGET_THREADS ?= 2
+STA ?= sta
+CORNER ?= SS
+TARGET_CORNERS := SS TT FF
+
+target_openroad = $(PIN) $(OPENROAD) -threads $(TARGET_THREADS) -no_init -no_splash -exit $(TARGET_SCRIPTS)/$(1).tcl
+target_log = mkdir -p $(TARGET_BUILD) && $(1) 2>&1 | tee $(TARGET_BUILD)/$(2).log
+
+# The level's latest database, or the final one, which the script then
+# reports missing.
+latest_database = $(or $(firstword $(wildcard $(foreach stage,6_final 5_place 3_pdn 2_floorplan,$(BUILD)/$(1)/$(stage).odb))),$(BUILD)/$(1)/6_final.odb)
+
+# Every flavour's cells at one corner, and the SRAMs' only view.
+corner_libs = $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)
+
+UTILIZATION_LEVELS := vse_lane vse_merge
+
+.PHONY: targets target-channels target-ir-share target-eco-size flat-timing flat-timing-placed \
+  $(foreach l,$(LEVELS),target-slvt-$(l) target-hold-buffers-$(l)) \
+  $(foreach l,$(UTILIZATION_LEVELS),target-utilization-$(l)) \
+  $(foreach c,$(TARGET_CORNERS),flat-timing-$(c))
+
+targets: $(foreach l,$(LEVELS),target-slvt-$(l) target-hold-buffers-$(l)) \
+  $(foreach l,$(UTILIZATION_LEVELS),target-utilization-$(l)) \
+  target-channels target-ir-share $(foreach c,$(TARGET_CORNERS),flat-timing-$(c))
+
+# SLVT SHARE AND HOLD BUFFERS
+# DATABASE=path judges another database of the level, such as an ECO's.
+define level_target_rules
+target-slvt-$(1):
+	@$$(call target_log,DATABASE=$$(or $$(DATABASE),$$(call latest_database,$(1))) $$(call target_openroad,slvt_share),slvt_share_$(1))
+
+target-hold-buffers-$(1):
+	@$$(call target_log,DATABASE=$$(or $$(DATABASE),$$(call latest_database,$(1))) $$(call target_openroad,hold_buffers),hold_buffers_$(1))
+endef
+$(foreach l,$(LEVELS),$(eval $(call level_target_rules,$(l))))
+
+# STARTING UTILIZATION
+define utilization_rule
+target-utilization-$(1):
+	@$$(call target_log,LEVEL=$(1) NETLIST=$$(BUILD)/$(1)/1_synth.v FLOORPLAN=$$(BUILD)/$(1)/2_floorplan.odb \
+	  LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" $$(call target_openroad,utilization),utilization_$(1))
+endef
+$(foreach l,$(UTILIZATION_LEVELS),$(eval $(call utilization_rule,$(l))))
+
+# CHANNELS BETWEEN PARTITIONS
+target-channels:
+	@$(call target_log,DATABASE=$(BUILD)/vse/5_place.odb $(call target_openroad,channels),channels)
+
+# IR DROP SHARES
+# From the report of each level's last whole signoff run.
+target-ir-share:
+	@$(call target_log,$(PYTHON) $(TARGET_SCRIPTS)/ir_share.py $(BUILD)/signoff,ir_share)
+
+# ECO SIZE
+# make target-eco-size START=build/vse_lane/6_final.odb ECO=path/to/eco.odb
+target-eco-size:
+	@$(call target_log,START=$(START) ECO=$(ECO) $(call target_openroad,eco_size),eco_size)
+
+# FLAT TIMING
+# Each level's final netlist and parasitics as signoff extracted them, one
+# corner a session.
+flat_netlists = $(foreach l,$(PARTITIONS) vse,$(BUILD)/signoff/$(l)/layout/final.v)
+flat_spefs = $(foreach l,$(PARTITIONS) vse,$(l) $(BUILD)/signoff/$(l)/parasitics/$(1).spef)
+
+define flat_timing_rule
+flat-timing-$(1):
+	@$$(call target_log,CORNER=$(1) LIBS="$$(call corner_libs,$(1))" NETLISTS="$$(flat_netlists)" \
+	  SPEFS="$$(call flat_spefs,$(1))" SDC=flow/constraints/vse.sdc REPORT=$$(TARGET_BUILD)/flat_timing_$(1).rpt \
+	  $$(PIN) $$(STA) -threads $$(TARGET_THREADS) -no_init -no_splash -exit $$(TARGET_SCRIPTS)/flat_timing.tcl,flat_timing_$(1))
+endef
+$(foreach c,$(TARGET_CORNERS),$(eval $(call flat_timing_rule,$(c))))
+
+flat-timing: flat-timing-$(CORNER)
+
+# A preview on the placed netlists, without parasitics and with ideal clocks.
+# It is not the flat timing check, and says so. The netlists are written
+# afresh each time, so that this target never rebuilds the flow's databases.
+flat-timing-placed:
+	@mkdir -p $(TARGET_BUILD)/placed
+	@for level in $(PARTITIONS) vse; do \
+	  DATABASE=$(BUILD)/$$level/5_place.odb NETLIST=$(TARGET_BUILD)/placed/$$level.v \
+	    $(call target_openroad,write_netlist) > $(TARGET_BUILD)/placed/$$level.log 2>&1 \
+	    || { echo "flat_timing: FAIL, no netlist from $(BUILD)/$$level/5_place.odb"; exit 1; }; \
+	done
+	@$(call target_log,NO_PARASITICS=1 CORNER=$(CORNER) LIBS="$(call corner_libs,$(CORNER))" \
+	  NETLISTS="$(foreach l,$(PARTITIONS) vse,$(TARGET_BUILD)/placed/$(l).v)" \
+	  SDC=flow/constraints/vse.sdc REPORT=$(TARGET_BUILD)/flat_timing_placed_$(CORNER).rpt \
+	  $(PIN) $(STA) -threads $(TARGET_THREADS) -no_init -no_splash -exit $(TARGET_SCRIPTS)/flat_timing.tcl,flat_timing_placed_$(CORNER))
