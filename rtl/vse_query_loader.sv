@@ -71,7 +71,8 @@ module vse_query_loader
   assign reserved_next  = reserved + (SLOT_W + 1)'(pin_accept && pin_first && !pin_open)
                                    - (SLOT_W + 1)'(loaded_valid_q);
   assign maybe_new      = host_qry_ready && !pin_open_next;
-  assign pin_slot_ready = (pin_open_next && pin_beats_next < 4'd7)
+  // With ready low in this cycle no beat arrives, so an open query's state is exact.
+  assign pin_slot_ready = (pin_open_next && (pin_beats_next < 4'd7 || !host_qry_ready))
                        || free_slots > reserved_next + (SLOT_W + 1)'(loaded_valid) + (SLOT_W + 1)'(maybe_new);
 
   always_ff @(posedge clk) begin
