@@ -51,12 +51,37 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flow/pdn/%
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/3_pdn.odb flow/scripts/place.tcl $(SCAN_STITCH)
 	$(call pnr_run,$*,place,5_place)
-	@sed -n '/GRT-0096/,/^Total/p' $(BUILD)/$*/logs/5_place.log >> $(BUILD)/$*/reports/place_summary.rpt
+
+$(BUILD)/vse/5_place.odb: $(call partition_libs,SS)
+
+# Hold at the fast corner, in a session of its own; the top reads the
+# partitions' fast views.
+$(BUILD)/%/reports/place_figures.rpt: $(BUILD)/%/5_place.odb ;
+
+$(BUILD)/%/reports/place_hold.rpt: $(BUILD)/%/5_place.odb flow/constraints/%.sdc flow/scripts/place_hold.tcl
+	$(call pnr_run,$*,place_hold,place_hold,FF)
+
+$(BUILD)/vse/reports/place_hold.rpt: $(call partition_libs,FF)
+
+$(BUILD)/%/reports/place_summary.rpt: $(BUILD)/%/reports/place_figures.rpt $(BUILD)/%/reports/place_congestion.rpt \
+    $(BUILD)/%/reports/place_hold.rpt
+	{ cat $(BUILD)/$*/reports/place_figures.rpt; sed -n '/GRT-0096/,/^Total/p' $(BUILD)/$*/logs/congestion.log; \
+	  cat $(BUILD)/$*/reports/place_hold.rpt; } > $@
 
 # The picture comes from OpenROAD's own viewer, drawn off screen.
 $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/layout_png.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
 	  > $(BUILD)/$*/logs/layout.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout.log; exit 1; }
+
+# Global route as a congestion estimate, in a session of its own: its report
+# (GRT-0096) goes into the summary, and the router's usage over capacity is
+# drawn as the viewer's heat map, which needs the GUI mode, off screen.
+$(BUILD)/%/reports/place_congestion.rpt: $(BUILD)/%/5_place.odb flow/scripts/congestion_png.tcl flow/scripts/route_estimate.tcl
+	@echo "openroad congestion_png $* > $(BUILD)/$*/logs/congestion.log"
+	@QT_QPA_PLATFORM=offscreen $(call pnr_env,$*) $(PIN) $(OPENROAD) -gui -no_splash -exit flow/scripts/congestion_png.tcl \
+	  > $(BUILD)/$*/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/$*/logs/congestion.log; exit 1; }
+
+$(BUILD)/%/congestion.png: $(BUILD)/%/reports/place_congestion.rpt ;
 
 # VIEWS
 # The abstract in one session, then each corner's Liberty in a session of its own.
@@ -76,10 +101,14 @@ $(foreach p,$(PARTITIONS),$(eval $(call pnr_view_rules,$(p))))
   $(foreach p,$(PARTITIONS),views-$(p))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval pdn-$(l): $(BUILD)/$(l)/3_pdn.odb))
-$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb))
-$(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png))
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb $(BUILD)/$(l)/reports/place_summary.rpt))
+$(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png $(BUILD)/$(l)/congestion.png))
 $(foreach p,$(PARTITIONS),$(eval views-$(p): $(BUILD)/$(p)/views/$(p).lef \
   $(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)))
+
+# The top places on the slow views and reads hold on the fast ones; the
+# typical views are for its power at sign-off, so they come with its placement.
+place-vse: $(foreach p,$(PARTITIONS),views-$(p))
 
 # Floorplan and scan targets held against the placed design.
 define pnr_check_rule

@@ -50,6 +50,41 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 place_missing_taps 25
 
+# REGIONS
+# Each lane's channel slices stay in the strip under that lane, between its
+# memory pins and its south edge. Buffers that repair adds belong to no region.
+# Regions west and east of the merge for the loader and the register file
+# made global placement diverge and legalization move cells up to 76 um
+# (-280 ps), so the rest of the top's logic is placed freely.
+proc fence {name x0 y0 x1 y1 patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        $group addInst $inst
+        incr members
+        lassign [master_size $inst] width height
+        set area [expr {$area + $width * $height}]
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name matches no instance"
+  }
+  puts [format "region %s: %.1f x %.1f um, %d cells, %.0f%% filled" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+    $members [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+set strip_top [expr {$lane_y - $halo}]
+foreach index {0 1 2 3} x $lane_x {
+  fence slice_$index $x $row_height [expr {$x + $lane_width}] $strip_top [list [format {g_lane\[%d\].u_slice/*} $index]]
+}
 # PINS
 # Each lane's memory channels leave the south edge within the lane's own span.
 # The query load enters the north edge west of the merge, beside the loader and

@@ -79,16 +79,22 @@ place_missing_taps 25
 # Memory channels on the south edge between the beat FIFO halves; query bus and
 # the threshold, candidate and done ports on the north edge east of the query
 # store, beside the port registers and the write buffer. The query store's own
-# stretch of the north edge takes no pins.
+# stretch of the north edge takes no pins. The query bus comes from its driver
+# west of the merge along the channel above the lanes, so it takes the west
+# part of the north edge; the ports to and from the merge and the relay take
+# the east part. Pins stand two tracks apart, so that the top's wires reach
+# each pin on its own track with one free between.
 set south_low [to_um [[$fifo_west getBBox] xMax]]
 set south_high [to_um [[$fifo_east getBBox] xMin]]
 set north_low [to_um [[$query_store getBBox] xMax]]
+set pin_pitch [expr {2 * 0.048}]
+set qbus_high [snap_up [expr {$north_low + $halo + [llength [ordered_ports qbus_*]] * $pin_pitch}] 0.048]
 pin_region bottom $south_low $south_high [ordered_ports hdr_*]
 pin_region bottom $south_low $south_high [ordered_ports vreq_*]
 pin_region bottom $south_low $south_high [ordered_ports vbeat_*]
-pin_region top $north_low $width [ordered_ports qbus_*]
-pin_region top $north_low $width [ordered_ports thr_*]
-pin_region top $north_low $width [ordered_ports cand_*]
-pin_region top $north_low $width [ordered_ports done_*]
-pin_region top $north_low $width [ordered_ports clk rst_n scan_*]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+pin_region top $north_low $qbus_high [ordered_ports qbus_*]
+pin_region top $qbus_high $width [ordered_ports thr_*]
+pin_region top $qbus_high $width [ordered_ports cand_*]
+pin_region top $qbus_high $width [ordered_ports done_*]
+pin_region top $qbus_high $width [ordered_ports clk rst_n scan_*]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 0

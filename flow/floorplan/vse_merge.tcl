@@ -23,7 +23,8 @@ place_missing_taps 25
 # apart, with the merge centred over them, so lane n's candidates enter the
 # south edge under lane n's centre, the outer lanes' at the far ends. The
 # threshold leaves from the middle towards the relay, and results and the
-# drained pulse go north to the drain.
+# drained pulse leave the north edge at its east end, next to the result drain
+# east of the merge.
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $::env(LANE_FLOORPLAN)
 set lane_width [to_um [[[[$lane_db getChip] getBlock] getDieArea] dx]]
@@ -36,7 +37,7 @@ foreach lane {0 1 2 3} {
   pin_region bottom $low [expr {$low + $group_width}] [ordered_ports cand${lane}_*]
 }
 pin_region bottom [expr {$width / 2 - 10}] [expr {$width / 2 + 10}] [ordered_ports thr_*]
-pin_region top 0 $width [ordered_ports res_*]
-pin_region top 0 $width [ordered_ports drained_*]
-pin_region top 0 $width [ordered_ports clk rst_n scan_*]
+pin_region top [expr {$width - $group_width}] $width [ordered_ports res_*]
+pin_region top [expr {$width - $group_width}] $width [ordered_ports drained_*]
+pin_region top [expr {$width / 2 - 10}] [expr {$width / 2 + 10}] [ordered_ports clk rst_n scan_*]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 0

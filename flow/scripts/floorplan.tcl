@@ -191,8 +191,12 @@ set core [$block getCoreArea]
 set free_area [expr {[to_um [$core dx]] * [to_um [$core dy]] - [macro_area]}]
 puts [format "floorplan %s: die %.3f x %.3f um, core %.3f x %.3f um, macros %.1f um2" \
   $level [to_um [[$block getDieArea] dx]] [to_um [[$block getDieArea] dy]] [to_um [$core dx]] [to_um [$core dy]] [macro_area]]
-puts [format "utilization %.1f%% from the synthesized netlist (%.1f um2), %.1f%% with scan flops (%.1f um2)" \
+set line [format "utilization at the floorplan %.1f%% from the synthesized netlist (%.1f um2), %.1f%% with scan flops (%.1f um2)" \
   [expr {100.0 * $netlist_area / $free_area}] $netlist_area \
   [expr {100.0 * [standard_cell_area] / $free_area}] [standard_cell_area]]
+puts $line
+set channel [open $build_dir/reports/floorplan.rpt w]
+puts $channel $line
+close $channel
 
 write_db $build_dir/2_floorplan.odb

@@ -22,7 +22,6 @@ if {$level eq "vse"} {
   set top_layer M6
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_dont_use $::env(DONT_USE)
 
 # The static scan enable reaches every scan flop. A fanout limit on it makes
@@ -70,10 +69,83 @@ if {$::env(SCAN_STITCH) ne ""} {
   puts "scan stitching not run: no stitch script given"
 }
 
-# REPAIR AND LEGALIZATION
+# REPAIR
+# Slew, capacitance and fanout first, then setup in two rounds: LVT only,
+# then SLVT for what LVT leaves. The specification caps SLVT at 28% of
+# the cells, which hold_slvt_share restores below. The 10 ps margin covers
+# what legalization takes (1.6 ps on the lane).
 estimate_parasitics -placement
 repair_design
-detailed_placement
+set slvt_cells [get_lib_cells */*_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE)
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+proc standard_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc slvt_share {} {
+  set cells [standard_cells]
+  set slvt 0
+  foreach inst $cells {
+    incr slvt [string match *_SL [[$inst getMaster] getName]]
+  }
+  return [list $slvt [llength $cells]]
+}
+
+# The SLVT cells of most slack go back to their LVT twin until the share
+# is at the limit.
+proc hold_slvt_share {limit} {
+  lassign [slvt_share] slvt cells
+  set excess [expr {$slvt - int(floor($limit * $cells))}]
+  if {$excess <= 0} {
+    puts [format "SLVT share %.1f%% (%d of %d cells), within %.0f%%" [expr {100.0 * $slvt / $cells}] $slvt $cells [expr {100 * $limit}]]
+    return
+  }
+  set ranked {}
+  foreach inst [standard_cells] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} {
+      continue
+    }
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "" && [string is double -strict [set pin_slack [get_property $pin slack_max]]]} {
+          set slack [expr {min($slack, $pin_slack)}]
+        }
+      }
+    }
+    lappend ranked [list $inst $slack [regsub {_SL$} $master _L]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 $excess-1] {
+    lassign $entry inst slack twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  puts "SLVT share: $excess SLVT cells of most slack swapped to LVT"
+}
+
+hold_slvt_share 0.28
+
+# LEGALIZATION
+# At the top, global placement leaves some cells, and repair some buffers on
+# the long nets, over the partitions, up to half a lane's height from a row.
+if {$level eq "vse"} {
+  detailed_placement -max_displacement {80 80}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
@@ -116,13 +188,9 @@ proc unit_of {pin} {
 }
 
 set units {}
-set functional_slack 0.0
 foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
   dict lappend units $key [get_property $path slack]
-  if {[get_full_name [get_property $path startpoint]] ne "scan_en"} {
-    set functional_slack [expr {min($functional_slack, [get_property $path slack])}]
-  }
 }
 set summary [open $reports/place_units.rpt w]
 puts $summary [format "%-60s %9s %10s" "start unit -> end unit" endpoints "worst (ps)"]
@@ -133,21 +201,24 @@ foreach key [lsort [dict keys $units]] {
 close $summary
 
 lassign [utilization] cell_area final_utilization
-set instances 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-    incr instances
-  }
-}
-set summary [open $reports/place_summary.rpt w]
+lassign [slvt_share] slvt instances
+set channel [open $build_dir/reports/floorplan.rpt]
+set floorplan_lines [string trim [read $channel]]
+close $channel
+set summary [open $reports/place_figures.rpt w]
 puts $summary [format "die %.3f x %.3f um" [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}]]
 puts $summary [format "core %.3f x %.3f um" [expr {double([[$block getCoreArea] dx]) / $dbu}] [expr {double([[$block getCoreArea] dy]) / $dbu}]]
-puts $summary [format "cells %d, area %.1f um2" $instances $cell_area]
+puts $summary $floorplan_lines
 puts $summary [format "utilization %.1f%% with scan flops before placement, %.1f%% placed" [expr {100 * $start_utilization}] [expr {100 * $final_utilization}]]
-puts $summary "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
-puts $summary [format "worst slack of the failing endpoints whose worst path is not from scan_en %.1f ps" $functional_slack]
+puts $summary [format "cells %d, area %.1f um2, SLVT %d cells (%.1f%%)" $instances $cell_area $slvt [expr {100.0 * $slvt / $instances}]]
+puts $summary "setup at SS, ideal clocks: worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+foreach path [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {$start ne "scan_en"} {
+    puts $summary [format "worst path not from scan_en: %s -> %s, slack %.1f ps" \
+      $start [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    break
+  }
+}
 close $summary
 
-# Routing estimate only, after the database is written; its congestion
-# report (GRT-0096) goes into the summary.
-global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/place_congestion.rpt

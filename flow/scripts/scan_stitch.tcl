@@ -119,9 +119,23 @@ proc scan_stitch {} {
       set previous [odb::dbNet_create $block $input]
       $input_bterm connect $previous
     }
+    # The flop nearest scan_out ends the chain, so that the path to the pin
+    # stays short; the others follow in nearest-neighbour order from scan_in.
+    set output_bterm [$block findBTerm $output]
+    lassign [scan_location $output_bterm] output_x output_y
+    set last ""
+    set last_distance inf
+    foreach inst $flops {
+      lassign [scan_location $inst] x y
+      set distance [expr {abs($x - $output_x) + abs($y - $output_y)}]
+      if {$distance < $last_distance} {
+        set last $inst
+        set last_distance $distance
+      }
+    }
     set point [scan_location $input_bterm]
     set length 0
-    set ordered [scan_order $flops {*}$point]
+    set ordered [concat [scan_order [lsearch -all -inline -not -exact $flops $last] {*}$point] [list $last]]
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -136,7 +150,6 @@ proc scan_stitch {} {
 
     # scan_out is tied low in the RTL: the port leaves its tie for the last
     # flop, and the tie and its buffers go once nothing else reads them.
-    set output_bterm [$block findBTerm $output]
     set net [$output_bterm getNet]
     $output_bterm disconnect
     $output_bterm connect $previous

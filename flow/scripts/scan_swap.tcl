@@ -2,7 +2,8 @@
 # Every flop but the synchronizers' becomes an SDFH of the same drive and
 # flavour, with SE on scan_en. SDFH has QN only, so the chains invert at every
 # stage. SI stays open until scan_stitch.tcl orders the chains after global
-# placement. Sourced after link_design, with BUILD_DIR set.
+# placement. A flop keeps the floorplan's region. Sourced after link_design,
+# with BUILD_DIR set.
 proc scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -42,8 +43,12 @@ proc scan_swap {} {
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $db_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_inst findITerm $pin] connect $net
