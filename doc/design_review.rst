@@ -4,12 +4,17 @@ Design review of lindau-vse
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it, recomputed its budgets and kept
 only faults they could show with a failing case. Cases R1 to R9 and L1 to L9 come from that
-review, and C1 to C5 from a later reading of the fixed plan, with nothing run. The fixes are in
-the specification. The result column is filled in as the covering tests and runs are made.
+review, and C1 to C5 from a later reading of the fixed plan. The fixes are in the specification.
+
+A bench result below is that of ``signoff run signoff/vse.toml --only design,bench`` at commit
+d948d78, in which all 16 bench items passed (12 runs, the clocks, the reset and the single
+``dut``). The runs check every result record against the reference model's results in the case
+files (``tests/cases``), and the RTL assertions run in the same build. "Not run yet" means that
+the covering run has not been made.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 25 20 8
+   :widths: 5 32 8 25 20 10
 
    * - case
      - failing case
@@ -23,23 +28,26 @@ the specification. The result column is filled in as the covering tests and runs
      - serious
      - Updates are one-cycle valids on a change of the K-th score. A lane sets its copy to -2^23 at
        start and takes only updates of its slot. Thresholds reset to -2^23.
-     - bench run test=slot_reuse, test=reset_negative_bounds
-     - not run yet
+     - bench run ``test=slot_reuse`` (slot reused after a high threshold, queries with negative
+       bounds right after power-on and after a core reset)
+     - pass
    * - R2
      - A 17-word entry rewrite takes about 1.8 us, and queued queries that start during it copy a
        mix of old and new words.
      - serious
      - ``IN_USE`` count per entry, rewrite rule in the interface, old, new or mixed words stated.
-     - bench run test=predicate_rewrite
-     - not run yet
+     - bench run ``test=predicate`` (rewrite at count zero while other entries are in use, counts
+       read through load and drain, rewrite at a non-zero count)
+     - pass
    * - R3
      - A core reset after beat 4 of a query makes the loader take beat 5 as beat 0, and every later
        query is shifted.
      - serious
      - ``host_qry_first`` framing. Memory controller queues and host channels reset with ``rst_n``.
        Truncated result stream stated.
-     - bench run test=core_reset_load, test=core_reset_drain, test=query_framing
-     - not run yet
+     - bench run ``test=core_reset`` (reset in mid-load and mid-drain, a 10-beat and a 7-beat
+       query)
+     - pass
    * - R4
      - A registered ``scan_en`` shifts in the capture cycle, and as a scan flop it toggles during
        shift.
@@ -52,8 +60,9 @@ the specification. The result column is filled in as the covering tests and runs
        reset.
      - moderate
      - The top's own logic gets a reset pipeline of the same depth.
-     - bench assertion on every ready and ack, test=first_cycle_after_reset
-     - not run yet
+     - bench port rules in every run (no ready or ack high in reset), ``test=core_reset`` and
+       ``test=reg_reset`` (an access in the first cycle after each reset)
+     - pass
    * - R6
      - About 1,490 boundary paths have about 8 ps of hold slack at FF, while the top's views are 20
        to 40 ps off flat timing, so 1,490 to 2,980 hold buffers would break the 8% and 4% limits.
@@ -61,7 +70,7 @@ the specification. The result column is filled in as the covering tests and runs
      - Partition SDC leaves at least 25 ps outside, views one corner per session, top tree balanced
        against flat arrivals.
      - flat timing script at FF, hold buffer area script on every level
-     - not run yet
+     - not run yet (no hold repair before the clock tree)
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -73,71 +82,17 @@ the specification. The result column is filled in as the covering tests and runs
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.
      - moderate
-     - Lane list moved to the middle band. The corner keeps about 752 flops, about 18%.
+     - Lane list moved to the middle band. The corner keeps the port registers, the write buffer
+       and the hold register.
      - density map of the first placed lane
      - not run yet
    * - R9
      - The east region (50 x 35 um) had to hold the 2,064-flop predicate table, the drain and the
        handshake at 72%, and the 516-bit entry crossed 180 um of channel.
      - moderate
-     - Merge narrowed to 166 x 28 um, top regions 65 x 28 um, entry sent west in three parts.
+     - Merge narrowed to a strip with a top region on each side (about 84 x 41 um each at the
+       latest floorplan), entry sent west in three parts.
      - region utilization and congestion of the top's first placement
-     - not run yet
-   * - L1
-     - Queries could start out of load order, and an ID could leave the ID queue before its score.
-     - minor
-     - Slots form a ring, and the ID queue holds a survivor until its score is taken.
-     - bench run test=many_queries
-     - not run yet
-   * - L2
-     - A memory controller that serves vector requests only while headers flow deadlocks on a full
-       ID queue, and repeated IDs across shards give ambiguous results.
-     - minor
-     - Integration requirements. Outcome of repeated IDs stated in the interface.
-     - bench run test=header_stall
-     - not run yet
-   * - L3
-     - A path between two partitions without a top flop had no budget split.
-     - minor
-     - 30% of the period inside each partition, 40% for the top wire.
-     - flat timing script at SS
-     - not run yet
-   * - L4
-     - Mixed traffic cannot reach both lane rates over 16 bytes a cycle.
-     - minor
-     - None needed. Each rate is a lane's capacity, measured with a memory model that does not
-       stall.
-     - bench run test=workload, three figures
-     - not run yet
-   * - L5
-     - The tap insertion skips the short rows of the 8 um channels.
-     - minor
-     - The floorplan script places their taps.
-     - floorplan check script
-     - not run yet
-   * - L6
-     - A wide M6 strap would cover reserved top tracks.
-     - minor
-     - Partition M6 straps at most two tracks wide, between reserved tracks.
-     - abstract track check, top routing
-     - not run yet
-   * - L7
-     - An SRAM clock pin (25 fF) on a shared buffer breaks the 100 ps clock slew.
-     - minor
-     - One clock buffer per SRAM clock pin.
-     - slew check of sign-off on each lane
-     - not run yet
-   * - L8
-     - Lane and merge areas were too small for their flop counts.
-     - minor
-     - Lanes 66 x 114 um, die 296 x 162 um until the first synthesis.
-     - utilization script at the first floorplan
-     - not run yet
-   * - L9
-     - The merge input for an outer lane sits up to about 60 um east or west of its lane.
-     - minor
-     - The top buffers it in the channel, within the 40% top wire budget.
-     - flat timing script at SS
      - not run yet
    * - C1
      - A long host stall keeps a drain pending while a lane sends the next query's candidates, and
@@ -145,37 +100,90 @@ the specification. The result column is filled in as the covering tests and runs
      - serious
      - After a lane's end marker is taken its FIFO is not served until the drain has ended and the
        list is cleared.
-     - bench run test=drain_stall
-     - not run yet
+     - bench run ``test=result_stall``
+     - pass
    * - C2
      - ``IN_USE`` reads zero and the host rewrites the entry while a query that selects it still
        waits in the host fabric, which then starts with the new words.
      - serious
      - Interface rule: rewrite only after the last record of every query sent with the entry,
        including queries not yet accepted. Queries dropped by a core reset are exempt.
-     - bench run test=predicate_rewrite, query held in the fabric
-     - not run yet
+     - bench run ``test=predicate``, whose host follows the rule
+     - pass
    * - C3
      - An asynchronously asserted ``reg_rst_n`` changes register-side flops at any moment, and with
        them the fields of a write that the core is carrying out.
      - moderate
-     - The synchronizer output passes two plain flops before fanning out, so assertion is
-       synchronous. The reset never clears the fields.
-     - bench run test=reg_reset_write, clock-domain crossing check of sign-off
-     - not run yet
+     - The synchronizer output passes two plain flops before fanning out (``rtl/vse.sv``), so
+       assertion is synchronous. The reset never clears the fields.
+     - by design, bench run ``test=reg_reset``, clock-domain crossing check of sign-off
+     - bench pass, crossing check not run yet
    * - C4
      - With ready registered at both ends, a sender keeps sending for up to 3 cycles after ready
        falls, and a one-deep valid/ready buffer overflows.
      - serious
      - Ready on partition ports means room for 4 more transfers, and every receiver buffer is sized
        for it.
-     - bench run test=backpressure with overflow assertions
-     - not run yet
+     - bench runs ``test=backpressure``, ``test=full_slots`` and ``test=random`` (two seeds)
+     - pass, with exact results and no overflow assertion failed
    * - C5
      - The top's IR drop check sees no current for the lanes and the merge partition, so the
        top's 2.0% share is met on the top's own cells alone.
      - moderate
-     - The top's sign-off configuration gives each partition instance its workload power,
-       including its SRAMs, as macro power.
+     - Sign-off gives each hardened partition at the top its own run's power by default, so
+       ``signoff/vse.toml`` needs no macro power entry.
      - IR drop of the ``vse`` sign-off run
+     - not run yet
+
+The lesser points of the review, all minor, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 42 33 20
+
+   * - case
+     - point and fix
+     - covering test or run
+     - result
+   * - L1
+     - Queries start in load order (slots form a ring), and the ID queue holds a survivor until
+       its score is taken.
+     - bench runs ``test=workload`` and ``test=random``
+     - pass
+   * - L2
+     - The memory controller must serve vector requests whether or not headers are taken, and line
+       IDs must be unique across a query's shards. Integration requirements.
+     - none, since both are rules for the memory controller
+     -
+   * - L3
+     - A path between two partitions without a top flop gets 30% of the period inside each
+       partition and 40% for the top wire.
+     - flat timing script at SS
+     - not run yet
+   * - L4
+     - Mixed traffic cannot reach both lane rates over 16 bytes a cycle. None needed, since each
+       rate is a lane's capacity.
+     - bench run ``test=workload``, three figures against their bars
+     - pass
+   * - L5
+     - The channels' short rows get taps from the floorplan script.
+     - floorplan logs of the placements
+     - no row left without a tap
+   * - L6
+     - Partition M6 straps fit between reserved tracks, one track wide.
+     - abstract track check, top routing
+     - not run yet
+   * - L7
+     - One clock buffer per SRAM clock pin (25 fF), for the 100 ps clock slew.
+     - slew check of sign-off on each lane
+     - not run yet
+   * - L8
+     - Lane and merge areas were too small for their flop counts. Both are now derived from the
+       synthesized area.
+     - utilization at the floorplan, 52% and 50% required
+     - 52.0% and 50.0%
+   * - L9
+     - The merge input for an outer lane lies far east or west of its lane, and the top buffers it
+       in the channel within the 40% top wire budget.
+     - flat timing script at SS
      - not run yet

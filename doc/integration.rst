@@ -37,8 +37,9 @@ Host fabric
   query it sent with that entry, including queries that the engine has not yet accepted. Queries
   dropped by a core reset are exempt. A zero ``IN_USE`` count does not make a rewrite safe, because
   a query that selects the entry may still be in the fabric.
-- The engine holds ``host_qry_ready`` low while all 16 slots are in use, so the fabric must not
-  depend on a query being taken while results of earlier queries wait on ``host_res``.
+- The engine holds ``host_qry_ready`` low while all 16 slots are in use, and at times while one is
+  free (see the interface document). The fabric must not depend on a query being taken while
+  results of earlier queries wait on ``host_res``.
 
 Clocks and resets
 -----------------
@@ -62,16 +63,24 @@ Test
 inside the engine without a register, so the tester drives it directly, and a capture cycle is a
 cycle with ``scan_en`` low. The 8 chains are chain 0 to 3 in lanes 0 to 3, chain 4 in the merge
 partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain. Chain 7
-shifts on ``reg_clk`` and the others on ``clk``.
+shifts on ``reg_clk`` and the others on ``clk``. The scan flops have an inverted output only, so
+every chain inverts its data at each flop. Chain lengths follow each placement and are listed in
+the specification's floorplan table. No shift simulation of the chains has been run yet.
 
 Physical
 --------
 
-- The engine is about 296 x 162 um, the plan's first estimate, to be replaced by the hardened
-  outline.
-- The engine routes M1 to M7 and carries its M8 and M9 power straps. The parent connects its
-  supply on M9.
-- Static IR drop inside the engine is held to 3% per rail. The parent's own drop adds to it.
+- The engine is a rectangle near 2:1, long side east-west. Its size at the latest placement is in
+  the specification's floorplan table, and the outline is frozen with the routed stepping A
+  database.
+- Every memory channel of lane n leaves the south edge inside lane n's x span, lane 0 at the west
+  end. The host streams leave the north edge, ``host_qry`` over its west quarter and ``host_res``
+  and the register port over its east quarter, and ``clk`` enters at the middle of that edge on
+  M5.
+- The engine routes signals up to M7 and carries its own M8 and M9 power straps, 1.6 um wide, each
+  net every 11.52 um. Its supply pins are on M9, where the parent connects.
+- Static IR drop inside the engine is limited to 3% per rail, and the parent's own drop adds to
+  it. No drop has been computed yet.
 - Input and output delays at the ports are taken from the memory controller (375 ps), the host
   fabric (515 ps) and the register bus (9 ns), counted from the mean clock arrival at the port
   registers. Port drivers are assumed no weaker than ``BUFx4_ASAP7_75t_R``.

@@ -5,7 +5,7 @@ The engine ``vse`` takes one query at a time from the host fabric, scans four sh
 lanes and returns the K best passing lines of the query. Each lane has a header, vector
 request and vector beat channels to the memory controller. The host loads queries and receives
 results over two streams, and programs the predicate table through a register port on its own
-clock. K is 24 in this release. Everything below is stated for the top ports, and then for the
+clock. K is 16 in this release. Everything below is stated for the top ports, and then for the
 ports of the two partitions, ``vse_lane`` and ``vse_merge``.
 
 Top ports
@@ -108,7 +108,15 @@ outcome.
 
 A query is 9 beats on ``host_qry``, with ``host_qry_first`` set on beat 0 only. The engine holds
 ``host_qry_ready`` low in reset and, between queries, while none of its 16 slots is free. Once beat
-0 is taken the query has its slot. The loader frames queries as follows:
+0 is taken the query has its slot. Ready is registered, and the engine counts a beat that it has
+not yet seen as a possible beat 0, so ready is also low at these times:
+
+- While exactly one slot is free, ready is high in at most every other cycle between queries, and
+  low in the cycle after beat 0 is taken.
+- When a query has taken the last free slot, ready is high in at most every other cycle while beat
+  8 is awaited.
+
+The loader frames queries as follows:
 
 - After a core reset it drops beats until one with first set.
 - A beat with first set in the middle of a query abandons the partial query, frees its slot and
@@ -132,7 +140,7 @@ not touch them.
 address                  kind  reset        contents
 =======================  ====  ===========  ===================================================
 0x0000 ``ID``            RO    0x56534531   identification
-0x0004 ``PARAMS``        RO    0x00441018   K [7:0], slots [15:8], lanes [19:16], entries [23:20]
+0x0004 ``PARAMS``        RO    0x00441010   K [7:0], slots [15:8], lanes [19:16], entries [23:20]
 0x0008 ``STATUS``        RO    0x00000010   free slots [4:0], loaded and not started [12:8],
                                             busy [16]
 0x0010 + 4e ``IN_USE``   RO    0x00000000   count for entry e [4:0]
@@ -143,11 +151,12 @@ address                  kind  reset        contents
 0x0140 + 0x80e           RW    0x00000000   ``ENABLE`` of entry e, term t in bit t [3:0]
 =======================  ====  ===========  ===================================================
 
-Here e and t run from 0 to 3. A slot is in use from the transfer of its beat 0 until its drain has
-ended, and ``busy`` is set while any slot is in use. A query is loaded once its beat 8 is taken and
-starts when the lanes take it up. ``IN_USE[e]`` counts the loaded queries that select entry e and
-whose drain has not ended. A drain ends when the merge partition has passed the query's K-th record
-to the result drain, which can be a few cycles before that record leaves on ``host_res``.
+Here e and t run from 0 to 3. ``STATUS`` counts a slot as used from the load of its query, once
+beat 8 is taken, until its drain has ended, and ``busy`` is set while any slot is used. A query
+whose beats are still arriving is not counted. A loaded query starts when the lanes take it up.
+``IN_USE[e]`` counts the loaded queries that select entry e and whose drain has not ended. A
+drain ends when the merge partition has passed the query's K-th record to the result drain, which
+can be a few cycles before that record leaves on ``host_res``.
 
 Register port handshake
 -----------------------
@@ -166,8 +175,9 @@ driven at its rising edge.
 
 While both clocks run and both domains are out of reset, ``reg_ack`` rises at most 6 ``reg_clk``
 cycles after ``reg_req`` is first sampled high and falls at most 6 cycles after ``reg_req`` is first
-sampled low. Accesses never overlap, so two accesses to one address take effect in the order of
-their handshakes.
+sampled low. Most of that is the two synchronizers. The access itself takes a few core cycles,
+well within the bound. Accesses never overlap, so two accesses to one address take effect in the
+order of their handshakes.
 
 Resets
 ------

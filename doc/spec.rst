@@ -19,7 +19,7 @@ Parameters
 ============  =====  ==========================================================
 name          value  meaning
 ============  =====  ==========================================================
-K             24     depth of both sorted lists, results per query, 16 to 32
+K             16     depth of both sorted lists, results per query (16 to 32)
 LANES         4      lanes, one shard each
 DIM           128    int8 dimensions per vector, 8 beats of 16
 SLOTS         16     queued queries, 4 query-store words each
@@ -57,8 +57,8 @@ Lane partition
 The lane is a pipeline of the following units, in data flow order.
 
 Header intake
-  Headers enter through the port register into a header FIFO of at least 6 entries, whose ready
-  means room for 4 more. A skid register behind it decodes ID, attributes, bound, last and no line.
+  Headers enter through the port register into a header FIFO of 8 entries, whose ready means
+  room for 4 more. A skid register behind it decodes ID, attributes, bound, last and no line.
   A header with no line set goes no further, but its last bit counts. Headers that follow the last
   header of a query stay in the FIFO until the next start. The intake stops when the ID queue is
   full.
@@ -103,10 +103,10 @@ Lane list
   full. The start clears it.
 
 Candidate output and end marker
-  A line that enters the lane list goes into a candidate FIFO that feeds ``cand_*`` under the
-  partition port rule. When that FIFO lacks room for one more line the MAC array pauses. Once the
-  last header has passed the bound check, and the ID queue, the MAC array and the candidate FIFO
-  are empty, the lane sends an end marker for the slot and pulses ``done_valid``.
+  A line that enters the lane list goes into a 4-entry candidate FIFO that feeds ``cand_*`` under
+  the partition port rule. When that FIFO lacks room for one more line the MAC array pauses. Once
+  the last header has passed the bound check, and the ID queue, the MAC array and the candidate
+  FIFO are empty, the lane sends an end marker for the slot and pulses ``done_valid``.
 
 Merge partition
 ---------------
@@ -116,10 +116,11 @@ Candidate FIFOs
   for 4 more.
 
 Round-robin arbiter
-  Takes one FIFO head per cycle. An end marker is counted and not inserted. Once a lane's end marker
-  has been taken, that lane's FIFO is not served until the drain of the slot has ended and the list
-  is cleared. Without this rule a long host stall that keeps a drain pending would let the next
-  query's candidates enter the current list.
+  Takes one FIFO head per cycle into its insert register. It grants from the FIFOs' registered
+  head flags, which keeps the FIFO counts out of the grant path. An end marker is counted and not
+  inserted. Once a lane's end marker has been taken, that lane's FIFO is not served until the
+  drain of the slot has ended and the list is cleared. Without this rule a long host stall that
+  keeps a drain pending would let the next query's candidates enter the current list.
 
 Global list
   ``vse_sorted_list`` with K entries, one insert per cycle, never an insert and a pop in one cycle.
@@ -137,35 +138,50 @@ Top
 ---
 
 Lane channel slices
-  Each memory channel of each lane has a register slice in the south strip. The header and beat
-  slices are 2-entry skid buffers toward the pins and registered toward the lane. The request slice
-  is a FIFO of at least 6 entries. Each slice holds its outward ready low while in reset.
+  Each memory channel of each lane has a register slice in the south strip. The lane buffers its
+  own header and beat traffic, so the header and beat slices are one data register stage each,
+  clock gated on a transfer. Their ready toward the memory controller is the lane's ready
+  registered once. The request slice registers the lane's request and feeds a 6-entry FIFO with a
+  registered output toward the pins. Each slice holds its outward ready low while in reset.
 
 Query loader
-  Frames queries by ``host_qry_first``, packs beats 1 to 8 into 4 words and issues one QWRITE per
-  2 cycles. It records the slot's tag and predicate entry. A query takes a free slot with beat 0 and
-  is loaded after beat 8.
+  A 2-entry input buffer with a registered ready takes ``host_qry``. The loader frames queries by
+  ``host_qry_first``, packs beats 1 to 8 into 4 words and issues one QWRITE per 2 cycles. It
+  records the slot's tag and predicate entry. A query is loaded after beat 8.
+
+  A slot is reserved when beat 0 passes the pin, because ready is registered and a beat 0 can
+  arrive one cycle after the last free slot was taken. The loader sees the pin through a register
+  to keep the 515 ps input budget. It therefore counts the beat of the current cycle as a possible
+  beat 0, which with one slot left makes ready fall at the times that the interface document
+  states.
 
 Sequencer
   Starts the next loaded slot once every lane has reported done for the slot before. The register
-  file in the east region reads the selected entry and sends it west in three parts, one per cycle,
-  with one register stage in the channel. The sequencer sends them as PRED parts 0 to 2 and then
-  START. A slot is freed when the merge partition reports it drained.
+  file in the east region selects the entry's three parts one at a time into a register, and the
+  ``qbus`` driver in the west region registers each again and sends it as PRED parts 0 to 2,
+  followed by START. A slot is freed when the merge partition reports it drained.
 
 Threshold relay
   One register stage from the merge partition's ``thr_*`` to all four lanes.
 
 Result drain
-  A FIFO of at least 6 entries takes ``res_*``, attaches the slot's tag and feeds a skid register
-  on ``host_res``.
+  The ``res_*`` inputs are registered at the partition pins, and the slot's tag is attached as a
+  record enters a 7-entry FIFO, because the slot may be loaded again before the host takes the
+  record. The FIFO's output register drives ``host_res``. One entry beyond the 6 that the port
+  rule needs keeps ``res_ready`` high while records flow at one per cycle.
 
 Register port
   The ``reg_clk`` side registers the request and its fields at the same edge and keeps them until
   the ack. The core side synchronizes the request through ``vse_sync``, carries out the access on
   the register file (predicate table, in-use counts, status) and raises its ack, which is
-  synchronized back. The ``reg_clk`` side captures the read data when the synchronized ack rises.
-  The fields are stable while the request is seen, so they cross without synchronizers. The
-  register side's reset clears only the request and the handshake state, never the fields.
+  synchronized back. The register file takes a read in three core cycles. It registers the
+  decoded table select, then the selected table word, and then the read data, in which the other
+  registers join the table word. The predicate parts share the table select, and a part request
+  that meets a read waits one cycle. The core's ack rises with the read data, well within the ack
+  bound of the interface document. The ``reg_clk`` side captures the read data when the
+  synchronized ack rises. The fields are stable while the request is seen, so they cross
+  without synchronizers. The register side's reset clears only the request and the handshake
+  state, never the fields.
 
 Threshold latency
 -----------------
@@ -176,18 +192,26 @@ bound check using the new threshold. We use 5, which leaves 1 stage for timing.
 =====  ==============================================================================
 cycle  stage
 =====  ==============================================================================
-0      the arbiter takes a candidate and the global list compares it
+0      the global list takes the insert from the arbiter's register and compares it
 1      the list holds the new entry and its K-th score
 2      the merge threshold register drives ``thr_*`` at the merge pins
 3      the top's relay register drives ``thr_*`` at the lane pins
 4      the lane's input register holds it
-5      the lane's copy of the merge threshold holds it, and the bound check compares against it
+5      the lane's copy of the merge threshold, loaded only for the current slot, holds it,
+       and the bound check compares against it
 =====  ==============================================================================
 
-Each level asserts its share: 2 cycles in the merge partition, 1 in the relay, and 2 in the lane,
-where an update at the pin in cycle c is used by the bound check in cycle c + 2. The slot check
-sits between the input register and the copy, so the compare sees a registered threshold. The testbench
-checks the whole path from the ports on each update.
+The arbiter pops the candidate from its FIFO one cycle before cycle 0, so counted from the pop the
+path takes 6 cycles, the limit. The slot check sits between the input register and the copy, so
+the compare sees a registered threshold.
+
+The RTL asserts each level's share: 2 cycles in the merge partition, 1 in the relay, and 2 in the
+lane, where an update at the pin in cycle c is in the copy in cycle c + 2. Sign-off's bench build
+passes no ``--assert`` to Verilator, but Verilator 5.046 keeps the assertions without it, and the
+model it builds holds every assertion of the RTL. Every bench run therefore checks them, and a
+failed assertion fails the run. The insert time is not visible at the ports, so the bench also
+checks the consequence from the ports (run ``test=threshold``): a header whose bound is below an
+established threshold never causes a vector request.
 
 Throughput
 ----------
@@ -220,8 +244,8 @@ clock        func      shift   domain
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` is a buffered static
 net held by case analysis in each mode, and it is never registered at a partition port.
 
-ASAP7 scan flops have no asynchronous reset, so every flop outside the reset synchronizers has a
-synchronous reset. The core reset pipeline is:
+ASAP7 scan flops have no asynchronous reset, so every flop outside the reset synchronizers that
+is reset at all has a synchronous reset. The core reset pipeline is:
 
 1. ``vse_reset_sync``, two flops with asynchronous assertion and synchronous release, not scanned,
 2. two plain flops, so that assertion is synchronous for everything after them,
@@ -241,74 +265,127 @@ Scan and clock gates
 
 There are 8 chains, and none crosses a clock domain: chains 0 to 3 in lanes 0 to 3, chain 4 in the
 merge partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain.
-The RTL declares the scan ports and ties ``scan_out`` low, and the flow stitches the chains.
+The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps every flop but the
+synchronizers' for an SDFH scan flop of the same drive at the floorplan
+(``flow/scripts/scan_swap.tcl``), and stitches the chains by location after global placement
+(``flow/scripts/scan_stitch.tcl``). Each chain takes the flops of one clock in nearest-neighbour
+order from its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin. The top splits
+its core flops at the median x into chain 5 (west) and chain 6 (east). SDFH has an inverted output
+only, so a chain inverts at every flop. The synchronizer flops (8 at the top, none in the
+partitions) stay plain.
 
 Clock gates (``vse_clock_gate``, an ``ICGx1_ASAP7_75t_R`` behind a wrapper) take ``scan_en`` as
-their test enable. They gate register banks that load rarely: the lane's predicate copy, the
-query-store write buffer, the ID queue entries, both sorted lists, the merge FIFOs, the predicate
-table and the slot tables.
+their test enable. They gate the wide registers that load rarely or only on a transfer:
+
+- in the lane, the header FIFO entries, the ID queue entries, the two halves of the predicate
+  copy, the query-store write buffer and its hold register,
+- in the merge partition, the candidate FIFO entries,
+- in the top, the header and beat slice registers, the entries and output registers of the request
+  and result FIFOs, every predicate table word, the register read data, the predicate part
+  register and the ``qbus`` data register.
 
 Floorplan
 ---------
 
-The sizes below are the plan's first estimate. They are derived from the cell estimates and the
-macro sizes, and will be derived again from the first synthesis. The floorplan script snaps them to
-the 0.27 um rows and 0.054 um sites.
+The engine is a rectangle near 2:1, long side east-west. The four lanes stand in a row along the
+south edge above an 8.64 um strip that holds the top's channel slices, and the merge partition is
+centred north of them. The query loader and sequencer belong west of the merge partition, beside
+the ``host_qry`` pins, and the register port with the predicate table and the result drain east
+of it. The top's floorplan holds each lane's channel slices in the strip under that lane. Fences
+for the regions beside the merge partition were tried and dropped, because global placement then
+diverged and legalization moved cells up to 76 um.
 
-=========================  ================  =======================================================
-object                     size (um)         place
-=========================  ================  =======================================================
-die                        296 x 162         near 2:1, long side east-west
-lane, 4 times              66 x 114          row along the south edge, 8 um channels between
-south strip                296 x 8           top's register slices, below the lanes
-merge                      166 x 28          centred north of the lanes, 8 um channel
-top regions                65 x 28 each      west (loader, sequencer) and east (register port,
-                                             predicate table, result drain) of the merge
-``fakeram7_64x256``        33.25 x 46.8      lane north-west corner, mirrored, pins east
-``fakeregfile_128x64``     8.36 x 33.6       lane south-west and south-east corners, pins inward
-=========================  ================  =======================================================
+Each level's size comes from its synthesized cell area, before the scan swap:
 
-The width is 4 lanes of 66 plus 3 channels of 8 and 4 um at each edge, 296 um. The height is the
-8 um strip, the 114 um lanes, the 8 um channel, the 28 um merge and 4 um at the north edge, 162 um.
-The two top regions and the merge fill the width (65 + 166 + 65).
+- Lane: core area = cell area / 52% + macro area. The height is the square root of core area
+  times 1.73 (the plan's 114 by 66 um), on the 2.16 um grid of rows and M4 tracks so that the
+  query store is flush with the north edge with its pins on track. The width is core area over the
+  core height, on the 0.054 um site grid. The core stays one 0.27 um row inside the north and south
+  edges.
+- Merge: core area = cell area / 50%. The core height is the square root of core area over 5.9
+  (the plan's 166 by 28 um), in whole rows, and the width is core area over that height.
+- Top: the lane pitch is the lane width plus 8 um, rounded up to 0.432 um (the grid of M5 tracks
+  and sites). The die is three lane pitches and one lane wide, with 4.32 um at each edge, rounded
+  up to 0.432 um. The merge's origin stands a whole number of 2.88 um M6 strap pitches above the
+  lanes', with at least 8 um of channel between them, so that the top's M8 straps lie over both
+  partitions' M6 straps. The die height adds the merge and a 4.32 um north margin, rounded up to
+  0.54 um.
 
-Utilization is standard-cell area over core area less macro area, at the floorplan, from the
-synthesized netlist. A lane's core is 7,524 um2 and its macros take 1,556 + 2 x 281 = 2,118 um2,
-so 5,406 um2 are left. At 52% that holds 2,811 um2 of cells, 0.128 um2 for each of the 22,000
-estimated cells. The merge partition has 4,648 um2 without macros, and at 50% it holds 2,324 um2,
-0.122 um2 a cell for 19,000 cells.
+Utilization is standard-cell area over core area less macro area, at the floorplan. The figures
+below come from the placement run of the current commit (``reports/place_summary.rpt``,
+``logs/2_floorplan.log`` and ``scan_chains.txt`` under ``build/<level>/``) and from
+``build/<level>/1_synth.stat``. They will change with each placement.
 
-Inside a lane the MAC array stands between the two beat FIFO macros, south of the query store's
-pin edge, where the 128-bit beat from the south and the 256-bit query word from the north meet. The
-lane list sits east of the MAC array in the middle band. The north-east corner (32.75 x 46.8 um)
-keeps only the 362 north port registers, the 262-bit write buffer and the 128-bit hold register,
-752 scan flops of 0.36 um2, about 18% of the corner. Header intake and fetch are at the south.
+==================================  ===================  ===================  ===================
+figure                              ``vse_lane``         ``vse_merge``        ``vse``
+==================================  ===================  ===================  ===================
+cell area of the netlist (um2)      4,044.7              2,318.0              2,676.9
+macro area (um2)                    2,117.9              0                    44,483.4
+core area (um2)                     9,899.0              4,635.4              61,265.4
+die (um)                            75.438 x 131.760     165.078 x 28.620     335.664 x 183.060
+utilization, netlist                52.0%                50.0%                16.0%
+utilization, with scan flops        57.2%                55.3%                18.7%
+utilization, placed                 58.9%                56.3%                20.5%
+placed cells                        31,152               16,992               18,132
+scan chain flops                    5,575                3,397                3,082, 3,083, 137
+channels (um)                                                                 8.37 between lanes,
+                                                                              9.36 below the merge
+regions beside the merge (um)                                                 83.8 x 41.3 west,
+                                                                              84.1 x 41.3 east
+==================================  ===================  ===================  ===================
 
-Each lane's memory pins, 294 of them, are on the die's south edge inside the lane's x span. The
-host and register pins leave the north edge and ``clk`` enters at its middle. The merge's candidate
-inputs lie on its south edge, each as close as it can be to its lane. For an outer lane that is up
-to about 60 um east or west of the lane's pins, and the top buffers the bus in the channel.
+The top's macro area is that of the four lanes and the merge partition. All three levels were
+placed from the netlists of the current RTL.
 
-Partitions route M1 to M6 and the top M1 to M7, with M8 and M9 for power. Every third M6 track
-(0.064 um pitch) over both partitions is left open for the top's east-west buses. Over a lane that
-gives 593 tracks, of which ``qbus`` (265 bits) and ``thr_*`` (29) take half. The top crosses the
-partitions north-south on M7. Channels are 8 um, within the 12 um limit. The flow's tap insertion
-skips rows as short as those in the channels, so the floorplan script places their taps, and the
-channels can hold clock and repeater buffers.
+Inside a lane the query store (33.25 x 46.8 um) stands at the north-west corner, flush with both
+edges and mirrored so that its pins face east. The two beat FIFO halves (8.36 x 33.6 um each)
+stand at the south-west and south-east corners, flush with the edges, pins facing inward. The MAC
+array is meant to sit between them, south of the query store's pin edge, where the 128-bit beat
+from the south and the 256-bit query word from the north meet, and the lane list east of it in
+the middle band. The north-east corner (42.19 x 46.8 um) is left to the 362 north port
+registers, the 262-bit write buffer and the 256-bit hold register. Beside each SRAM pin edge a
+soft blockage keeps global placement out of a strip sized for five buffers on every SRAM input at
+60% fill, for the hold repair of those pins: 3.46 um beside the query store (264 inputs) and
+2.65 um beside each beat FIFO half (144 inputs). Rows are cut 1.08 um around every macro.
+
+Each lane's memory pins, 294 of them, are on the south edge between its beat FIFO halves, and at
+the top on the die's south edge inside that lane's x span. The lane's north ports leave its north
+edge east of the query store. The merge's candidate inputs lie on its south edge in a 24 um group
+centred under each lane, clamped to the ends for the outer lanes, and the top buffers those buses
+in the channel. The threshold leaves the middle of its south edge, and results go north. At the top
+``host_qry`` leaves the north edge west of the merge, ``host_res`` and the register port east of
+it, and ``clk`` enters at its middle.
+
+Partitions route signals up to M6 and the top up to M7, with M8 and M9 for power. Every third M6
+track (0.064 um pitch) over both partitions is left open for the top's east-west buses, by track
+patterns on only two tracks of every three. Over a lane that leaves about 686 tracks, of which
+``qbus`` (265 bits) and ``thr_*`` (29) need fewer than half. The top crosses the partitions
+north-south on M7. Tap cells are placed by ``tapcell`` at 25 um, and the floorplan script adds
+taps to any row that it leaves without one in reach, such as the short rows of the channels. It
+added none in the first floorplans.
 
 Power grid
 ----------
 
-Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. An M6 strap must
-fit between two reserved tracks, so it is at most two tracks wide and there are many of them. The
-lane's M5 straps cross the SRAMs' M4 supply pins. The top has M8 and M9 straps over the whole die,
-its M8 straps over the partitions' M6 straps, joined through M7 landing pads.
+Partitions have M1 and M2 rails on every row and M5 straps 0.12 um wide, a VDD and VSS pair every
+4.32 um. Their M6 straps are one track wide, a VDD and a VSS strap on the two free tracks of one
+group of three every 2.88 um, and they are the partition's supply pins. The script draws these
+straps and their V5 cuts itself, because the grid generator cannot fit a cut into a strap of
+minimum width. That gives 45 VDD and 46 VSS straps over a lane and 9 and 10 over the merge
+partition (``logs/3_pdn.log``). The lane's M5 straps cross the SRAMs' M4 supply pins.
+
+The top has M1 and M2 rails and M5 straps of the same kind for its own cells, and M8 and M9 straps
+1.6 um wide, each net every 11.52 um, over the whole die. Its supply pins are on M9. The M8 straps
+lie on the partitions' M6 supply straps and join them through short M7 landing pads on M7 tracks,
+one V6 and one V7 cut each, every 2.88 um along each covered pin (1,364 on VDD and 1,260 on VSS).
+A single M7 bar the length of a partition would cross the M7 tracks of the top's north-south buses.
 
 Static IR drop is limited to 3% per rail, shared as 1.0% inside each partition and 2.0% in the top,
-because the drops add. Each ``fakeram7_64x256`` draws 3 mW and each ``fakeregfile_128x64`` 2 mW. The
-top's sign-off configuration gives each partition instance its power as macro power, taken from the
-partition's own workload power including its SRAMs, so that the top's drop carries the current of
-the lanes and the merge partition.
+because the drops add. Each ``fakeram7_64x256`` draws 3 mW and each ``fakeregfile_128x64`` 2 mW
+(``signoff/vse_lane.limits.toml``). At the top, sign-off takes each hardened partition's power
+from that partition's own run by default, so the top's drop carries the current of the lanes and
+the merge partition and ``signoff/vse.toml`` needs no macro power of its own. No drop has been
+computed yet, since there is no routed database.
 
 Timing
 ------
@@ -320,24 +397,36 @@ uncertainty and 5 ps hold uncertainty. The transition limit is 150 ps on data an
 path                outside   inside    note
 ==================  ========  ========  ==============================================
 memory controller   375 ps    534 ps    pin to slice register, and back
-host fabric         515 ps    394 ps    pin to loader, drain or skid register
+host fabric         515 ps    394 ps    pin to loader or result drain register
 register port       9 ns      11 ns     of the 20 ns ``reg_clk`` period
-partition pin       none      281 ps    30% of the period, pin to flop, each partition
+partition pin       656 ps    281 ps    30% of the period inside, pin to flop
 top wire            375 ps    none      40% left between two partitions, no top flop
 ==================  ========  ========  ==============================================
 
 At the top ports the inside budget is the period less the outside delay and the 28 ps setup
 uncertainty. Budgets count from the mean clock arrival at the port registers. For hold, each
-partition's SDC sets a minimum input delay that leaves the outside at least 25 ps, and the partition
-repairs the rest inside. These paths are short, and the top's view of a partition is 20 to 40 ps off
-flat timing. Flat timing of the whole hierarchy, in all corners, is the reference for paths that
-cross a partition edge. Partition views are written one corner per session, from an SDC without a
-driving cell on the clock, and the top's clock tree is balanced against flat arrivals.
+partition's SDC credits the outside with 25 ps at its inputs and gives it 25 ps at its outputs,
+and the partition repairs the rest inside. These paths are short, and the top's view of a
+partition is 20 to 40 ps off flat timing. Flat timing of the whole hierarchy, in all corners, is
+the reference for paths that cross a partition edge. Partition views are written one corner per
+session, from an SDC without a driving cell on the clock, and the top's clock tree is balanced
+against flat arrivals.
+
+Each SDC takes its mode from ``SIGNOFF_MODE``, else ``SDC_MODE``, else the flow's own mode. In
+the ``func`` and ``shift`` modes ``scan_en`` is held by case analysis, so its budget is never
+timed. The flow's mode leaves it free and times its tree from a zero input delay, only so that
+repair buffers it. The crossings between ``clk`` and ``reg_clk`` are the register port's request
+and acknowledge, which enter two-flop synchronizers, and operation and read data held stable until
+the synchronized strobe captures them. The clocks form asynchronous groups with ``-allow_paths``,
+and every path between them is bounded by ``set_max_delay -ignore_clock_latency`` to one core
+cycle, with hold cut by ``set_false_path -hold``. The reset inputs are bounded the same way into
+their synchronizers.
 
 Each SRAM clock pin (25 fF) is driven by a separate clock buffer. The SRAM inputs need about 50 ps
 of hold, which we meet by clocking each SRAM early from the register tree, not with delay chains.
-Synthesis maps to RVT first, with LVT and SLVT for repair, and a flow script keeps SLVT at or below
-28% of cells on each level.
+Synthesis maps to RVT, with LVT and SLVT for repair, and the flow keeps SLVT at or below 28% of
+cells on each level. No clock tree or routed database has been built yet, and the hold-buffer
+check and flat timing have not been run.
 
 Stepping B
 ----------
@@ -352,19 +441,30 @@ hold and slew margins of A's repair.
 Cell counts and K
 -----------------
 
-The figures below are the plan's estimates. None is measured yet. The first synthesis fills in the
-measured column, and the sizes above are derived again from it. K can move between 16 and 32 then,
-which changes each sorted list by 57 flops and one comparator per entry.
+The plan estimated 22,000 cells per lane, 19,000 for the merge partition and 10,000 of the top's
+own, 117,000 in all. The first synthesis at K = 24 counted 34,921, 24,021 and 34,675, about
+198,000 (``runs/01_first_synthesis.rst``). Most of the excess was in the sorted lists, where a
+lane entry costs about 594 cells and a merge entry about 733, and in the top's buffering. We set
+K = 16, the end of the accepted range nearest the plan (commit dbef0a5), and cut the top's header
+and beat slices to one register stage with clock-gated FIFO and table words (commit ba2ba7c).
 
-=====================================  ==========  ================
-figure                                 estimate    first synthesis
-=====================================  ==========  ================
-``vse_lane`` cells, each               22,000      not yet measured
-``vse_merge`` cells                    19,000      not yet measured
-``vse`` cells of its own               10,000      not yet measured
-engine placed cells                    117,000     not yet measured
-lane list flops at K = 24              1,368       not yet measured
-global list flops at K = 24            1,368       not yet measured
-lane cell area at 52% (um2)            2,811       not yet measured
-merge cell area at 50% (um2)           2,324       not yet measured
-=====================================  ==========  ================
+The counts below are all standard cells before the scan swap, from ``build/<level>/1_synth.stat``
+of the current RTL (commit d948d78). The ceilings are those of ``signoff/<level>.limits.toml``.
+
+=====================================  ==========  ============  ========
+figure                                 estimate    K = 16 now    ceiling
+=====================================  ==========  ============  ========
+``vse_lane`` cells, each               22,000      30,157        44,000
+``vse_merge`` cells                    19,000      17,072        38,000
+``vse`` cells of its own               10,000      15,581        20,000
+engine cells                           117,000     153,281
+lane list flops (16 x 57)                          912
+global list flops (16 x 57)                        912
+lane cell area (um2)                   2,811       4,044.7
+merge cell area (um2)                  2,324       2,318.0
+=====================================  ==========  ============  ========
+
+The engine stays about 31% above the plan. The lane's largest units are its sorted list (9,466
+cells), the MAC array (6,827), the header intake (2,719), the adder tree (2,258) and the ID queue
+(2,168). At the top the register file (4,968) and the five port FIFOs (2,835) lead. Each entry
+of K moves a sorted list by 57 flops and one comparator.
