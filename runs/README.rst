@@ -1,0 +1,35 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS with 5% OCV and 28 ps of
+uncertainty; before the clock tree they use ideal clocks, and hold is at FF. Overflow is the
+placement-stage global route estimate. Area is placed standard-cell area without fill, taps or
+macros. A dash marks a figure that the run did not produce.
+
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold      DRC  area (um2)
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+01     0e7ab97     vse_lane   synthesis    34,921  -           -            -         -    -
+01     dbef0a5     vse_lane   synthesis    30,157  +56.2 (1)   0            -         -    4,044.7
+02     ab42c76*    vse_lane   placement    31,039  -36.1       -3,175.4     -         -    4,585.6
+02     ab42c76*    vse_merge  placement    18,445  -133.8 (2)  -19,036.4    -         -    2,700.0
+02     ab42c76*    vse        placement    19,092  -396.2 (2)  -805,368.7   -         -    3,511.7
+03     7728bc3     vse_lane   placement    31,152  +3.0        0            -3.0      -    4,581.2
+03     7728bc3     vse_merge  placement    16,992  +5.5        0            +17.2     -    2,609.5
+03     7728bc3     vse        placement    18,132  -3.6 (3)    -53.4        -8.1      -    3,420.5
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+
+(1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
+worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
+on functional paths.
+
+Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111.
+
+Records
+-------
+
+- ``01_first_synthesis.rst``: cell counts, the choice of K = 16 and the top's reduction.
+- ``02_first_placement.rst``: the first placement of every level.
+- ``03_placement_closure.rst``: the top's congestion cause, and placement timing met.
+
+Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.
