@@ -182,6 +182,33 @@ module vse_tb;
     end
   end
 
+  // LAST QUERY BEAT
+  // Beats taken since the last beat 0, and the cycles that beat 8 waited at the port
+  int beats_of_query;
+  int last_beat_wait;
+  int last_beat_wait_max;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beats_of_query = 0;
+      last_beat_wait = 0;
+    end else begin
+      if (host_qry_valid && !host_qry_first && beats_of_query == 8) begin
+        if (host_qry_ready) begin
+          if (last_beat_wait > last_beat_wait_max) begin
+            last_beat_wait_max = last_beat_wait;
+          end
+          last_beat_wait = 0;
+        end else begin
+          last_beat_wait++;
+        end
+      end
+      if (host_qry_valid && host_qry_ready) begin
+        beats_of_query = host_qry_first ? 1 : beats_of_query + 1;
+      end
+    end
+  end
+
   // RESULT SINK
   bit          res_hold;
   int          res_stall;
@@ -268,6 +295,28 @@ module vse_tb;
     end
   endfunction
 
+  // Checks a record of a query whose entry was rewritten while the query waited in the host
+  // fabric: the records must be exactly those of the new words or exactly those of the old ones.
+  bit either_new;
+  bit either_old;
+
+  function automatic void either_record(int job, int index, logic [63:0] record);
+    if (index == 0) begin
+      either_new = 1'b1;
+      either_old = 1'b1;
+    end
+    if ((either_new || either_old) && record !== expected_record(job, index)
+        && record !== alternative_record(job, index)) begin
+      fail($sformatf("query %0d record %0d: expected %h (new words) or %h (old words), seen %h", job, index,
+                     expected_record(job, index), alternative_record(job, index), record));
+    end
+    either_new &= record === expected_record(job, index);
+    either_old &= record === alternative_record(job, index);
+    if (index == k - 1 && (either_new || either_old)) begin
+      $display("query %0d: records are those of the %s words", job, either_new ? "new" : "old");
+    end
+  endfunction
+
   function automatic void record_taken(logic [63:0] record);
     int job;
     records_taken++;
@@ -285,12 +334,18 @@ module vse_tb;
     previous_record_cycle = cycle;
     if (job_weak(job)) begin
       weak_record(job, result_index, record);
+    end else if (job_either(job)) begin
+      either_record(job, result_index, record);
     end else if (record !== expected_record(job, result_index)) begin
       fail($sformatf("query %0d record %0d: expected %h, seen %h", job, result_index,
                      expected_record(job, result_index), record));
     end
     result_index++;
     if (result_index == k) begin
+      g_lane[0].u_memory.job_finished(job);
+      g_lane[1].u_memory.job_finished(job);
+      g_lane[2].u_memory.job_finished(job);
+      g_lane[3].u_memory.job_finished(job);
       last_record_cycle[job] = cycle;
       void'(result_jobs.pop_front());
       result_index = 0;
@@ -584,6 +639,27 @@ module vse_tb;
     push_headers(job);
   endtask
 
+  // One beat at a time, 1 to 3 idle cycles after each of beats 0 to 6 and the pause after beat 7
+  task automatic send_gapped(int job, int pause);
+    int taken;
+    int waited;
+    push_headers(job);
+    for (int b = 0; b < 9; b++) begin
+      taken = beats_taken;
+      push_beats(job, b, 1, b == 8);
+      waited = 0;
+      while (beats_taken == taken && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (beats_taken == taken) begin
+        fail($sformatf("query %0d: beat %0d not taken within %0d cycles", job, b, waited));
+        end_run();
+      end
+      wait_cycles(b < 7 ? 1 + b % 3 : b == 7 ? pause : 0);
+    end
+  endtask
+
   // RESETS
   logic [31:0] table_image [4][17];   // predicate table as written
 
@@ -817,6 +893,8 @@ module vse_tb;
   // Holding the last header of a query on lane 0 keeps that query and every later one from
   // ending their drains, which makes the counts exact when read.
   task automatic run_predicate();
+    int fill;
+    int rewritten;
     set_memory(0, 0, 0, 40);
     write_entry(1, 0);
     write_entry(2, 1);
@@ -859,6 +937,35 @@ module vse_tb;
     reg_expect(16'h0008, status_word(16, 0, 1'b0));
     reg_expect(entry_address(0, 1), table_image[0][1]);
     reg_expect(entry_address(3, 2), table_image[3][2]);
+
+    // one term at a time, each entry rewritten at count zero
+    for (int job = 8; job < job_count - 17; job++) begin
+      write_entry(int'(job_entry(job)), job_pred(job));
+      send_query(job);
+      wait_done(job + 1, 6000);
+    end
+
+    // entry 0 rewritten against the rule while its query waits in the host fabric behind 16
+    // queries of entry 1 that fill every slot. The old and new words differ in one register
+    // word, so the old words, the new ones or a mix is one of two exact results.
+    fill = job_count - 17;
+    rewritten = job_count - 1;
+    write_entry(1, job_pred(fill));
+    write_entry(0, job_alternative(rewritten));
+    hold_job[0] = fill;
+    for (int job = fill; job < rewritten; job++) begin
+      send_query(job);
+    end
+    wait_loaded(rewritten, 4000);
+    send_query(rewritten);
+    wait_cycles(100);
+    expect_in_use(0, 16, 0, 0);
+    write_entry(0, job_pred(rewritten));
+    if (query_start_cycle[rewritten] != 0 || loaded_count != rewritten) begin
+      fail("the query of entry 0 was taken while every slot was in use");
+    end
+    hold_job[0] = -1;
+    wait_done(job_count, 20000);
   endtask
 
   // RUN: CORE RESET ALONE
@@ -1020,7 +1127,7 @@ module vse_tb;
     wait_done(job_count, 20000);
   endtask
 
-  // RUN: TIES, FEW PASSING LINES, EMPTY SHARDS
+  // RUN: TIES, FEW PASSING LINES, EMPTY SHARDS, LIST KEYS
   task automatic run_ties();
     set_memory(0, 0, 0, 20);
     res_always_ready = 1'b1;
@@ -1028,13 +1135,17 @@ module vse_tb;
     for (int job = 0; job < job_count; job++) begin
       send_query(job);
     end
-    wait_done(job_count, 10000);
+    wait_done(job_count, 60000);
   endtask
 
   // RUN: ALL SLOTS IN USE
   // Lane 0 holds the last header of query 0, so no drain can end and all 16 slots stay taken.
+  // While beat 8 of the query in the last free slot is awaited, ready is high every other cycle
+  localparam int LAST_BEAT_WAIT = 1;
+
   task automatic run_full_slots();
     logic [31:0] status;
+    int pauses [4] = '{3, 4, 7, 8};
     set_memory(0, 0, 0, 20);
     hold_job[0] = 0;
     for (int job = 0; job < 16; job++) begin
@@ -1057,6 +1168,33 @@ module vse_tb;
     end
     send_query(17);
     wait_done(18, 10000);
+
+    // the last free slot taken by a query whose beats come with gaps: lane 0 holds the first
+    // of the 15 queries in use, and releases one at a time
+    hold_job[0] = 18;
+    for (int job = 18; job < 33; job++) begin
+      send_query(job);
+    end
+    wait_loaded(33, 4000);
+    for (int index = 0; index < 4; index++) begin
+      reg_read(16'h0008, status);
+      if (status[4:0] != 5'd1) begin
+        fail($sformatf("STATUS %h with 15 slots in use", status));
+      end
+      last_beat_wait_max = 0;
+      send_gapped(33 + index, pauses[index]);
+      wait_loaded(34 + index, 200);
+      $display("query %0d: beat 8 waited %0d cycles at the port after a pause of %0d", 33 + index,
+               last_beat_wait_max, pauses[index]);
+      if (last_beat_wait_max > LAST_BEAT_WAIT) begin
+        fail($sformatf("query %0d: beat 8 waited %0d cycles at the port after a pause of %0d", 33 + index,
+                       last_beat_wait_max, pauses[index]));
+      end
+      hold_job[0] = 19 + index;
+      wait_done(19 + index, 6000);
+    end
+    hold_job[0] = -1;
+    wait_done(37, 10000);
   endtask
 
   // RUN: LONG RESULT STALL
@@ -1103,6 +1241,28 @@ module vse_tb;
       hdr_pause[lane] = 1'b0;
     end
     wait_done(2, 10000);
+
+    // exact thresholds: the held lane starts once the other lanes' lines are all in
+    for (int job = 2; job < job_count; job++) begin
+      int held;
+      int others;
+      int waited;
+      held = job_held(job);
+      others = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        others += lane == held ? 0 : job_lane_count[job][lane];
+      end
+      hdr_pause[held] = 1'b1;
+      send_query(job);
+      waited = 0;
+      while (delivered_cycle[job].size() < others && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(200);
+      hdr_pause[held] = 1'b0;
+      wait_done(job + 1, 6000);
+    end
     $display("threshold: %0d headers taken below an established threshold were skipped", threshold_checked);
     if (threshold_checked < 40) begin
       fail($sformatf("only %0d headers checked against an established threshold", threshold_checked));
@@ -1111,6 +1271,8 @@ module vse_tb;
 
   // RUN: BACKPRESSURE ON EVERY CHANNEL
   task automatic run_backpressure();
+    int job;
+    int waited;
     set_memory(60, 60, 60, 0);
     for (int lane = 0; lane < LANES; lane++) begin
       latency[lane] = 4 + $urandom_range(36);
@@ -1118,10 +1280,43 @@ module vse_tb;
     qry_stall = 60;
     res_stall = 60;
     write_entry(0, 0);
-    for (int job = 0; job < job_count; job++) begin
+    for (int job = 0; job < job_count - 1; job++) begin
       send_query(job);
     end
-    wait_done(job_count, 40000);
+    wait_done(job_count - 1, 40000);
+
+    // lane 0 with 48 survivors: requests held for 400 cycles, then ready one cycle in four.
+    // Every line has the largest bound, so each must be requested exactly once.
+    set_memory(0, 0, 0, 20);
+    qry_stall = 0;
+    res_stall = 0;
+    job = job_count - 1;
+    write_entry(1, 1);
+    vreq_hold[0] = 1'b1;
+    send_query(job);
+    waited = 0;
+    while (header_count[0][job] < 16 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(400);
+    $display("lane 0: %0d headers taken while vreq_ready was held low", header_count[0][job]);
+    if (request_count[0][job] != 0 || !vreq_valid[0]) begin
+      fail($sformatf("lane 0: %0d requests taken, vreq_valid %0b while vreq_ready was held low",
+                     request_count[0][job], vreq_valid[0]));
+    end
+    for (int i = 0; i < 60; i++) begin
+      vreq_hold[0] = 1'b0;
+      wait_cycles(1);
+      vreq_hold[0] = 1'b1;
+      wait_cycles(3);
+    end
+    vreq_hold[0] = 1'b0;
+    wait_done(job_count, 10000);
+    if (request_count[0][job] != job_lane_count[job][0]) begin
+      fail($sformatf("lane 0: %0d vector requests for %0d survivors", request_count[0][job],
+                     job_lane_count[job][0]));
+    end
   endtask
 
   // MAIN
@@ -1164,6 +1359,11 @@ module vse_tb;
     all_pass = 1'b0;
     all_pass_alternative = 1'b0;
     real_records = 0;
+    either_new = 1'b0;
+    either_old = 1'b0;
+    beats_of_query = 0;
+    last_beat_wait = 0;
+    last_beat_wait_max = 0;
     core_low_edges = 0;
     core_high_edges = 0;
     core_was_low = 1'b0;
@@ -1197,6 +1397,7 @@ module vse_tb;
       vreq_pending[lane] = 1'b0;
       vreq_pending_addr[lane] = '0;
       hdr_pause[lane] = 1'b0;
+      vreq_hold[lane] = 1'b0;
       hold_job[lane] = -1;
       score_estimate[lane] = 0;
       header_queue[lane].delete();

@@ -77,6 +77,18 @@ module vse_tb_memory #(
     end
   endfunction
 
+  // QUERY FINISHED
+  // Once the records of a query are in, the lane has requested every line of it that it
+  // will, so the headers left are skips.
+  function automatic void job_finished(int job);
+    while (accepted.size() > 0 && int'(accepted[0].job) == job) begin
+      if (!accepted[0].info[34]) begin
+        header_skipped(accepted[0]);
+      end
+      void'(accepted.pop_front());
+    end
+  endfunction
+
   // VECTOR REQUEST TAKEN
   // Requests follow the header order, so every header before the requested one was skipped.
   function automatic void request_taken(logic [31:0] id);
@@ -179,7 +191,7 @@ module vse_tb_memory #(
       if (vreq_valid && vreq_ready) begin
         request_taken(vreq_addr);
       end
-      vreq_ready <= !stall(vreq_stall[LANE]);
+      vreq_ready <= !vreq_hold[LANE] && !stall(vreq_stall[LANE]);
 
       if (vbeat_valid && vbeat_ready) begin
         beat++;

@@ -6,7 +6,7 @@ package vse_tb_pkg;
   localparam int LANES     = 4;
   localparam int BEATS     = 8;
   localparam int MAX_K     = 32;
-  localparam int MAX_WORDS = 1 << 15;
+  localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_JOBS  = 64;
   localparam int MAX_PREDS = 16;
 
@@ -52,6 +52,7 @@ package vse_tb_pkg;
   int vbeat_stall [LANES];
   int latency [LANES];
   bit hdr_pause [LANES];
+  bit vreq_hold [LANES];
   int hold_job [LANES];
   header_item_t header_queue [LANES][$];
 
@@ -174,12 +175,26 @@ package vse_tb_pkg;
     return case_words[job_at[job]][48];
   endfunction
 
+  // Records must be exactly those of the predicate or exactly those of the alternative
+  function automatic bit job_either(int job);
+    return case_words[job_at[job]][49];
+  endfunction
+
+  // Lane whose headers the run holds back, or -1
+  function automatic int job_held(int job);
+    return int'(case_words[job_at[job]][55:52]) - 1;
+  endfunction
+
   function automatic logic [127:0] query_beat(int job, int beat);
     return case_words[job_at[job] + 1 + beat];
   endfunction
 
   function automatic logic [63:0] expected_record(int job, int index);
     return case_words[job_expect_at[job] + index][63:0];
+  endfunction
+
+  function automatic logic [63:0] alternative_record(int job, int index);
+    return case_words[job_expect_at[job] + k + index][63:0];
   endfunction
 
   function automatic logic [127:0] header_word(int job, int lane, int index);

@@ -12,8 +12,10 @@ CASES = os.path.dirname(os.path.abspath(__file__))
 # CASE FILE
 # One 128-bit word a line. A kind word, kind in [127:120], starts each item: CASE (K, queries,
 # predicates, lines), LINE (ID, then 8 beats), PRED (4 words of mask [63:0] and match [127:64],
-# then the enables), JOB (index, tag, entry, predicate, alternative predicate, weak check, then
-# 9 query beats, 4 LANE items of header and info pairs, and EXPECT with K records) and END.
+# then the enables), JOB (index, tag, entry, predicate, alternative predicate, weak check, held
+# lane plus one, either check, then 9 query beats, 4 LANE items of header and info pairs, and
+# EXPECT with K records, or 2K for an either check: those of the predicate, then those of the
+# alternative) and END.
 # The info word holds the score [23:0] and whether the line passes [32], passes the
 # alternative [33] or is no line [34].
 KIND_CASE = 0x01
@@ -97,12 +99,15 @@ class Case:
         self.predicates.append(value)
         return len(self.predicates) - 1
 
-    def job(self, query, tag, entry, pred, shards, alt=None):
-        """shards: four lists of line dicts; None in a list is a header without a line."""
+    def job(self, query, tag, entry, pred, shards, alt=None, held=None, either=False):
+        """shards: four lists of line dicts; None in a list is a header without a line.
+
+        held: a lane whose headers the run holds back until the other lanes' lines are in.
+        either: the records must be exactly those of pred or exactly those of alt."""
         if len(shards) != model.LANES:
             raise ValueError("a job needs four shards")
         self.jobs.append({"query": query, "tag": tag, "entry": entry, "pred": pred,
-                          "alt": alt, "shards": shards})
+                          "alt": alt, "shards": shards, "held": held, "either": either})
         return len(self.jobs) - 1
 
     # CHECKS OF THE CASE ITSELF
@@ -148,7 +153,11 @@ class Case:
     def expected(self, job):
         shards = [[entry for entry in shard if entry is not None] for shard in job["shards"]]
         results = model.scan_query(job["query"], self.predicates[job["pred"]], shards, model.K)
-        return model.result_records(results, job["tag"])
+        records = model.result_records(results, job["tag"])
+        if job["either"]:
+            results = model.scan_query(job["query"], self.predicates[job["alt"]], shards, model.K)
+            records += model.result_records(results, job["tag"])
+        return records
 
     def write(self):
         words = [kind_word(KIND_CASE, model.K | len(self.jobs) << 16 | len(self.predicates) << 32
@@ -164,9 +173,11 @@ class Case:
         for index, job in enumerate(self.jobs):
             self.check_job(job)
             alt = job["alt"] if job["alt"] is not None else job["pred"]
-            weak = job["alt"] is not None
+            weak = job["alt"] is not None and not job["either"]
+            held = 0 if job["held"] is None else job["held"] + 1
             words.append(kind_word(KIND_JOB, index | job["tag"] << 16 | job["entry"] << 24
-                                   | job["pred"] << 32 | alt << 40 | int(weak) << 48))
+                                   | job["pred"] << 32 | alt << 40 | int(weak) << 48 | held << 52
+                                   | int(job["either"]) << 49))
             beats = model.query_beats(job["query"], job["tag"], job["entry"])
             if self.junk:
                 beats[0] |= self.rng.getrandbits(119) << 9
@@ -206,6 +217,65 @@ def shard_split(rng, lines, lanes=model.LANES):
     for entry in lines:
         shards[rng.randrange(lanes)].append(entry)
     return shards
+
+
+# LINES OF A CHOSEN SCORE
+def tuning_query(rng, low=100):
+    """A query of large elements, with element 0 at 1 so that any score in reach can be met."""
+    query = [rng.choice([-1, 1]) * rng.randint(low, 127) for _ in range(model.DIM)]
+    query[0] = 1
+    return query
+
+
+def vector_with_score(rng, query, target):
+    """A vector whose score against query is exactly target."""
+    order = sorted(range(1, model.DIM), key=lambda d: -abs(query[d]))
+    for _ in range(100):
+        vector = [rng.randint(-8, 8) for _ in range(model.DIM)]
+        residual = target - model.score(query, vector)
+        for d in order:
+            step = round(residual / query[d])
+            value = max(-128, min(127, vector[d] + step))
+            residual -= (value - vector[d]) * query[d]
+            vector[d] = value
+        if -128 <= vector[0] + residual <= 127:
+            vector[0] += residual
+            if model.score(query, vector) != target:
+                raise ValueError("vector_with_score missed its target")
+            return vector
+    raise ValueError(f"no vector scores {target}")
+
+
+def level_keys(rng, group, count, clusters=1):
+    """Scores and IDs whose list keys are equal above a 4-bit group and random at it and below.
+
+    The key is the score, then the inverted ID, so groups 0 to 7 are ID nibbles and groups 8 to
+    13 score nibbles. A compare of two such keys is decided at that group almost every time."""
+    keys = []
+    taken = set()
+    for _ in range(clusters):
+        base_score = rng.randrange(-0x180000, 0x180000)
+        base_id = rng.getrandbits(32)
+        found = 0
+        while found < count // clusters:
+            value = base_score
+            line_id = base_id
+            if group >= 8:
+                bits = 4 * (group - 7)
+                value = model.to_signed(model.to_unsigned(value, model.SCORE_W) & ~((1 << bits) - 1)
+                                        | rng.getrandbits(bits), model.SCORE_W)
+                line_id = rng.getrandbits(32)
+                if not -1600000 <= value <= 1600000:
+                    continue
+            else:
+                bits = 4 * (group + 1)
+                line_id = line_id & ~((1 << bits) - 1) | rng.getrandbits(bits)
+            if line_id in taken or line_id == model.NULL_ID:
+                continue
+            taken.add(line_id)
+            keys.append((value, line_id))
+            found += 1
+    return keys
 
 
 # RUNS
@@ -319,6 +389,49 @@ def case_predicate():
     job(3, third, alt=rewritten)
     job(3, rewritten)
     job(0, zero, count=12)
+
+    # one term alone with a mask in every byte: a near miss in each byte on every lane, and
+    # fewer passing lines than K, so that every decision shows in the records
+    for term in range(4):
+        mask = 0
+        for chunk in range(8):
+            for bit in rng.sample(range(8), rng.randint(1, 3)):
+                mask |= 1 << (8 * chunk + bit)
+        match = mask & rng.getrandbits(64)
+        single = case.pred(predicate([(term, mask, match)]))
+        query = random_vector(rng)
+        shards = []
+        for lane in range(model.LANES):
+            shard = []
+            for chunk in range(8):
+                bits = [bit for bit in range(8 * chunk, 8 * chunk + 8) if mask >> bit & 1]
+                attr = (rng.getrandbits(64) & ~mask | match) ^ 1 << rng.choice(bits)
+                shard.append(case.line(random_vector(rng), attr=attr, query=query))
+            for _ in range(2):
+                shard.append(case.line(random_vector(rng), attr=rng.getrandbits(64) & ~mask | match,
+                                       query=query))
+            rng.shuffle(shard)
+            shards.append(shard)
+        case.job(query, rng.getrandbits(7), term, single, shards)
+
+    # entry 0 rewritten while its query waits for a slot behind 16 queries of entry 1. The old
+    # and new words differ in one register word, so a mix of words is one or the other.
+    everything = case.pred(ALL_PASS)
+    for _ in range(16):
+        query = random_vector(rng)
+        shards = [case.random_lines(rng.randint(0, 3), query) for _ in range(model.LANES)]
+        case.job(query, rng.getrandbits(7), 1, everything, shards)
+    old = case.pred(predicate([(0, 0xFF, 0x5A), (2, 0x300, 0x100)]))
+    new = case.pred(predicate([(0, 0xFF, 0xA5), (2, 0x300, 0x100)]))
+    query = random_vector(rng)
+    shards = []
+    for lane in range(model.LANES):
+        shard = []
+        for _ in range(24):
+            attr = rng.getrandbits(64) & ~0x3FF | rng.choice([0x5A, 0xA5, 0x5A, 0xA5, 0x33])
+            shard.append(case.line(random_vector(rng), attr=attr, query=query))
+        shards.append(shard)
+    case.job(query, rng.getrandbits(7), 0, new, shards, alt=old, either=True)
     return case
 
 
@@ -428,6 +541,28 @@ def case_ties():
         case.line([0] * model.DIM, query=query, slack=0),
     ]
     case.job(query, 0x7F, 0, everything, [extremes[:2], extremes[2:3], extremes[3:], []])
+
+    # list keys decided at one 4-bit group, for every group and lane: the focus lane holds every
+    # line that can be returned, in random order, so that its own list shows in the records
+    for group in range(14):
+        for focus in range(model.LANES):
+            query = tuning_query(rng)
+            if group == 0:
+                keys = level_keys(rng, group, 48, clusters=3)
+            else:
+                keys = level_keys(rng, group, 40)
+            shards = [[] for _ in range(model.LANES)]
+            for value, line_id in keys:
+                vector = vector_with_score(rng, query, value)
+                shards[focus].append(case.line(vector, bound=model.SCORE_MAX, line_id=line_id))
+            rng.shuffle(shards[focus])
+            for lane in range(model.LANES):
+                if lane != focus:
+                    for _ in range(2):
+                        value = -1500000 + rng.randrange(1000)
+                        vector = vector_with_score(rng, query, value)
+                        shards[lane].append(case.line(vector, bound=value))
+            case.job(query, rng.getrandbits(7), 0, everything, shards)
     return case
 
 
@@ -439,6 +574,16 @@ def case_full_slots():
         query = random_vector(rng)
         shards = [case.random_lines(rng.randint(0, 4), query) for _ in range(model.LANES)]
         case.job(query, index, 0, everything, shards)
+
+    # 15 slots in use, then queries whose beats come with gaps into the last free slot
+    for index in range(15):
+        query = random_vector(rng)
+        shards = [case.random_lines(rng.randint(0, 3), query) for _ in range(model.LANES)]
+        case.job(query, 0x20 + index, 0, everything, shards)
+    for index in range(4):
+        query = random_vector(rng)
+        shards = [case.random_lines(rng.randint(4, 12), query) for _ in range(model.LANES)]
+        case.job(query, 0x40 + index, 0, everything, shards)
     return case
 
 
@@ -482,6 +627,27 @@ def case_threshold():
         shards.append([case.line(vector, query=query, slack=rng.randint(0, 100))
                        for vector in vectors[lane - 1:100:3]])
     case.job(query, 0x32, 0, everything, shards)
+
+    # exact thresholds: three lanes make the K-th score exactly target, then the held lane sees
+    # bounds of target less one, which it must skip, and target, which it must fetch. The two
+    # targets are complements, so every threshold bit is seen at 0 and at 1 on every lane.
+    for target in (0x155555, -0x155556):
+        for held in range(model.LANES):
+            query = tuning_query(rng)
+            others = [lane for lane in range(model.LANES) if lane != held]
+            values = [target + 37 * index for index in range(model.K)]
+            values += [target - 4000 - index for index in range(3)]
+            rng.shuffle(values)
+            shards = [[] for _ in range(model.LANES)]
+            for index, value in enumerate(values):
+                shards[others[index % len(others)]].append(
+                    case.line(vector_with_score(rng, query, value), bound=model.SCORE_MAX))
+            for bound in (target - 1, target, target - 1, target):
+                value = bound - 1000 - rng.randrange(500)
+                shards[held].append(case.line(vector_with_score(rng, query, value), bound=bound))
+            last = vector_with_score(rng, query, target - 3000)
+            shards[held].append(case.line(last, bound=model.SCORE_MAX))
+            case.job(query, rng.getrandbits(7), 0, everything, shards, held=held)
     return case
 
 
@@ -498,6 +664,12 @@ def case_backpressure():
             for shard in shards:
                 shard.sort(key=lambda entry: -model.score(query, entry["vector"]))
         case.job(query, rng.getrandbits(7), entry, preds[entry], shards)
+
+    # many survivors on lane 0, for a long vector request stall
+    query = random_vector(rng)
+    shards = [case.random_lines(48, query, bound=model.SCORE_MAX)]
+    shards += [case.random_lines(rng.randint(2, 6), query) for _ in range(model.LANES - 1)]
+    case.job(query, rng.getrandbits(7), 1, preds[1], shards)
     return case
 
 
