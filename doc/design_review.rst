@@ -108,8 +108,10 @@ the covering run has not been made.
      - serious
      - Interface rule: rewrite only after the last record of every query sent with the entry,
        including queries not yet accepted. Queries dropped by a core reset are exempt.
-     - bench run ``test=predicate``, whose host follows the rule
-     - pass
+     - bench run ``test=predicate``: its last phase fills the 16 slots, rewrites the entry at
+       count zero while the query waits on ``host_qry``, and checks that the query used the words
+       standing at its start
+     - pass, the query used the new words
    * - C3
      - An asynchronously asserted ``reg_rst_n`` changes register-side flops at any moment, and with
        them the fields of a write that the core is carrying out.
@@ -124,8 +126,9 @@ the covering run has not been made.
      - serious
      - Ready on partition ports means room for 4 more transfers, and every receiver buffer is sized
        for it.
-     - bench runs ``test=backpressure``, ``test=full_slots`` and ``test=random`` (two seeds)
-     - pass, with exact results and no overflow assertion failed
+     - bench runs ``test=backpressure`` (a lane's ``vreq_ready`` held low for 400 cycles),
+       ``test=full_slots`` and ``test=random`` (two seeds)
+     - pass, with exact results, one request per survivor and no overflow assertion failed
    * - C5
      - The top's IR drop check sees no current for the lanes and the merge partition, so the
        top's 2.0% share is met on the top's own cells alone.
