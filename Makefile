@@ -29,6 +29,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/gate.mk
 include flow/targets.mk
+include flow/checks.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when

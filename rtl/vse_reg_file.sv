@@ -202,7 +202,9 @@ module vse_reg_file
   );
 
   always_ff @(posedge select_clk) begin
-    part_select_q <= part_select;
+    for (int e = 0; e < PRED_ENTRIES; e++) begin
+      part_select_q[e] <= part_select[e];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module vse_result_drain
   logic [SLOT_W-1:0]  res_slot_q;
   logic               res_last_q;
   logic [63:0]        record;
+  logic [63:0]        fifo_data;
 
   // PARTITION PIN INPUTS
   always_ff @(posedge clk) begin
@@ -63,7 +64,10 @@ module vse_result_drain
     .room        (res_ready),
     .out_valid   (host_res_valid),
     .out_ready   (host_res_ready),
-    .out_data    (host_res_data)
+    .out_data    (fifo_data)
   );
+
+  // The FIFO's output register has no reset, so last is held low while no record is valid.
+  assign host_res_data = {fifo_data[63] && host_res_valid, fifo_data[62:0]};
 
 endmodule

@@ -84,3 +84,24 @@ from = ["u_reg_file.access_rdata[*]_reg"]
 to = ["u_reg_port.reg_rdata[*]_reg"]
 gated_by = ["u_reg_port.u_ack_sync.q_reg"]
 reason = "read data held stable while the acknowledge is high; captured on reg_clk on the synchronized acknowledge"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vse_lane_ctrl"
+text = ["default: begin"]
+reason = "the state register holds only the five codes of its enumeration"
+
+[[coverage.exclude]]
+module = "vse_sequencer"
+text = ["default: begin"]
+reason = "the state register holds only the three codes of its enumeration"
+
+[[coverage.exclude]]
+module = "vse_lane_ctrl"
+text = ["if (end_pushed) begin"]
+reason = "the end marker is always pushed in the first FINISH cycle: FINISH follows the last score by two cycles, so no entered line competes, and the MAC array pauses at two waiting candidates, so the candidate FIFO never holds four"
+
+[[coverage.exclude]]
+module = "vse_sorted_list"
+text = ["if (entry_valid[0]) begin"]
+reason = "only the merge drain pops a list, and it pops only a list that is not empty; the lane lists never pop"

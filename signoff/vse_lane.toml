@@ -71,3 +71,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chain after placement; scan_out is tied low in the RTL"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vse_lane_ctrl"
+text = ["default: begin"]
+reason = "the state register holds only the five codes of its enumeration"
+
+[[coverage.exclude]]
+module = "vse_lane_ctrl"
+text = ["if (end_pushed) begin"]
+reason = "the end marker is always pushed in the first FINISH cycle: FINISH follows the last score by two cycles, so no entered line competes, and the MAC array pauses at two waiting candidates, so the candidate FIFO never holds four"

@@ -68,3 +68,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chain after placement; scan_out is tied low in the RTL"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "vse_sorted_list"
+text = ["if (entry_valid[0]) begin"]
+reason = "the drain pops the global list only when it is not empty"

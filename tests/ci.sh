@@ -53,6 +53,7 @@ flow_job=$!
 
 # MODEL, BENCH AND MUTANTS
 run model python3 model/test_vse_model.py
+run xcheck make xcheck
 run model_selftest python3 model/vse_model.py --selftest
 signoff_run bench signoff/vse.toml --only lock,design,bench,mutants -j 4 --out build/signoff/vse.ci
 
@@ -64,11 +65,12 @@ record flow_make "$flow_status"
 if [[ $flow_status -eq 0 ]]; then
   run gate_vse_lane make gate-vse_lane
   run floorplan_vse_lane make check-floorplan-vse_lane
+  run scan_vse_lane make scan-sim-vse_lane
   signoff_run early_vse_lane signoff/vse_lane.toml --early build/vse_lane/5_place.odb
   signoff_run early_vse_merge signoff/vse_merge.toml --early build/vse_merge/1_synth.v
   signoff_run early_vse signoff/vse.toml --early build/vse/1_synth.v
 else
-  for name in gate_vse_lane floorplan_vse_lane early_vse_lane early_vse_merge early_vse; do
+  for name in gate_vse_lane floorplan_vse_lane scan_vse_lane early_vse_lane early_vse_merge early_vse; do
     echo "not run: flow failed" > "build/ci/$name.log"
     record "$name" 1
   done
