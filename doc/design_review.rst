@@ -53,8 +53,9 @@ the covering run has not been made.
        shift.
      - moderate
      - ``scan_en`` is a static buffered net, never registered at a partition port.
-     - scan shift simulation of every chain, final netlists
-     - not run yet
+     - scan shift simulation of every chain (``make scan-sim-<level>``), and the floorplan check's
+       trace of ``scan_en`` from its port through buffers to every SE and partition pin
+     - pass on the placed netlists of every level; final netlists not built yet
    * - R5
      - Top slices leave reset 2 cycles before the partitions and raise ready over logic still in
        reset.

@@ -454,4 +454,51 @@ verdict [expr {$chains > 0 && [llength $broken] == 0}] \
   "$chains scan chains from scan_in to scan_out, $partition_segments through partitions [lrange $broken 0 3]"
 verdict [expr {$scan_flops > 0 && $stitched == $scan_flops}] "every scan flop on a chain ($stitched of $scan_flops)"
 
+# SCAN ENABLE
+# scan_en must reach every scan flop's SE pin and every partition's scan_en pin from the
+# port through buffers alone, so that no flop drives it (a registered enable would shift
+# in the capture cycle).
+set enable_nets {}
+set pending {}
+set enable_port [$block findBTerm scan_en]
+if {$enable_port ne "NULL" && [$enable_port getNet] ne "NULL"} {
+  lappend pending [$enable_port getNet]
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $enable_nets [$net getId]]} {
+    continue
+  }
+  dict set enable_nets [$net getId] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [output_net $inst]
+      if {$next ne ""} {
+        lappend pending $next
+      }
+    }
+  }
+}
+set enable_pins 0
+set stray {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_scan_flop $inst]} {
+    set pin SE
+  } elseif {[$master isBlock] && [$master findMTerm scan_en] ne "NULL"} {
+    set pin scan_en
+  } else {
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  incr enable_pins
+  if {[$iterm getNet] eq "NULL" || ![dict exists $enable_nets [[$iterm getNet] getId]]} {
+    lappend stray "[$inst getName]/$pin"
+  }
+}
+verdict [expr {$enable_pins > 0 && [llength $stray] == 0}] \
+  "scan_en reaches $enable_pins enable pins from its port through buffers alone [lrange $stray 0 3]"
+
 finish
