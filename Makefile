@@ -30,6 +30,7 @@ include flow/pnr.mk
 include flow/gate.mk
 include flow/targets.mk
 include flow/checks.mk
+include flow/backend.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when

@@ -1,0 +1,52 @@
+# CLOCK TREE, ROUTING AND FINISHING
+# Stages per level: 6_cts (tree, SRAM clocks, repair at SS and FF), 7_route
+# (global route with antenna repair, detailed route) and 6_final (fill, final
+# checks, database, netlist, DEF and GDS).
+
+BACKEND_THREADS := 4
+# Each gap is filled with the flavour of its neighbours, so every flavour has fillers.
+FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
+
+backend_env = LEVEL=$(1) \
+  BUILD_DIR=$(BUILD)/$(1) \
+  SDC=flow/constraints/$(1).sdc \
+  THREADS=$(BACKEND_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  PD_LEFS="$(call pnr_lefs,$(1))" \
+  SLOW_LIBS="$(call pnr_libs,$(1),SS)" \
+  FAST_LIBS="$(call pnr_libs,$(1),FF)" \
+  DONT_USE="$(DONT_USE_CELLS)" \
+  FILL_CELLS="$(FILL_CELLS)" \
+  GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(PARTITION_GDS))" \
+  PYTHON=$(PYTHON)
+
+# $(1) level, $(2) script, $(3) log name
+define backend_run
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "openroad $(2) $(1) > $(BUILD)/$(1)/logs/$(3).log"
+	@$(call backend_env,$(1)) $(PIN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl \
+	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# STAGES
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/constraints/%.sdc flow/scripts/cts.tcl
+	$(call backend_run,$*,cts,6_cts)
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/scripts/route.tcl
+	$(call backend_run,$*,route,7_route)
+
+# The final database, netlist, DEF and GDS come from one run.
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds &: \
+    $(BUILD)/%/7_route.odb flow/scripts/finish.tcl
+	$(call backend_run,$*,finish,6_final)
+
+# The top's GDS takes in the partitions' own.
+$(BUILD)/vse/6_final.odb $(BUILD)/vse/6_final.v $(BUILD)/vse/6_final.def $(BUILD)/vse/6_final.gds: $(PARTITION_GDS)
+
+# TARGETS
+.PHONY: $(foreach l,$(LEVELS),cts-$(l) route-$(l) final-$(l))
+$(foreach l,$(LEVELS),$(eval cts-$(l): $(BUILD)/$(l)/6_cts.odb))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/7_route.odb))
+$(foreach l,$(LEVELS),$(eval final-$(l): $(BUILD)/$(l)/6_final.gds))

@@ -1,0 +1,301 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+set_thread_count $::env(THREADS)
+file mkdir $reports
+
+# LIBRARIES AND CONSTRAINTS
+# Setup is repaired at SS and hold at FF, both loaded in this one session.
+suppress_message STA 1212
+define_corners SS FF
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
+read_db $build_dir/5_place.odb
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS AND LAYERS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$level eq "vse"} {
+  set top_layer M7
+} else {
+  set top_layer M6
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $::env(DONT_USE)
+
+# Clock buffers come from the first Vt flavour.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set root_buffer BUFx12_ASAP7_75t_R
+set sram_clock_buffer BUFx4_ASAP7_75t_R
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# apart from the registers. They are taken off the clock before the tree and
+# hung on the register tree afterwards, each on a buffer of its own.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match fake* [[[$iterm getInst] getMaster] getName]]} {
+    lappend sram_clock_pins $iterm
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the clock: [llength $sram_clock_pins]"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# REGISTER TREE
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The nets from a tree net up to the clock port, or nothing when a clock
+# gate lies on the way.
+proc path_to_root {net} {
+  set nets {}
+  while {$net ne "NULL"} {
+    lappend nets $net
+    if {$net eq $::clock_net} {
+      return $nets
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+proc nearest_register_leaf {iterm} {
+  lassign [centre_of $iterm] x y
+  set best NULL
+  set best_distance 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set drives_register 0
+    foreach load [$net getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {!$drives_register || [llength [path_to_root $net]] == 0} {
+      continue
+    }
+    lassign [centre_of $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc output_arrival {net side} {
+  set pin [get_pins [iterm_name [driver_of $net]]]
+  return [get_property $pin arrival_${side}_rise]
+}
+
+proc sram_input_hold {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch $::sram_clock_pins $iterm] < 0} {
+      set slack [get_property [get_pins [iterm_name $iterm]] slack_min]
+      if {$slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc sram_input_setup {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch $::sram_clock_pins $iterm] < 0} {
+      set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
+      if {$slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc hang_sram_clock {iterm net index} {
+  connect_pin [$net getName] [iterm_name $iterm]
+  lassign [centre_of $iterm] x y
+  insert_buffer -buffer_cell $::sram_clock_buffer -load_pins [get_pins [iterm_name $iterm]] \
+    -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  return [[driver_of [$iterm getNet]] getInst]
+}
+
+proc move_buffer_input {buffer net} {
+  set input "[$buffer getName]/A"
+  disconnect_pin [[[$buffer findITerm A] getNet] getName] $input
+  connect_pin [$net getName] $input
+}
+
+# EARLY SRAM CLOCK
+# The SRAM inputs need 50 ps of hold. Each SRAM is first hung on the
+# register leaf nearest its clock pin, then moved up its branch until its
+# inputs keep sram_hold_margin of hold at FF under the next stepping's 10 ps
+# hold uncertainty, which the frozen tree of that stepping must already meet.
+# The SDC is read again below and restores this stepping's uncertainty.
+#
+# Parasitics are left to the estimator's own updates until the SRAMs hang on
+# the tree: an estimate_parasitics between the tree and these edits made the
+# next timing query fail (EST-0104).
+set sram_hold_margin 10
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set sram_report {}
+set index 0
+foreach iterm $sram_clock_pins {
+  incr index
+  set inst [$iterm getInst]
+  set leaf [nearest_register_leaf $iterm]
+  set buffer [hang_sram_clock $iterm $leaf $index]
+  set leaf_hold [sram_input_hold $inst]
+  set needed [expr {$sram_hold_margin - $leaf_hold}]
+  set tap $leaf
+  if {$needed > 0} {
+    set leaf_arrival [output_arrival $leaf min]
+    foreach net [lrange [path_to_root $leaf] 1 end] {
+      set tap $net
+      if {$net eq $clock_net || $leaf_arrival - [output_arrival $net min] >= $needed} {
+        break
+      }
+    }
+    move_buffer_input $buffer $tap
+  }
+  lappend sram_report [list [iterm_name $iterm] [$leaf getName] $leaf_hold [$tap getName] [sram_input_hold $inst] \
+    [sram_input_setup $inst] [get_property [get_pins [iterm_name $iterm]] arrival_max_rise] \
+    [get_property [get_pins [iterm_name $iterm]] arrival_min_rise]]
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the registers' mean clock arrival, taken on the
+# estimated wires of the tree.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+# Data slew is repaired to 35% under the SDC's 150 ps (97.5 ps), so that the
+# next stepping's 100 ps limit holds without a large ECO. Hold is repaired
+# with 10 ps of margin: 5 ps for the next stepping's uncertainty and 5 ps that
+# flat timing of the hierarchy reads worse than the block alone.
+set slew_margin 35
+set hold_margin 10
+set setup_margin 5
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build_dir/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set channel [open $reports/cts_summary.rpt w]
+puts $channel "Clock tree of $level: placement parasitics, propagated clocks, SS and FF loaded together"
+foreach corner {SS FF SS} side {max min min} check {setup hold hold} {
+  set scene [sta::find_scene $corner]
+  puts $channel [format "%s at %s: worst slack %s ps, total negative slack %s ps" $check $corner \
+    [sta::format_time [sta::worst_slack_scene $scene $side] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
+}
+puts $channel "slew margin ${slew_margin}%, hold margin $hold_margin ps, setup margin $setup_margin ps"
+
+set latencies {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $cell] && ![string match fake* $cell]} {
+    lappend latencies [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+foreach side {max min} column {0 1} corner {SS FF} {
+  set values [lsort -real [lmap entry $latencies {lindex $entry $column}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $channel [format "register clock arrival at %s (%s): %d registers, min %.1f mean %.1f max %.1f ps" \
+    $corner $side [llength $values] [lindex $values 0] $mean [lindex $values end]]
+}
+
+puts $channel "SRAM clock pins, each on its own buffer (hold at FF with 10 ps uncertainty while chosen):"
+foreach entry $sram_report {
+  lassign $entry pin leaf leaf_hold tap hold setup late early
+  puts $channel [format "  %s: nearest leaf %s (input hold %.1f ps), tapped at %s: input hold %.1f ps, input setup %.1f ps, clock %.1f ps at SS, %.1f ps at FF" \
+    $pin $leaf $leaf_hold $tap $hold $setup $late $early]
+}
+
+set clock_buffer_count 0
+set hold_buffer_count 0
+set hold_buffer_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {(^|/)(clkbuf|delaybuf|sram_clock_buffer)_} [$inst getName]]} {
+    incr clock_buffer_count
+  } elseif {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    incr hold_buffer_count
+    set hold_buffer_area [expr {$hold_buffer_area + $area}]
+  }
+}
+puts $channel [format "clock buffers %d, hold buffers %d (%.1f um2, %.2f%% of %.1f um2 of cells)" \
+  $clock_buffer_count $hold_buffer_count $hold_buffer_area [expr {100 * $hold_buffer_area / $cell_area}] $cell_area]
+close $channel
+
+report_clock_skew -scenes SS > $reports/cts_skew.rpt
+report_clock_skew -scenes FF >> $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/cts_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/cts_hold_FF.rpt

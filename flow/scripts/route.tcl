@@ -1,0 +1,125 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+set_thread_count $::env(THREADS)
+file mkdir $reports
+
+# LIBRARIES AND CONSTRAINTS
+suppress_message STA 1212
+define_corners SS FF
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
+read_db $build_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS AND LAYERS
+# Signals route M2 to M6 (M7 at the top); M1 holds only cell pins and rails.
+# On M6 the floorplan's track grid already leaves every third track to the
+# top, so the global router sees two thirds of M6 without an adjustment.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$level eq "vse"} {
+  set top_layer M7
+} else {
+  set top_layer M6
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $::env(DONT_USE)
+
+# Pin access and the M2 rails make M2 and M3 the hard layers for the detailed
+# router, while M4 and M5 were under a sixth full after placement. Higher
+# adjustments on M2 and M3 push the long wires up and leave the detailed
+# router room next to the pins.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+
+# GLOBAL ROUTE
+# Overflow stops the stage before detailed routing.
+if {[catch {global_route -guide_file $build_dir/7_route.guide -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/route_congestion.rpt} message]} {
+  write_db $build_dir/7_global_route_failed.odb
+  error "global route left overflow: $message"
+}
+
+# The port budgets follow the registers' mean clock arrival, which the global
+# route's wires move: the SDC is read again on them.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell, so both
+# commands are expected to find nothing.
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas -report_file $reports/route_antennas_global.rpt
+
+# REPAIR AT GLOBAL ROUTE
+# The global route's wires load the nets more than the placement estimate
+# did, so slew and setup are repaired again with the clock tree stage's
+# margins. Hold keeps that stage's 10 ps where the wires leave it, and only
+# what the wires broke is repaired here. Setup within 25 ps of closure then
+# goes on to detailed routing, which has been 20 to 45 ps better than global
+# routing here.
+set slew_margin 35
+set setup_margin 5
+set setup_floor -25
+proc timing_line {} {
+  set setup [sta::find_scene SS]
+  set hold [sta::find_scene FF]
+  return [format "setup at SS %s ps (total %s ps), hold at FF %s ps, hold at SS %s ps" \
+    [sta::format_time [sta::worst_slack_scene $setup max] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $setup max] 1] \
+    [sta::format_time [sta::worst_slack_scene $hold min] 1] [sta::format_time [sta::worst_slack_scene $setup min] 1]]
+}
+
+# Setup comes last, so that it has the last word on the north ports' long
+# wires. A second incremental round in one session ran for over a quarter of
+# an hour in its maze stage, and a second full route counted the first one's
+# wires as congestion, so there is one round.
+set channel [open $reports/route_summary.rpt w]
+puts $channel "Routing of $level: SS and FF loaded together"
+puts $channel "global route: [timing_line]"
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin 10
+repair_timing -hold -hold_margin 0 -max_buffer_percent 8
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts $channel "after repair: [timing_line]"
+set setup_global [sta::worst_slack_cmd max]
+close $channel
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/route_global_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/route_global_hold_FF.rpt
+write_db $build_dir/7_global_route.odb
+if {$setup_global < [sta::time_ui_sta $setup_floor]} {
+  error "setup worst slack [sta::format_time $setup_global 1] ps at global route is below $setup_floor ps"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/logs/7_route_maze.log -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set report [open $reports/route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set channel [open $reports/route_summary.rpt a]
+puts $channel "detailed route: $violations violations left"
+close $channel
+
+write_db $build_dir/7_route.odb
