@@ -17,11 +17,15 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 03     7728bc3     vse_lane   placement    31,152  +3.0        0            -3.0      -    4,581.2
 03     7728bc3     vse_merge  placement    16,992  +5.5        0            +17.2     -    2,609.5
 03     7728bc3     vse        placement    18,132  -3.6 (3)    -53.4        -8.1      -    3,420.5
+04     see record  vse_lane   clock tree   -       +6.5        0            +9.0      -    -
+04     see record  vse_lane   global rte   -       -162.3 (4)  -430.6       -1.8      -    -
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
-on functional paths.
+on functional paths. (4) after one repair round at global route; -36.5 ps before it. Run 04
+is a trial on a copy of the placed lane; its scripts are those of the commit that added the
+record.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111.
 
@@ -31,5 +35,6 @@ Records
 - ``01_first_synthesis.rst``: cell counts, the choice of K = 16 and the top's reduction.
 - ``02_first_placement.rst``: the first placement of every level.
 - ``03_placement_closure.rst``: the top's congestion cause, and placement timing met.
+- ``04_lane_clock_tree_and_route.rst``: the first clock tree and routing trial of the lane.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

@@ -24,8 +24,12 @@ names. Placement timing uses ideal clocks; no figure here is a sign-off figure. 
 are typical-only, so every figure that rests on SRAM timing is an estimate.
 
 The design is **not signed off**. Synthesis, floorplan, power grid and placement run at all
-three levels; clock tree, routing, GDS and the whole sign-off runs are open, and every check
-that needs them stands in `signoff/pending`. RTL freeze has not been declared.
+three levels, and a first clock tree and routing trial ran on the lane (run 04); GDS and the
+whole sign-off runs are open, and every check that needs them stands in `signoff/pending`.
+RTL freeze has not been declared. Own checks that run: the scan shift simulation of every
+chain (`make scan-sim-<level>`, passing on every placed level), the four-state check of the
+RTL (`make xcheck`), the floorplan and scan target check, the stage gate, and the target
+scripts of `flow/targets.mk` (flat timing and IR share wait for routed levels).
 
 ## Targets and results
 
@@ -47,7 +51,7 @@ that needs them stands in `signoff/pending`. RTL freeze has not been declared.
 | hold buffers after ECO | under 8% of cell area per level | not measured: no clock tree in the committed flow | open |
 | stepping B ECO size | 4% added or resized, 5% moved | not run | open |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30 (96.7%), 15 of 20 in control logic (75%) | `make ci` in a clean clone, 7728bc3 |
-| coverage | 90% of lines and branches | not yet part of CI (it joins at RTL freeze) | open |
+| coverage | 90% of lines and branches | 100% of lines and branches at every level, four reasoned exclusions; not yet in CI (it joins at RTL freeze) | `signoff --only coverage`, bench of 2f186f5 |
 | sign-off at every level, both steppings | SIGNOFF PASS | not run: the flow ends at placement | open |
 
 ## Building
