@@ -3,14 +3,75 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+rm -rf build/ci
 mkdir -p build/ci
+
+# Each step leaves its log and its exit status under build/ci, in the order it ran.
+step() {
+  local name=$1
+  shift
+  echo "CI RUN  $name: $*"
+  "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  echo "$status" > "build/ci/$name.status"
+  echo "$name" >> build/ci/order
+  return "$status"
+}
+
+# A run that leaves checks out ends PARTIAL, and one whose misses are all listed ends OPEN.
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+  if [[ $(cat "build/ci/$name.status") -eq 0 ]] && ! tail -1 "build/ci/$name.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'; then
+    echo 1 > "build/ci/$name.status"
+  fi
+}
+
+skip() {
+  local name=$1
+  echo "not run: $2" > "build/ci/$name.log"
+  echo 1 > "build/ci/$name.status"
+  echo "$name" >> build/ci/order
+}
+
+# FLOW
+# The lane goes through placement with 8 threads, then its gate, floorplan and scan checks;
+# the other levels are synthesized for their early checks.
+flow_checks() {
+  if step flow_make make place-vse_lane synth-vse_merge synth-vse; then
+    step gate_vse_lane make gate-vse_lane
+    step floorplan_vse_lane make check-floorplan-vse_lane
+    signoff_step early_vse_lane signoff/vse_lane.toml --early build/vse_lane/5_place.odb
+    signoff_step early_vse_merge signoff/vse_merge.toml --early build/vse_merge/1_synth.v
+    signoff_step early_vse signoff/vse.toml --early build/vse/1_synth.v
+    step scan_vse_lane make scan-sim-vse_lane
+  else
+    for name in gate_vse_lane floorplan_vse_lane early_vse_lane early_vse_merge early_vse scan_vse_lane; do
+      skip "$name" "the flow failed"
+    done
+  fi
+}
+
+# MODEL, FOUR-STATE CHECK, BENCH AND MUTANTS
+function_checks() {
+  step model python3 model/test_vse_model.py
+  step model_selftest python3 model/vse_model.py --selftest
+  step xcheck make xcheck
+  signoff_step bench signoff/vse.toml --only lock,design,bench,mutants -j 4 --out build/signoff/vse.ci
+}
+
+flow_checks &
+flow_job=$!
+function_checks
+wait "$flow_job"
+
+# VERDICT
 passed=0
 failed=0
 failures=()
-
-record() {
-  local name=$1 status=$2
-  if [[ $status -eq 0 ]]; then
+while read -r name; do
+  if [[ $(cat "build/ci/$name.status") -eq 0 ]]; then
     passed=$((passed + 1))
     echo "CI PASS $name"
   else
@@ -19,64 +80,7 @@ record() {
     echo "CI FAIL $name (log build/ci/$name.log)"
     tail -25 "build/ci/$name.log" | sed 's/^/    /'
   fi
-}
-
-run() {
-  local name=$1
-  shift
-  echo "CI RUN  $name: $*"
-  "$@" > "build/ci/$name.log" 2>&1
-  record "$name" $?
-}
-
-signoff_run() {
-  local name=$1
-  shift
-  echo "CI RUN  $name: signoff run $*"
-  signoff run "$@" > "build/ci/$name.log" 2>&1
-  local status=$?
-  # A run that leaves checks out ends PARTIAL, and one whose misses are all listed ends OPEN.
-  if [[ $status -eq 0 ]] && ! tail -1 "build/ci/$name.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'; then
-    status=1
-  fi
-  record "$name" $status
-}
-
-# FLOW, IN THE BACKGROUND
-# The lane goes through placement with 8 threads; the other levels are synthesized for
-# their early checks.
-(
-  make place-vse_lane synth-vse_merge synth-vse > build/ci/flow.log 2>&1
-  echo $? > build/ci/flow.status
-) &
-flow_job=$!
-
-# MODEL, BENCH AND MUTANTS
-run model python3 model/test_vse_model.py
-run xcheck make xcheck
-run model_selftest python3 model/vse_model.py --selftest
-signoff_run bench signoff/vse.toml --only lock,design,bench,mutants -j 4 --out build/signoff/vse.ci
-
-# FLOW GATES AND EARLY CHECKS
-wait $flow_job
-flow_status=$(cat build/ci/flow.status 2>/dev/null || echo 1)
-cp build/ci/flow.log build/ci/flow_make.log
-record flow_make "$flow_status"
-if [[ $flow_status -eq 0 ]]; then
-  run gate_vse_lane make gate-vse_lane
-  run floorplan_vse_lane make check-floorplan-vse_lane
-  run scan_vse_lane make scan-sim-vse_lane
-  signoff_run early_vse_lane signoff/vse_lane.toml --early build/vse_lane/5_place.odb
-  signoff_run early_vse_merge signoff/vse_merge.toml --early build/vse_merge/1_synth.v
-  signoff_run early_vse signoff/vse.toml --early build/vse/1_synth.v
-else
-  for name in gate_vse_lane floorplan_vse_lane scan_vse_lane early_vse_lane early_vse_merge early_vse; do
-    echo "not run: flow failed" > "build/ci/$name.log"
-    record "$name" 1
-  done
-fi
-
-# VERDICT
+done < build/ci/order
 if ((failed > 0)); then
   echo "failed checks: ${failures[*]}"
 fi
