@@ -19,7 +19,7 @@ NULL_RECORD = (SCORE_MIN, NULL_ID)
 ATTR_MASK = (1 << 64) - 1
 
 
-# FIELD HELPERS
+# FIELD PACKING
 def to_unsigned(value, width):
     if not -(1 << (width - 1)) <= value < (1 << (width - 1)):
         raise ValueError(f"{value} does not fit {width} signed bits")

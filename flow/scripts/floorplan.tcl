@@ -20,7 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 
-# HELPERS
+# UNITS AND LOOKUPS
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
