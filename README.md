@@ -38,7 +38,7 @@ scripts of `flow/targets.mk` (flat timing and IR share wait for routed levels).
 | core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | placed, ideal clocks: lane +3.0 ps, merge +5.5 ps, top -3.6 ps (scan_en only; functional +6.0 ps) | run 03, 7728bc3 |
 | hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | placed, ideal clocks, FF: lane -3.0 ps, merge +17.2 ps, top -8.1 ps; no clock tree yet | run 03, 7728bc3 |
 | max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | not measured: no routed database | open |
-| port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci`, 7728bc3 |
+| port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
@@ -50,7 +50,7 @@ scripts of `flow/targets.mk` (flat timing and IR share wait for routed levels).
 | static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | not measured: no routed database | open |
 | hold buffers after ECO | under 8% of cell area per level | not measured: no clock tree in the committed flow | open |
 | stepping B ECO size | 4% added or resized, 5% moved | not run | open |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30 (96.7%), 15 of 20 in control logic (75%) | `make ci` in a clean clone, 7728bc3 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `make ci` in a clean clone, 8e1bde2 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, four reasoned exclusions; not yet in CI (it joins at RTL freeze) | `signoff --only coverage`, bench of 2f186f5 |
 | sign-off at every level, both steppings | SIGNOFF PASS | not run: the flow ends at placement | open |
 
