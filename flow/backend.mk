@@ -18,8 +18,11 @@ backend_env = LEVEL=$(1) \
   SLOW_LIBS="$(call pnr_libs,$(1),SS)" \
   FAST_LIBS="$(call pnr_libs,$(1),FF)" \
   DONT_USE="$(DONT_USE_CELLS)" \
+  HOLD_CELLS="$(HOLD_CELLS)" \
   FILL_CELLS="$(FILL_CELLS)" \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(PARTITION_GDS))" \
+  PARTITION_LATENCIES_SLOW="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_SS.latency)" \
+  PARTITION_LATENCIES_FAST="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_FF.latency)" \
   PYTHON=$(PYTHON)
 
 # $(1) level, $(2) script, $(3) log name
@@ -31,19 +34,33 @@ define backend_run
 endef
 
 # STAGES
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/constraints/%.sdc flow/scripts/cts.tcl
+# Content stamps as for the earlier stages (flow/pnr.mk).
+$(BUILD)/%/6_cts.inputs.sha: $(BUILD)/%/5_place.odb flow/constraints/%.sdc flow/scripts/cts.tcl FORCE
+	$(call stage_stamp,$(call backend_env,$*))
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.inputs.sha
 	$(call backend_run,$*,cts,6_cts)
 
-$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/scripts/route.tcl
+$(BUILD)/vse/6_cts.inputs.sha: flow/scripts/cts_partitions.tcl \
+  $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(BUILD)/$(p)/views/$(p)_$(c).latency))
+
+$(BUILD)/%/7_route.inputs.sha: $(BUILD)/%/6_cts.odb flow/constraints/%.sdc flow/scripts/route.tcl \
+    flow/scripts/partition_routing.tcl FORCE
+	$(call stage_stamp,$(call backend_env,$*))
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs.sha
 	$(call backend_run,$*,route,7_route)
 
-# The final database, netlist, DEF and GDS come from one run.
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.gds &: \
-    $(BUILD)/%/7_route.odb flow/scripts/finish.tcl
+# The final database, netlist, DEF, SPEF and GDS come from one run.
+$(BUILD)/%/6_final.inputs.sha: $(BUILD)/%/7_route.odb flow/scripts/finish.tcl FORCE
+	$(call stage_stamp,$(call backend_env,$*))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds &: \
+    $(BUILD)/%/6_final.inputs.sha
 	$(call backend_run,$*,finish,6_final)
 
 # The top's GDS takes in the partitions' own.
-$(BUILD)/vse/6_final.odb $(BUILD)/vse/6_final.v $(BUILD)/vse/6_final.def $(BUILD)/vse/6_final.gds: $(PARTITION_GDS)
+$(BUILD)/vse/6_final.inputs.sha: $(PARTITION_GDS)
 
 # TARGETS
 .PHONY: $(foreach l,$(LEVELS),cts-$(l) route-$(l) final-$(l))

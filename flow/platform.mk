@@ -47,4 +47,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TIE_HIGH := TIEHIx1_ASAP7_75t_$(call vt_tag,$(PRIMARY_VT)) H
 TIE_LOW := TIELOx1_ASAP7_75t_$(call vt_tag,$(PRIMARY_VT)) L
 BUFFER_CELL := BUFx2_ASAP7_75t_$(call vt_tag,$(PRIMARY_VT))
+
+# HOLD CELLS
+# The kit's delay cells fall under *xp* above. From the clock tree on they are
+# freed for hold repair: one delay cell stands where three BUFx2 stood, so the
+# port registers' hold buffers are fewer and legalize closer to their flops.
+HOLD_CELLS := $(foreach n,1 2 3 4,HB$(n)xp67_ASAP7_75t_$(call vt_tag,$(PRIMARY_VT)))
 ADDER_MAP := $(PLATFORM_DIR)/yoSys/cells_adders_$(call vt_tag,$(PRIMARY_VT)).v

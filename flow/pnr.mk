@@ -1,13 +1,14 @@
 # FLOORPLAN, POWER GRID, PLACEMENT AND PARTITION VIEWS
 # Stages per level: 2_floorplan (with the scan flop swap), 3_pdn, 4_gplace
 # (timing-driven global placement), 5_place (chains stitched, repaired, legal).
-# Partition views come from 5_place until the routed databases exist.
+# Partition views come from the routed partitions' final databases and SPEF.
 
 PNR_STAGES := floorplan pdn place
 PNR_THREADS_vse_lane := 8
 PNR_THREADS_vse_merge := 4
 PNR_THREADS_vse := 4
 PNR_VIEW_CORNERS := SS TT FF
+VIEW_SOURCE := 6_final
 SCAN_SWAP ?= flow/scripts/scan_swap.tcl
 SCAN_STITCH ?= flow/scripts/scan_stitch.tcl
 
@@ -26,7 +27,8 @@ pnr_env = LEVEL=$(1) \
   DONT_USE="$(DONT_USE_CELLS)" \
   SCAN_SWAP=$(SCAN_SWAP) \
   SCAN_STITCH=$(SCAN_STITCH) \
-  LANE_FLOORPLAN=$(BUILD)/vse_lane/2_floorplan.odb
+  LANE_FLOORPLAN=$(BUILD)/vse_lane/2_floorplan.odb \
+  VIEW_SOURCE=$(VIEW_SOURCE)
 
 # $(1) level, $(2) script, $(3) log name, $(4) corner
 define pnr_run
@@ -37,22 +39,36 @@ define pnr_run
 endef
 
 # STAGES
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/constraints/%.sdc \
-    flow/scripts/floorplan.tcl flow/floorplan/%.tcl $(SCAN_SWAP)
+# Each stage depends on its content stamp (<stage>.inputs.sha), which
+# flow/scripts/stamp.sh rewrites only when the hash of the stage's inputs or
+# of its settings changes, so that a stage is redone on content, not dates.
+stage_stamp = @$(STAMP) $@ '$(1)' $(filter-out FORCE,$^)
+
+$(BUILD)/%/2_floorplan.inputs.sha: $(BUILD)/%/1_synth.v flow/constraints/%.sdc \
+    flow/scripts/floorplan.tcl flow/floorplan/%.tcl $(SCAN_SWAP) FORCE
+	$(call stage_stamp,$(call pnr_env,$*))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.inputs.sha
 	$(call pnr_run,$*,floorplan,2_floorplan)
 
 # The merge puts each lane's candidate pins under that lane, and the top
 # places the partitions from their abstracts.
-$(BUILD)/vse_merge/2_floorplan.odb: $(BUILD)/vse_lane/2_floorplan.odb
-$(BUILD)/vse/2_floorplan.odb: $(PARTITION_LEFS) $(call partition_libs,SS)
+$(BUILD)/vse_merge/2_floorplan.inputs.sha: $(BUILD)/vse_lane/2_floorplan.odb
+$(BUILD)/vse/2_floorplan.inputs.sha: $(PARTITION_LEFS) $(call partition_libs,SS)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flow/pdn/%.tcl
+$(BUILD)/%/3_pdn.inputs.sha: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flow/pdn/%.tcl FORCE
+	$(call stage_stamp,$(call pnr_env,$*))
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.inputs.sha
 	$(call pnr_run,$*,pdn,3_pdn)
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/3_pdn.odb flow/scripts/place.tcl $(SCAN_STITCH)
+$(BUILD)/%/5_place.inputs.sha: $(BUILD)/%/3_pdn.odb flow/scripts/place.tcl $(SCAN_STITCH) FORCE
+	$(call stage_stamp,$(call pnr_env,$*))
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.inputs.sha
 	$(call pnr_run,$*,place,5_place)
 
-$(BUILD)/vse/5_place.odb: $(call partition_libs,SS)
+$(BUILD)/vse/5_place.inputs.sha: $(call partition_libs,SS)
 
 # Hold at the fast corner, in a session of its own; the top reads the
 # partitions' fast views.
@@ -76,7 +92,8 @@ $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/layout_png.tcl
 # Global route as a congestion estimate, in a session of its own: its report
 # (GRT-0096) goes into the summary, and the router's usage over capacity is
 # drawn as the viewer's heat map, which needs the GUI mode, off screen.
-$(BUILD)/%/reports/place_congestion.rpt: $(BUILD)/%/5_place.odb flow/scripts/congestion_png.tcl flow/scripts/route_estimate.tcl
+$(BUILD)/%/reports/place_congestion.rpt: $(BUILD)/%/5_place.odb flow/scripts/congestion_png.tcl flow/scripts/route_estimate.tcl \
+    flow/scripts/partition_routing.tcl
 	@echo "openroad congestion_png $* > $(BUILD)/$*/logs/congestion.log"
 	@QT_QPA_PLATFORM=offscreen $(call pnr_env,$*) $(PIN) $(OPENROAD) -gui -no_splash -exit flow/scripts/congestion_png.tcl \
 	  > $(BUILD)/$*/logs/congestion.log 2>&1 || { tail -20 $(BUILD)/$*/logs/congestion.log; exit 1; }
@@ -86,11 +103,18 @@ $(BUILD)/%/congestion.png: $(BUILD)/%/reports/place_congestion.rpt ;
 # VIEWS
 # The abstract in one session, then each corner's Liberty in a session of its own.
 define pnr_view_rules
-$$(BUILD)/$(1)/views/$(1).lef: $$(BUILD)/$(1)/5_place.odb flow/scripts/views.tcl
+$$(BUILD)/$(1)/views/$(1).inputs.sha: $$(BUILD)/$(1)/$(VIEW_SOURCE).odb flow/scripts/views.tcl FORCE
+	$$(call stage_stamp,$$(call pnr_env,$(1)))
+
+$$(BUILD)/$(1)/views/$(1).lef: $$(BUILD)/$(1)/views/$(1).inputs.sha
 	$$(call pnr_run,$(1),views,views_lef)
 
 $(foreach corner,$(PNR_VIEW_CORNERS),
-$$(BUILD)/$(1)/views/$(1)_$(corner).lib: $$(BUILD)/$(1)/5_place.odb flow/constraints/$(1).sdc flow/scripts/views.tcl
+$$(BUILD)/$(1)/views/$(1)_$(corner).inputs.sha: $$(BUILD)/$(1)/$(VIEW_SOURCE).odb $$(BUILD)/$(1)/$(VIEW_SOURCE).spef \
+    flow/constraints/$(1).sdc flow/scripts/views.tcl FORCE
+	$$(call stage_stamp,$$(call pnr_env,$(1),$(corner)))
+
+$$(BUILD)/$(1)/views/$(1)_$(corner).lib $$(BUILD)/$(1)/views/$(1)_$(corner).latency &: $$(BUILD)/$(1)/views/$(1)_$(corner).inputs.sha
 	$$(call pnr_run,$(1),views,views_$(corner),$(corner))
 )
 endef

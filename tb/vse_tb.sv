@@ -1323,6 +1323,10 @@ module vse_tb;
   initial begin
     string test;
     int seed;
+    // Gate-level runs start from random register states, and the RTL's assertions see the
+    // internal resets only once the port resets have passed their synchronizers: they are
+    // off until both resets have been low for six reg_clk cycles.
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1434,6 +1438,7 @@ module vse_tb;
 
     // power-on reset of both domains
     repeat (6) @(posedge reg_clk);
+    $asserton;
     #1.0;
     reg_rst_n = 1'b1;
     release_core_reset();

@@ -29,6 +29,7 @@ if {$level eq "vse"} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $::env(DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
 
 # Clock buffers come from the first Vt flavour.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -50,6 +51,13 @@ foreach iterm $sram_clock_pins {
   $iterm disconnect
 }
 puts "SRAM clock pins taken off the clock: [llength $sram_clock_pins]"
+
+# PARTITION CLOCK PINS
+if {$level eq "vse"} {
+  source [file join [file dirname [info script]] cts_partitions.tcl]
+  set partition_pins [split_partition_clocks $clock_net BUFx16f_ASAP7_75t_R]
+  set partition_latencies [read_partition_latencies $::env(PARTITION_LATENCIES_SLOW) $::env(PARTITION_LATENCIES_FAST)]
+}
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable -repair_clock_nets
@@ -211,6 +219,13 @@ foreach iterm $sram_clock_pins {
     [get_property [get_pins [iterm_name $iterm]] arrival_min_rise]]
 }
 
+# PARTITION BALANCE
+# Half a BUFx4 stage at SS.
+if {$level eq "vse"} {
+  set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $sram_clock_buffer 12]
+  puts "partition clocks balanced with $balance_buffers buffers"
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean clock arrival, taken on the
 # estimated wires of the tree.
@@ -268,6 +283,11 @@ foreach entry $sram_report {
   lassign $entry pin leaf leaf_hold tap hold setup late early
   puts $channel [format "  %s: nearest leaf %s (input hold %.1f ps), tapped at %s: input hold %.1f ps, input setup %.1f ps, clock %.1f ps at SS, %.1f ps at FF" \
     $pin $leaf $leaf_hold $tap $hold $setup $late $early]
+}
+
+if {$level eq "vse"} {
+  puts $channel "Partition clocks, flat arrival = pin arrival + mean register arrival behind the pin ($balance_buffers balance buffers):"
+  partition_clock_report $channel $partition_pins $partition_latencies
 }
 
 set clock_buffer_count 0

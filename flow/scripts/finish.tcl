@@ -22,6 +22,13 @@ write_db $build_dir/6_final.odb
 write_verilog $build_dir/6_final.v
 write_def $build_dir/6_final.def
 
+# PARASITICS
+# The kit has one set of extraction rules, read at every corner. The
+# partitions' timing views are written from this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
 # GDS
 # KLayout reads the LEFs named in the technology file relative to the DEF's
 # folder, so the file is written for that folder; from elsewhere the signal

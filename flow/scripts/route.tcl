@@ -31,6 +31,7 @@ if {$level eq "vse"} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $::env(DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
 
 # Pin access and the M2 rails make M2 and M3 the hard layers for the detailed
 # router, while M4 and M5 were under a sixth full after placement. Higher
@@ -39,6 +40,15 @@ set_dont_use $::env(DONT_USE)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.15
+
+# PARTITIONS
+# The top routes globally on the partitions' copies without M6 shapes, and in
+# detail on their abstracts.
+if {$level eq "vse"} {
+  source [file join [file dirname [info script]] partition_routing.tcl]
+  read_router_views $reports $::env(PD_LEFS) [list SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)]
+  swap_partitions [ord::get_db_block] routing
+}
 
 # GLOBAL ROUTE
 # Overflow stops the stage before detailed routing.
@@ -90,7 +100,10 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -hold -hold_margin 0 -max_buffer_percent 8
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt} message]} {
+  puts $::errorInfo
+  error $message
+}
 estimate_parasitics -global_routing
 puts $channel "after repair: [timing_line]"
 set setup_global [sta::worst_slack_cmd max]
@@ -105,6 +118,9 @@ if {$setup_global < [sta::time_ui_sta $setup_floor]} {
 }
 
 # DETAILED ROUTE
+if {$level eq "vse"} {
+  swap_partitions [ord::get_db_block] abstract
+}
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/logs/7_route_maze.log -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 

@@ -20,54 +20,10 @@ if {$level eq "vse"} {
 }
 
 # PARTITIONS FOR THE ROUTER
-# A partition's abstract obstructs M6 in bands that leave every third track
-# open. The global router takes off whole tracks, and the spacing to wide
-# metal, around each obstruction, so it reads those bands as a fully blocked
-# layer. For the estimate each partition stands on a copy of its abstract
-# without M6 shapes, and a region adjustment takes two thirds of M6 over it.
-# The database on disk keeps the abstract as it is.
-proc router_lef {lef copy} {
-  set input [open $lef]
-  set output [open $copy w]
-  set layer ""
-  set macro ""
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro] || ($macro ne "" && [regexp "^\\s*END\\s+$macro\\s*\$" $line])} {
-      set line [string map [list $macro ${macro}_routing] $line]
-    }
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      if {$layer eq "M6"} {
-        continue
-      }
-    } elseif {[regexp {^\s*(PORT|OBS|END)\s*$} $line]} {
-      set layer ""
-    } elseif {$layer eq "M6" && [regexp {^\s*RECT} $line]} {
-      continue
-    }
-    puts $output $line
-  }
-  close $input
-  close $output
-}
-
 if {$level eq "vse"} {
-  foreach lef $::env(PD_LEFS) {
-    if {[string match */views/*.lef $lef]} {
-      set copy $reports/[file rootname [file tail $lef]]_routing.lef
-      router_lef $lef $copy
-      read_lef $copy
-    }
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster [$master getName]_routing]
-    set box [$inst getBBox]
-    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-    set_global_routing_region_adjustment $region -layer M6 -adjustment 0.67
-  }
+  source [file join [file dirname [info script]] partition_routing.tcl]
+  read_router_views $reports $::env(PD_LEFS)
+  swap_partitions $block routing
 }
 
 global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $reports/place_congestion.rpt

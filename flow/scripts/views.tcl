@@ -123,4 +123,24 @@ if {[string match *place* $source_stage]} {
   read_spef $build_dir/$source_stage.spef
 }
 set_clock_latency -source 0 [all_clocks]
+
+# REGISTER CLOCK LATENCY
+# The mean, least and greatest clock arrival at the partition's registers,
+# late and early, behind its clock pin. The top balances its own registers
+# against the partition's registers with these, not with the view's arcs.
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $cell] && ![string match fake* $cell]} {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+set channel [open $views/${level}_$corner.latency w]
+foreach side {max min} column {0 1} {
+  set values [lsort -real [lmap entry $arrivals {lindex $entry $column}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts $channel [format "%s registers %d mean %.1f min %.1f max %.1f" $side [llength $values] $mean [lindex $values 0] [lindex $values end]]
+}
+close $channel
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
