@@ -4,6 +4,7 @@
 # checks, database, netlist, DEF and GDS).
 
 BACKEND_THREADS := 4
+BACKEND_THREADS_vse := 8
 # Each gap is filled with the flavour of its neighbours, so every flavour has fillers.
 FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -12,7 +13,7 @@ PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 backend_env = LEVEL=$(1) \
   BUILD_DIR=$(BUILD)/$(1) \
   SDC=flow/constraints/$(1).sdc \
-  THREADS=$(BACKEND_THREADS) \
+  THREADS=$(or $(BACKEND_THREADS_$(1)),$(BACKEND_THREADS)) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   PD_LEFS="$(call pnr_lefs,$(1))" \
   SLOW_LIBS="$(call pnr_libs,$(1),SS)" \
@@ -55,9 +56,12 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs.sha
 $(BUILD)/%/6_final.inputs.sha: $(BUILD)/%/7_route.odb flow/scripts/finish.tcl FORCE
 	$(call stage_stamp,$(call backend_env,$*))
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds &: \
-    $(BUILD)/%/6_final.inputs.sha
+# The database is written first; the rest are not targets of their own, since
+# make remakes a sibling of a pattern group whose stamp it has checked.
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs.sha
 	$(call backend_run,$*,finish,6_final)
+
+$(BUILD)/%/6_final.v $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb ;
 
 # The top's GDS takes in the partitions' own.
 $(BUILD)/vse/6_final.inputs.sha: $(PARTITION_GDS)

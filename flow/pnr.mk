@@ -6,7 +6,7 @@
 PNR_STAGES := floorplan pdn place
 PNR_THREADS_vse_lane := 8
 PNR_THREADS_vse_merge := 4
-PNR_THREADS_vse := 4
+PNR_THREADS_vse := 8
 PNR_VIEW_CORNERS := SS TT FF
 VIEW_SOURCE := 6_final
 SCAN_SWAP ?= flow/scripts/scan_swap.tcl
@@ -62,7 +62,7 @@ $(BUILD)/%/3_pdn.inputs.sha: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flo
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.inputs.sha
 	$(call pnr_run,$*,pdn,3_pdn)
 
-$(BUILD)/%/5_place.inputs.sha: $(BUILD)/%/3_pdn.odb flow/scripts/place.tcl $(SCAN_STITCH) FORCE
+$(BUILD)/%/5_place.inputs.sha: $(BUILD)/%/3_pdn.odb flow/constraints/%.sdc flow/scripts/place.tcl $(SCAN_STITCH) FORCE
 	$(call stage_stamp,$(call pnr_env,$*))
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.inputs.sha
@@ -89,6 +89,10 @@ $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/layout_png.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
 	  > $(BUILD)/$*/logs/layout.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout.log; exit 1; }
 
+$(BUILD)/%/layout_6_final.png: $(BUILD)/%/6_final.odb flow/scripts/layout_png.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=6_final LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
+	  > $(BUILD)/$*/logs/layout_final.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout_final.log; exit 1; }
+
 # Global route as a congestion estimate, in a session of its own: its report
 # (GRT-0096) goes into the summary, and the router's usage over capacity is
 # drawn as the viewer's heat map, which needs the GUI mode, off screen.
@@ -114,19 +118,22 @@ $$(BUILD)/$(1)/views/$(1)_$(corner).inputs.sha: $$(BUILD)/$(1)/$(VIEW_SOURCE).od
     flow/constraints/$(1).sdc flow/scripts/views.tcl FORCE
 	$$(call stage_stamp,$$(call pnr_env,$(1),$(corner)))
 
-$$(BUILD)/$(1)/views/$(1)_$(corner).lib $$(BUILD)/$(1)/views/$(1)_$(corner).latency &: $$(BUILD)/$(1)/views/$(1)_$(corner).inputs.sha
+$$(BUILD)/$(1)/views/$(1)_$(corner).lib: $$(BUILD)/$(1)/views/$(1)_$(corner).inputs.sha
 	$$(call pnr_run,$(1),views,views_$(corner),$(corner))
+
+$$(BUILD)/$(1)/views/$(1)_$(corner).latency: $$(BUILD)/$(1)/views/$(1)_$(corner).lib ;
 )
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call pnr_view_rules,$(p))))
 
 # TARGETS
-.PHONY: $(foreach l,$(LEVELS),$(foreach s,$(PNR_STAGES) layout check-floorplan,$(s)-$(l))) \
+.PHONY: $(foreach l,$(LEVELS),$(foreach s,$(PNR_STAGES) layout layout-final check-floorplan,$(s)-$(l))) \
   $(foreach p,$(PARTITIONS),views-$(p))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval pdn-$(l): $(BUILD)/$(l)/3_pdn.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb $(BUILD)/$(l)/reports/place_summary.rpt))
 $(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png $(BUILD)/$(l)/congestion.png))
+$(foreach l,$(LEVELS),$(eval layout-final-$(l): $(BUILD)/$(l)/layout_6_final.png))
 $(foreach p,$(PARTITIONS),$(eval views-$(p): $(BUILD)/$(p)/views/$(p).lef \
   $(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)))
 

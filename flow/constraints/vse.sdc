@@ -12,6 +12,16 @@ if {$mode ni {func shift flow}} {
   error "vse.sdc: unknown mode $mode"
 }
 
+# STEPPING
+if {[info exists ::env(STEPPING)]} {
+  set stepping $::env(STEPPING)
+} else {
+  set stepping A
+}
+if {$stepping ni {A B}} {
+  error "vse.sdc: unknown stepping $stepping"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
   set clk_period 10000
@@ -25,14 +35,22 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk reg_clk}]
-set_clock_uncertainty -hold 5 [get_clocks {clk reg_clk}]
+if {$stepping eq "B"} {
+  set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
+} else {
+  set_clock_uncertainty -hold 5 [get_clocks {clk reg_clk}]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # DESIGN RULES
-set_max_transition 150 [current_design]
+if {$stepping eq "B"} {
+  set_max_transition 100 [current_design]
+} else {
+  set_max_transition 150 [current_design]
+}
 set_max_transition -clock_path 100 [get_clocks {clk reg_clk}]
 
 # SCAN ENABLE
@@ -119,14 +137,20 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$register -max [expr {$port_share * $reg_clk_period}] [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
-# rst_n is asynchronous. It clears u_core_reset_sync at once, within one core cycle, and its
-# release is synchronized by that block's two flops.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# The input delays count from the registers' mean clock arrival (a reference pin), so each
+# reset's bound below adds that arrival, taken at the slow corner when the flow loads two.
+set bound_corner [expr {[info exists ::env(SIGNOFF_MODE)] ? "" : "SS"}]
+set core_arrival [mean_clock_arrival clk $bound_corner]
+set register_arrival [mean_clock_arrival reg_clk $bound_corner]
+
+# rst_n is asynchronous. It clears u_core_reset_sync at once, within one core cycle of the
+# registers' clock, and its release is synchronized by that block's two flops.
+set_max_delay -ignore_clock_latency [expr {$clk_period + $core_arrival}] -from [get_ports rst_n]
 # rst_n removal at u_core_reset_sync is resolved by its two flops, not by timing.
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n does the same at u_reg_reset_sync, within one register port cycle.
-set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency [expr {$reg_clk_period + $register_arrival}] -from [get_ports reg_rst_n]
 # reg_rst_n removal at u_reg_reset_sync is resolved by its two flops, not by timing.
 set_false_path -hold -from [get_ports reg_rst_n]
 

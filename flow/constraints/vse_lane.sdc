@@ -12,6 +12,16 @@ if {$mode ni {func shift flow}} {
   error "vse_lane.sdc: unknown mode $mode"
 }
 
+# STEPPING
+if {[info exists ::env(STEPPING)]} {
+  set stepping $::env(STEPPING)
+} else {
+  set stepping A
+}
+if {$stepping ni {A B}} {
+  error "vse_lane.sdc: unknown stepping $stepping"
+}
+
 # CLOCK
 if {$mode eq "shift"} {
   set clk_period 10000
@@ -20,7 +30,11 @@ if {$mode eq "shift"} {
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+if {$stepping eq "B"} {
+  set_clock_uncertainty -hold 10 [get_clocks clk]
+} else {
+  set_clock_uncertainty -hold 5 [get_clocks clk]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -31,7 +45,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
 # DESIGN RULES
-set_max_transition 150 [current_design]
+if {$stepping eq "B"} {
+  set_max_transition 100 [current_design]
+} else {
+  set_max_transition 150 [current_design]
+}
 set_max_transition -clock_path 100 [get_clocks clk]
 
 # SCAN ENABLE

@@ -53,14 +53,23 @@ foreach iterm $sram_clock_pins {
 puts "SRAM clock pins taken off the clock: [llength $sram_clock_pins]"
 
 # PARTITION CLOCK PINS
+# Taken off the clock like the SRAMs. On the clock, the tree builder put them
+# on a macro tree and delayed the registers by the views' clock arcs: the
+# top's registers came to 870 ps at SS.
 if {$level eq "vse"} {
   source [file join [file dirname [info script]] cts_partitions.tcl]
-  set partition_pins [split_partition_clocks $clock_net BUFx16f_ASAP7_75t_R]
+  set partition_pins [take_partition_clocks $clock_net]
   set partition_latencies [read_partition_latencies $::env(PARTITION_LATENCIES_SLOW) $::env(PARTITION_LATENCIES_FAST)]
 }
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable -repair_clock_nets
+
+# PARTITION CLOCK TREE
+# The partition pins get a branch of their own from one buffer at the clock port.
+if {$level eq "vse"} {
+  build_partition_clocks $clock_net $partition_pins BUFx16f_ASAP7_75t_R $root_buffer
+}
 set_propagated_clock [all_clocks]
 
 # REGISTER TREE
@@ -220,9 +229,8 @@ foreach iterm $sram_clock_pins {
 }
 
 # PARTITION BALANCE
-# Half a BUFx4 stage at SS.
 if {$level eq "vse"} {
-  set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $sram_clock_buffer 12]
+  set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $sram_clock_buffer 20]
   puts "partition clocks balanced with $balance_buffers buffers"
 }
 
@@ -244,7 +252,10 @@ set hold_margin 10
 set setup_margin 5
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
+# At the top every memory and host port register needs hold delay behind a
+# 600 ps tree: the 8% cap stopped repair there after 2,192 buffers (RSZ-0060).
+set hold_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # LEGALIZATION
 detailed_placement
@@ -301,7 +312,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {(^|/)(clkbuf|delaybuf|sram_clock_buffer)_} [$inst getName]]} {
+  if {[regexp {(^|/)(clkbuf|delaybuf|sram_clock_buffer|partition_clock_root|partition_clock_pair|partition_clock_delay|register_clock_delay)(_|$)} [$inst getName]]} {
     incr clock_buffer_count
   } elseif {[regexp {(^|/)hold\d+$} [$inst getName]]} {
     incr hold_buffer_count

@@ -39,34 +39,68 @@ proc read_partition_latencies {slow_files fast_files} {
   return $latencies
 }
 
-# The partition pins leave the clock net for a net of their own behind one
-# buffer, so that the tree builder gives them a branch of their own, which
-# can then be moved against the top's registers as a whole. The buffer is of
-# a size that the tree builder does not use: on a net that already holds one
-# of its own buffers it builds nothing (CTS-0105).
-proc split_partition_clocks {net buffer_cell} {
+proc take_partition_clocks {net} {
   set pins [partition_clock_pins $net]
   if {[llength $pins] == 0} {
     error "no partition clock pin on [$net getName]"
   }
   set names [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-  set port [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
-  set box [$port getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}]
-  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
-  insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $names] -location [list $x $y] \
-    -buffer_name partition_clock_root -net_name clk_partitions
-  foreach iterm [[[lindex $pins 0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set ::partition_clock_root [$iterm getInst]
-    }
+  foreach iterm $pins {
+    $iterm disconnect
   }
+  puts "partition clock pins taken off the clock: $names"
   return $names
 }
 
+# One buffer at the clock port drives a net of the partition pins alone: the
+# merge's pin, and one buffer for each pair of neighbouring lanes, placed in
+# the channel between their pins. The tree builder, given this net alone,
+# stopped on the distances between the pins (CTS-0065). The root is of a
+# size that the tree builder does not use, so the register tree on the
+# port's net is left as it is.
+proc build_partition_clocks {net pins root_cell pair_cell} {
+  set port [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set box [$port getBBox]
+  set master [[ord::get_db] findMaster $root_cell]
+  set root [odb::dbInst_create $::block $master partition_clock_root]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {[$box yMin] - 2 * [$master getHeight]}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set branch [odb::dbNet_create $::block clk_partitions]
+  $branch setSigType CLOCK
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $branch
+  set lanes {}
+  foreach pin $pins {
+    lassign [split $pin /] inst_name term_name
+    set iterm [[$::block findInst $inst_name] findITerm $term_name]
+    $iterm connect $branch
+    if {[[[$iterm getInst] getMaster] getName] eq "vse_lane"} {
+      lassign [centre_of_box [$iterm getBBox]] px py
+      lappend lanes [list $pin $px $py]
+    }
+  }
+  set lanes [lsort -real -index 1 $lanes]
+  set index 0
+  foreach {first second} $lanes {
+    incr index
+    set px [expr {([lindex $first 1] + [lindex $second 1]) / 2.0 / $::dbu}]
+    set py [expr {max([lindex $first 2], [lindex $second 2]) / double($::dbu) + 2.0}]
+    insert_buffer -buffer_cell $pair_cell -load_pins [get_pins [list [lindex $first 0] [lindex $second 0]]] \
+      -location [list $px $py] -buffer_name partition_clock_pair_$index -net_name clk_partitions_pair_$index
+  }
+  set ::partition_clock_root $root
+}
+
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The top's registers on clk, the partitions' clock.
 proc top_register_arrival {side} {
   set values {}
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL" || [$master isBlock]} {
@@ -85,10 +119,10 @@ proc partition_arrival {pin side latencies} {
   return [expr {[get_property [get_pins $pin] arrival_${side}_rise] + [dict get $latencies $master $side]}]
 }
 
-# Buffers go in one at a time, ahead of the top's register branch while the
-# latest partition is late, and ahead of a single partition pin while that
-# partition is early, until every partition lies within half a buffer stage
-# of the top's registers at the slow corner.
+# Buffers go in one at a time: first ahead of the top's register branch
+# until no partition is late, then ahead of each early partition pin until it
+# is no longer early, each by more than the tolerance at the slow corner. A
+# BUFx4 stage is about 33 ps there, so a tolerance above half of it settles.
 proc balance_partition_clocks {pins latencies buffer_cell tolerance} {
   set root $::partition_clock_root
   set split_net [[$root findITerm A] getNet]
@@ -102,40 +136,34 @@ proc balance_partition_clocks {pins latencies buffer_cell tolerance} {
     error "the partition clock root shares its net with no register branch"
   }
   lassign [centre_of [lindex $register_loads 0]] x y
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
   set register_loads [lmap iterm $register_loads {iterm_name $iterm}]
   puts "register branch at [$split_net getName]: $register_loads"
-  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-  set index 0
-  for {set round 0} {$round < 60} {incr round} {
+  set buffers 0
+  while {1} {
     set top [top_register_arrival max]
-    set late NULL
-    set early NULL
-    foreach pin $pins {
-      set flat [partition_arrival $pin max $latencies]
-      if {$late eq "NULL" || $flat > [lindex $late 1]} {
-        set late [list $pin $flat]
-      }
-      if {$early eq "NULL" || $flat < [lindex $early 1]} {
-        set early [list $pin $flat]
-      }
+    set late [tcl::mathfunc::max {*}[lmap pin $pins {partition_arrival $pin max $latencies}]]
+    puts [format "registers %.1f ps, latest partition %.1f ps" $top $late]
+    if {$late - $top <= $tolerance} {
+      break
     }
-    incr index
-    puts [format "balance round %d: top registers %.1f ps, latest %s %.1f ps, earliest %s %.1f ps" $round $top \
-      {*}$late {*}$early]
-    if {[lindex $late 1] - $top > $tolerance} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $register_loads] -location $location \
-        -buffer_name register_clock_delay_$index -net_name register_clock_delay_$index
-    } elseif {$top - [lindex $early 1] > $tolerance} {
-      set pin [lindex $early 0]
-      lassign [centre_of [[$::block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] 1]]] px py
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] \
-        -location [list [expr {double($px) / $::dbu}] [expr {double($py) / $::dbu}]] \
-        -buffer_name partition_clock_delay_$index -net_name partition_clock_delay_$index
-    } else {
-      return $round
-    }
+    incr buffers
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $register_loads] -location $location \
+      -buffer_name register_clock_delay_$buffers -net_name register_clock_delay_$buffers
   }
-  error "partition clocks not balanced within $tolerance ps after 60 buffers"
+  set top [top_register_arrival max]
+  foreach pin $pins {
+    lassign [split $pin /] inst_name term_name
+    lassign [centre_of [[$::block findInst $inst_name] findITerm $term_name]] px py
+    set location [list [expr {double($px) / $::dbu}] [expr {double($py) / $::dbu}]]
+    while {$top - [partition_arrival $pin max $latencies] > $tolerance} {
+      incr buffers
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -location $location \
+        -buffer_name partition_clock_delay_$buffers -net_name partition_clock_delay_$buffers
+    }
+    puts [format "%s: %.1f ps against registers at %.1f ps" $pin [partition_arrival $pin max $latencies] $top]
+  }
+  return $buffers
 }
 
 proc partition_clock_report {channel pins latencies} {

@@ -37,9 +37,17 @@ unset_dont_use $::env(HOLD_CELLS)
 # router, while M4 and M5 were under a sixth full after placement. Higher
 # adjustments on M2 and M3 push the long wires up and leave the detailed
 # router room next to the pins.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+# The top has few cells of its own and its wires run in the channels and on
+# the partitions' reserved M6 tracks: it keeps the placement estimate's
+# adjustments, a quarter on every layer and a tenth on M6 and M7.
+if {$level eq "vse"} {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_global_routing_layer_adjustment M6-M7 0.10
+} else {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$top_layer 0.15
+}
 
 # PARTITIONS
 # The top routes globally on the partitions' copies without M6 shapes, and in
@@ -100,6 +108,8 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -hold -hold_margin 0 -max_buffer_percent 8
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
+# One run stopped here on a message that named report_checks: the trace is
+# printed with it.
 if {[catch {global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt} message]} {
   puts $::errorInfo
   error $message

@@ -124,6 +124,8 @@ if {[string match *place* $source_stage]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
 # REGISTER CLOCK LATENCY
 # The mean, least and greatest clock arrival at the partition's registers,
 # late and early, behind its clock pin. The top balances its own registers
@@ -142,5 +144,3 @@ foreach side {max min} column {0 1} {
   puts $channel [format "%s registers %d mean %.1f min %.1f max %.1f" $side [llength $values] $mean [lindex $values 0] [lindex $values end]]
 }
 close $channel
-
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
