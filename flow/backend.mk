@@ -5,6 +5,12 @@
 
 BACKEND_THREADS := 4
 BACKEND_THREADS_vse := 8
+
+# Detailed routing starts only with setup at global route within this floor.
+# The top's first pass goes on at any figure, so that its routed figures
+# exist; the run record gives its setup at global route.
+ROUTE_SETUP_FLOOR := -25
+ROUTE_SETUP_FLOOR_vse := -1000
 # Each gap is filled with the flavour of its neighbours, so every flavour has fillers.
 FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -14,6 +20,7 @@ backend_env = LEVEL=$(1) \
   BUILD_DIR=$(BUILD)/$(1) \
   SDC=flow/constraints/$(1).sdc \
   THREADS=$(or $(BACKEND_THREADS_$(1)),$(BACKEND_THREADS)) \
+  ROUTE_SETUP_FLOOR=$(or $(ROUTE_SETUP_FLOOR_$(1)),$(ROUTE_SETUP_FLOOR)) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   PD_LEFS="$(call pnr_lefs,$(1))" \
   SLOW_LIBS="$(call pnr_libs,$(1),SS)" \

@@ -258,7 +258,13 @@ set hold_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # LEGALIZATION
-detailed_placement
+# At the top, repair puts some buffers on the long nets over the partitions,
+# up to half a lane's height from a row, as at placement.
+if {$level eq "vse"} {
+  detailed_placement -max_displacement {80 80}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -82,12 +82,12 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 # The global route's wires load the nets more than the placement estimate
 # did, so slew and setup are repaired again with the clock tree stage's
 # margins. Hold keeps that stage's 10 ps where the wires leave it, and only
-# what the wires broke is repaired here. Setup within 25 ps of closure then
-# goes on to detailed routing, which has been 20 to 45 ps better than global
-# routing here.
+# what the wires broke is repaired here. Setup within the floor of
+# ROUTE_SETUP_FLOOR (flow/backend.mk) then goes on to detailed routing, which
+# has been 20 to 45 ps better than global routing here.
 set slew_margin 35
 set setup_margin 5
-set setup_floor -25
+set setup_floor $::env(ROUTE_SETUP_FLOOR)
 proc timing_line {} {
   set setup [sta::find_scene SS]
   set hold [sta::find_scene FF]
@@ -105,9 +105,13 @@ puts $channel "Routing of $level: SS and FF loaded together"
 puts $channel "global route: [timing_line]"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -hold -hold_margin 0 -max_buffer_percent 8
+repair_timing -hold -hold_margin 0 -max_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+if {$level eq "vse"} {
+  detailed_placement -max_displacement {80 80}
+} else {
+  detailed_placement
+}
 # One run stopped here on a message that named report_checks: the trace is
 # printed with it.
 if {[catch {global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt} message]} {
