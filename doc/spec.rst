@@ -425,8 +425,10 @@ their synchronizers.
 Each SRAM clock pin (25 fF) is driven by a separate clock buffer. The SRAM inputs need about 50 ps
 of hold, which we meet by clocking each SRAM early from the register tree, not with delay chains.
 Synthesis maps to RVT, with LVT and SLVT for repair, and the flow keeps SLVT at or below 28% of
-cells on each level. No clock tree or routed database has been built yet, and the hold-buffer
-check and flat timing have not been run.
+cells on each level. Hold repair may use the kit's delay cells (HB1 to HB4) from the clock tree
+on. The partitions' routed databases, their whole sign-off runs and the top's clock tree are in
+``runs/05_first_full_pass.rst``; the top's routed database and flat timing of the hierarchy are
+not there yet.
 
 Stepping B
 ----------
@@ -468,3 +470,15 @@ The engine stays about 31% above the plan. The lane's largest units are its sort
 cells), the MAC array (6,827), the header intake (2,719), the adder tree (2,258) and the ID queue
 (2,168). At the top the register file (4,968) and the five port FIFOs (2,835) lead. Each entry
 of K moves a sorted list by 57 flops and one comparator.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d07daa2. The first full pass (``runs/05_first_full_pass.rst``) called
+for no RTL change: its one RTL-side finding, assertions firing before the internal resets existed
+in gate-level runs from random states, was in the bench and was fixed there. The top's routed
+run is still to come: after its clock tree the worst setup path, -193.6 ps at SS, runs from the
+core reset's last flop (``core_rst_n_reg``) across the die to a lane slice, and may call for a
+reset flop in each slice, which would move the reset edges of the interface. From freeze on, an
+RTL change needs a reason from a report, a review or a failing test, named in its commit, and
+coverage of every level runs in CI.

@@ -59,6 +59,11 @@ function_checks() {
   step model_selftest python3 model/vse_model.py --selftest
   step xcheck make xcheck
   signoff_step bench signoff/vse.toml --only lock,design,bench,mutants -j 4 --out build/signoff/vse.ci
+  # COVERAGE
+  # From RTL freeze on, every level's coverage.
+  signoff_step coverage_vse_lane signoff/vse_lane.toml --only coverage -j 4 --out build/signoff/vse_lane.coverage
+  signoff_step coverage_vse_merge signoff/vse_merge.toml --only coverage -j 4 --out build/signoff/vse_merge.coverage
+  signoff_step coverage_vse signoff/vse.toml --only coverage -j 4 --out build/signoff/vse.coverage
 }
 
 flow_checks &
