@@ -65,7 +65,8 @@ cycle with ``scan_en`` low. The 8 chains are chain 0 to 3 in lanes 0 to 3, chain
 partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain. Chain 7
 shifts on ``reg_clk`` and the others on ``clk``. The scan flops have an inverted output only, so
 every chain inverts its data at each flop. Chain lengths follow each placement and are listed in
-the specification's floorplan table. No shift simulation of the chains has been run yet.
+the specification's floorplan table. The shift simulation passes on both partitions' final
+netlists (``runs/05_first_full_pass.rst``); the top's final netlist does not exist yet.
 
 Physical
 --------
@@ -80,7 +81,11 @@ Physical
 - The engine routes signals up to M7 and carries its own M8 and M9 power straps, 1.6 um wide, each
   net every 11.52 um. Its supply pins are on M9, where the parent connects.
 - Static IR drop inside the engine is limited to 3% per rail, and the parent's own drop adds to
-  it. No drop has been computed yet.
+  it. The engine's figures assume that the parent lands 16 um bumps on the M9 straps, VDD and VSS
+  alternating every 25 um along rows 50 um apart and centred on the die, so that each rail's
+  bumps stand 50 um apart (``signoff/sources/top_bumps.py``). A parent with another bump map
+  must give it, and the drop must be computed again. The partitions' drops are in the run record
+  ``runs/05_first_full_pass.rst``; the top's is not computed yet.
 - Input and output delays at the ports are taken from the memory controller (375 ps), the host
   fabric (515 ps) and the register bus (9 ns), counted from the mean clock arrival at the port
   registers. Port drivers are assumed no weaker than ``BUFx4_ASAP7_75t_R``.
