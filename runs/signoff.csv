@@ -1,0 +1,31 @@
+name,figure,value
+vse_lane,bench_cycles_per_header,1
+vse_lane,bench_cycles_per_result,1
+vse_lane,bench_cycles_per_scored_line,8
+vse_lane,cell_area_um2,5021.66
+vse_lane,core_area_um2,9898.97
+vse_lane,die_area_um2,9939.71
+vse_lane,excepted_endpoints,0
+vse_lane,exceptions,2
+vse_lane,hold_slack_ns,0.006432
+vse_lane,period_ns,0.937
+vse_lane,power_mw,33.3127
+vse_lane,setup_slack_ns,0.014892
+vse_lane,synth_cells,30157
+vse_lane,timed_endpoints,23410
+vse_lane,wire_length_um,171434
+vse_merge,bench_cycles_per_header,1
+vse_merge,bench_cycles_per_result,1
+vse_merge,bench_cycles_per_scored_line,8
+vse_merge,cell_area_um2,2868.32
+vse_merge,core_area_um2,4635.39
+vse_merge,die_area_um2,4724.53
+vse_merge,excepted_endpoints,0
+vse_merge,exceptions,2
+vse_merge,hold_slack_ns,0.003932
+vse_merge,period_ns,0.937
+vse_merge,power_mw,3.99886
+vse_merge,setup_slack_ns,0.01117
+vse_merge,synth_cells,17072
+vse_merge,timed_endpoints,13854
+vse_merge,wire_length_um,90907.1

@@ -18,18 +18,23 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The figures below come from the runs in [runs/](runs/README.rst) on commit 7728bc3 and
-the commits it names (placement at all levels) and from the bench at the commit that each row
-names. Placement timing uses ideal clocks; no figure here is a sign-off figure. The SRAM views
-are typical-only, so every figure that rests on SRAM timing is an estimate.
+Run 05 ([runs/05_first_full_pass.rst](runs/05_first_full_pass.rst)) supersedes the table below
+where they differ: `vse_lane` and `vse_merge` are routed to GDS (partition code paths of commit
+9674286, sign-off configurations of 4535224) and their whole sign-off runs end **SIGNOFF OPEN**,
+25 checks passed each; open are the lane's IR drop (4.81%, inflated by placeholder SRAM power)
+and a missing port buffer at each partition (`signoff/pending`). Setup at SS: lane +14.9 ps,
+merge +11.2 ps; hold at FF: +6.4 and +3.9 ps. The top `vse` has a clock tree balanced against
+the partitions' register latency, but its first global route left 17,632 of overflow in the
+memory-channel strip under the lanes: it has no routed database, GDS or sign-off run, and the
+stepping B ECO has not run. The table's other rows come from run 03 (commit 7728bc3) and the
+commits they name. The RTL is frozen at d07daa2; coverage of every level runs in CI.
 
-The design is **not signed off**. Synthesis, floorplan, power grid and placement run at all
-three levels, and a first clock tree and routing trial ran on the lane (run 04); GDS and the
-whole sign-off runs are open, and every check that needs them stands in `signoff/pending`.
-RTL freeze has not been declared. Own checks that run: the scan shift simulation of every
-chain (`make scan-sim-<level>`, passing on every placed level), the four-state check of the
-RTL (`make xcheck`), the floorplan and scan target check, the stage gate, and the target
-scripts of `flow/targets.mk` (flat timing and IR share wait for routed levels).
+The design is **not signed off**. Own checks that run: scan shift simulation of every chain
+(`make scan-sim-<level>`, passing on both partitions' final netlists), the four-state check of
+the RTL (`make xcheck`), the floorplan and scan target check, the stage gate, and the target
+scripts of `flow/targets.mk`. Every stage is redone when the content of its inputs or settings
+changes; `make final-<level>` runs the clock tree, routing, fill, GDS and SPEF, and
+`make views-<partition>` a partition's abstract, timing views and register latency.
 
 ## Targets and results
 
