@@ -4,6 +4,7 @@
 # checks, database, netlist, DEF and GDS).
 
 BACKEND_THREADS := 4
+BACKEND_THREADS_vse_lane := 8
 BACKEND_THREADS_vse := 8
 
 # Detailed routing starts only with setup at global route within this floor.
@@ -33,11 +34,14 @@ backend_env = LEVEL=$(1) \
   PARTITION_LATENCIES_FAST="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_FF.latency)" \
   PYTHON=$(PYTHON)
 
-# $(1) level, $(2) script, $(3) log name
+# $(1) level, $(2) script, $(3) log name. OpenROAD reads its script as it
+# goes, so each run works on a copy of the scripts taken at its start, and the
+# work tree can change under a long run.
 define backend_run
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "openroad $(2) $(1) > $(BUILD)/$(1)/logs/$(3).log"
-	@$(call backend_env,$(1)) $(PIN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl \
+	@rm -rf $(BUILD)/$(1)/scripts/$(3) && mkdir -p $(BUILD)/$(1)/scripts/$(3) && cp flow/scripts/*.tcl $(BUILD)/$(1)/scripts/$(3)/
+	@$(call backend_env,$(1)) $(PIN) $(OPENROAD) -no_init -no_splash -exit $(BUILD)/$(1)/scripts/$(3)/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 

@@ -30,11 +30,13 @@ pnr_env = LEVEL=$(1) \
   LANE_FLOORPLAN=$(BUILD)/vse_lane/2_floorplan.odb \
   VIEW_SOURCE=$(VIEW_SOURCE)
 
-# $(1) level, $(2) script, $(3) log name, $(4) corner
+# $(1) level, $(2) script, $(3) log name, $(4) corner; the run works on a
+# copy of the scripts (flow/backend.mk).
 define pnr_run
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "openroad $(2) $(1) $(4) > $(BUILD)/$(1)/logs/$(3).log"
-	@$(call pnr_env,$(1),$(4)) $(if $(4),CORNER=$(4)) $(PIN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl \
+	@rm -rf $(BUILD)/$(1)/scripts/$(3) && mkdir -p $(BUILD)/$(1)/scripts/$(3) && cp flow/scripts/*.tcl $(BUILD)/$(1)/scripts/$(3)/
+	@$(call pnr_env,$(1),$(4)) $(if $(4),CORNER=$(4)) $(PIN) $(OPENROAD) -no_init -no_splash -exit $(BUILD)/$(1)/scripts/$(3)/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 

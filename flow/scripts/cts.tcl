@@ -251,7 +251,7 @@ set slew_margin 35
 set hold_margin 10
 set setup_margin 5
 repair_design -slew_margin $slew_margin -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 # At the top every memory and host port register needs hold delay behind a
 # 600 ps tree: the 8% cap stopped repair there after 2,192 buffers (RSZ-0060).
 set hold_buffer_percent [expr {$level eq "vse" ? 25 : 8}]

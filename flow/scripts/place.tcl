@@ -74,14 +74,17 @@ if {$::env(SCAN_STITCH) ne ""} {
 # then SLVT for what LVT leaves. The specification caps SLVT at 28% of
 # the cells, which hold_slvt_share restores below. The 10 ps margin covers
 # what legalization takes (1.6 ps on the lane).
+# Setup repair keeps buffers: its unbuffer move took the port buffers off
+# the merge's candidate-valid and reset inputs (run 05), and every port
+# keeps one.
 estimate_parasitics -placement
 repair_design
 set slvt_cells [get_lib_cells */*_SL]
 set_dont_use $slvt_cells
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE)
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 
 proc standard_cells {} {
   set cells {}

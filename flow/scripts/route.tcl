@@ -126,7 +126,7 @@ puts $channel "global route: [timing_line]"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 10
 repair_timing -hold -hold_margin 0 -max_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 if {$level eq "vse"} {
   detailed_placement -max_displacement {80 80}
 } else {

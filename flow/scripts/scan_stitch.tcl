@@ -6,6 +6,9 @@
 # at the median x into chains 5 (west) and 6 (east); chain 7 is reg_clk's.
 # Synchronizer flops stay plain, so no chain ends on a synchronizer.
 
+# Each scan_out port is driven by a buffer of its own.
+set ::scan_port_buffer BUFx2_ASAP7_75t_R
+
 # Clock port of a flop, traced from its CLK pin back through clock gates,
 # buffers and inverters.
 proc scan_clock_of {inst} {
@@ -150,9 +153,18 @@ proc scan_stitch {} {
 
     # scan_out is tied low in the RTL: the port leaves its tie for the last
     # flop, and the tie and its buffers go once nothing else reads them.
+    # A buffer of its own drives the port, placed at the last flop and
+    # legalized with the rest.
     set net [$output_bterm getNet]
     $output_bterm disconnect
-    $output_bterm connect $previous
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] "scan_out_buffer_$number"]
+    lassign [$last getLocation] last_x last_y
+    $port_buffer setLocation $last_x $last_y
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$number"]
+    [$port_buffer findITerm Y] connect $port_net
+    $output_bterm connect $port_net
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
       set loads 0
       set driver ""
