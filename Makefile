@@ -31,6 +31,8 @@ include flow/gate.mk
 include flow/targets.mk
 include flow/checks.mk
 include flow/backend.mk
+include flow/eco.mk
+include flow/signoff.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when

@@ -288,7 +288,7 @@ Floorplan
 ---------
 
 The engine is a rectangle near 2:1, long side east-west. The four lanes stand in a row along the
-south edge above an 8.64 um strip that holds the top's channel slices, and the merge partition is
+south edge above a 17.28 um strip that holds the top's channel slices, and the merge partition is
 centred north of them. The query loader and sequencer belong west of the merge partition, beside
 the ``host_qry`` pins, and the register port with the predicate table and the result drain east
 of it. The top's floorplan holds each lane's channel slices in the strip under that lane. Fences

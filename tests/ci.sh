@@ -66,6 +66,8 @@ function_checks() {
   signoff_step coverage_vse signoff/vse.toml --only coverage -j 4 --out build/signoff/vse.coverage
 }
 
+# The SRAM views without placeholder power, which every sign-off configuration names.
+step macro_libs make macro-libs
 flow_checks &
 flow_job=$!
 function_checks

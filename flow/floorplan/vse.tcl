@@ -16,7 +16,10 @@ lassign [master_size $merge] merge_width merge_height
 # lanes, so that the top's M8 straps lie over both partitions' M6 straps.
 set channel 8.0
 set edge 4.32
-set strip 8.64
+# The strip is two 8.64 um steps tall: at one step the first global route of
+# the top left 17,632 of overflow, most of it in the strip, where each lane's
+# channel slices and their hold buffers filled 8.4 um (runs/05).
+set strip 17.28
 set north_margin 4.32
 set row_height 0.27
 set lane_pitch [snap_up [expr {$lane_width + $channel}] 0.432]

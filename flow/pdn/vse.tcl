@@ -1,18 +1,22 @@
 # TOP GRID
 # M1 and M2 rails and M5 straps for the top's own cells, M8 and M9 straps over
 # the whole die, supply pins on M9. The M8 straps lie on the partitions' M6
-# supply straps: those stand 2.88 um apart on the same grid in both partitions
-# (the floorplan keeps the merge a whole number of pitches above the lanes), so
-# VDD every 11.52 um from 11.92 um and VSS 5.824 um above each meet them.
+# supply straps: those stand in VDD-VSS pairs 2.88 um apart on the same grid in
+# both partitions (the floorplan keeps the merge a whole number of pitches
+# above the lanes), so each M8 strap lies over every second pair, VDD and VSS
+# taking turns, each net every 5.76 um. At 11.52 um the lane's drop was 4.4 to
+# 4.8% from its landing pads (runs/05), over its 1.0% share.
+# The M5-to-M8 stacks keep their M6 and M7 pads within M6's 640 nm height
+# limit (M6.W.2): pdngen would size them to the whole 1.6 um crossing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.396 -starts_with POWER
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.096 -pitch 11.52 -offset 5.954 -starts_with GROUND
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.216 -pitch 5.76 -offset 5.954 -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.16 -pitch 11.52 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 pdngen
 

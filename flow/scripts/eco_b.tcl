@@ -1,0 +1,315 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+set_thread_count $::env(THREADS)
+file mkdir $reports $eco_dir/logs
+set started [clock seconds]
+
+# LIBRARIES AND CONSTRAINTS
+# The SDC gives stepping B's hold uncertainty and data transition limit when
+# STEPPING is B.
+suppress_message STA 1212
+define_corners SS FF
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
+read_db $build_dir/6_final.odb
+set block [ord::get_db_block]
+
+# The kit's one set of extracted parasitics serves both corners. It is read
+# before the SDC, whose port budgets take the registers' clock arrival, and
+# again after it, since a set_load after the first arrival query does not
+# reach the nets' reduced models.
+proc read_parasitics {spef} {
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+read_parasitics $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $build_dir/6_final.spef
+
+# PARASITICS AND LAYERS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$level eq "vse"} {
+  set top_layer M7
+} else {
+  set top_layer M6
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $::env(DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
+
+# Global routing as in the routing stage
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.15
+
+# PARTITIONS
+# The top routes globally on the partitions' copies without M6 shapes, and in
+# detail on their abstracts.
+if {$level eq "vse"} {
+  source [file join [file dirname [info script]] partition_routing.tcl]
+  read_router_views $reports $::env(PD_LEFS) [list SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)]
+  swap_partitions $block routing
+}
+
+# FIGURES
+# Timing and the slew violations, which are listed in the given report and
+# counted apart on data and on clock nets: the clock nets' limit is the same
+# in both steppings, and their tree is frozen.
+proc figures {slew_report} {
+  report_check_types -max_slew -violators > $slew_report
+  set count {data 0 clock 0}
+  set worst {data 0.0 clock 0.0}
+  set channel [open $slew_report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-(\S+) \(VIOLATED\)} $line -> name over]} {
+      continue
+    }
+    if {[string first / $name] >= 0} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    }
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "data"}]
+    dict incr count $kind
+    dict set worst $kind [expr {max([dict get $worst $kind], $over)}]
+  }
+  close $channel
+
+  set setup [sta::find_scene SS]
+  set hold [sta::find_scene FF]
+  return [format "setup at SS %s ps (total %s ps), hold at FF %s ps (total %s ps), hold at SS %s ps, %d hold endpoints, %d slew violations on data pins (worst %.1f ps over), %d on clock pins (worst %.1f ps over)" \
+    [sta::format_time [sta::worst_slack_scene $setup max] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $setup max] 1] \
+    [sta::format_time [sta::worst_slack_scene $hold min] 1] [sta::format_time [sta::total_negative_slack_scene_cmd $hold min] 1] \
+    [sta::format_time [sta::worst_slack_scene $setup min] 1] [sta::endpoint_violation_count min] \
+    [dict get $count data] [dict get $worst data] [dict get $count clock] [dict get $worst clock]]
+}
+
+# {name {master x y orientation}} of every cell but taps and fill
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+# {name {pins}} of every signal net
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+      }]]
+    }
+  }
+  return $pins
+}
+
+set start_line [figures $reports/eco_slew_start.rpt]
+puts "start: $start_line"
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_hold_start_FF.rpt
+set start_places [cell_places $block]
+set start_pins [net_pins $block]
+
+# REPAIR
+# Slew and hold are repaired to stepping B's figures without margin, so that
+# the ECO stays as small as it can be. Setup, where it is missed, then gets
+# only resizing and Vt swaps, which add no cells.
+#
+# Nets that the repair changes are estimated from placement, and the others
+# keep their extracted parasitics. An estimate_parasitics after read_spef
+# leaves every net unannotated, so there is none in this session.
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_design -slew_margin 0
+repair_timing -hold -hold_margin 0 -max_buffer_percent 4
+if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+}
+set repair_line [figures $reports/eco_slew_repair.rpt]
+puts "after repair: $repair_line"
+
+# PLACEMENT
+# Only added and resized cells are legalized: every other placed cell is
+# locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places $name]
+      && [lindex [dict get $start_places $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set eco_places [cell_places $block]
+dict for {name place} $eco_places {
+  if {![dict exists $start_places $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $start_places $name] start_master start_x start_y start_orient
+  lassign $place master x y orient
+  if {$master ne $start_master} {
+    lappend resized $name
+  }
+  if {$x != $start_x || $y != $start_y || $orient ne $start_orient} {
+    lappend moved $name
+  }
+}
+dict for {name place} $start_places {
+  if {![dict exists $eco_places $name]} {
+    lappend removed $name
+  }
+}
+
+# WIRES
+# A net loses its wires when its pins changed or one of its cells was
+# resized or moved; the router then draws it anew.
+set changed_cells [lsort -unique [concat $added $resized $moved]]
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  set cell_changed 0
+  foreach pin $pins {
+    if {[lsearch -sorted $changed_cells [string range $pin 0 [string last / $pin]-1]] >= 0} {
+      set cell_changed 1
+    }
+  }
+  if {$cell_changed || ![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "nets to route: [llength $rerouted]"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+if {$level eq "vse"} {
+  swap_partitions $block abstract
+}
+
+# DETAILED ROUTE
+# On a routed block the router can stop with DRT-1231, a pin without an
+# access point, on a net that the ECO did not touch. That net's wires are
+# destroyed too and the route is run again.
+set attempts 0
+set route [list detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $eco_dir/logs/eco_b_maze.log -verbose 1]
+while {[catch {tee -file $eco_dir/logs/eco_b_route.log $route} message]} {
+  incr attempts
+  set channel [open $eco_dir/logs/eco_b_route.log]
+  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempts > 3 || [llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  foreach {match inst_name pin_name} $pins {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "no access point on [$net getName]: its wires are destroyed and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+}
+
+set violations 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set report [open $reports/eco_route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# FINAL CHECKS
+check_placement -verbose
+check_antennas -report_file $reports/eco_antennas.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# DATABASE, NETLIST AND DEF
+write_db $eco_dir/6_final.odb
+write_verilog $eco_dir/6_final.v
+write_def $eco_dir/6_final.def
+
+# GDS
+# KLayout reads the LEFs named in the technology file relative to the DEF's
+# folder, so the file is written for that folder.
+set def_dir [file normalize $eco_dir]
+set lyt $def_dir/6_final.lyt
+exec $::env(PYTHON) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt --output $lyt \
+  --lef-files {*}[lmap lef $::env(PD_LEFS) {file normalize $lef}] --reference-dir $def_dir \
+  >@ stdout 2>@ stderr
+
+# The SRAM macros have no layout in the kit and stay empty cells.
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$level -rd in_def=$def_dir/6_final.def \
+  -rd in_files=[join [lmap gds $::env(GDS_FILES) {file normalize $gds}] " "] \
+  -rd seal_file= -rd layer_map= -rd tech_file=$lyt -rd out_file=$def_dir/6_final.gds \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "GDS written: $eco_dir/6_final.gds"
+
+# ECO PARASITICS
+# Written after the database and the DEF, which keep the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+read_parasitics $eco_dir/6_final.spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $eco_dir/6_final.spef
+set eco_line [figures $reports/eco_slew.rpt]
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_hold_FF.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/eco_setup_SS.rpt
+
+# SUMMARY
+set hold_buffers [llength [lsearch -all -regexp $added {(^|/)hold\d+$}]]
+set channel [open $reports/eco_summary.rpt w]
+puts $channel "Stepping B ECO of $level: hold uncertainty 10 ps, data transition 100 ps; SS and FF loaded together"
+puts $channel "start, extracted: $start_line"
+puts $channel "after repair, estimated: $repair_line"
+puts $channel "after routing, extracted: $eco_line"
+puts $channel [format "cells: %d at the start, %d added (%d hold buffers), %d resized, %d moved, %d removed" \
+  [dict size $start_places] [llength $added] $hold_buffers [llength $resized] [llength $moved] [llength $removed]]
+puts $channel "nets rerouted: [llength [lsort -unique $rerouted]], detailed route runs: [expr {$attempts + 1}], violations left: $violations"
+puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
+close $channel
