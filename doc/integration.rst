@@ -79,7 +79,8 @@ Physical
   and the register port over its east quarter, and ``clk`` enters at the middle of that edge on
   M5.
 - The engine routes signals up to M7 and carries its own M8 and M9 power straps, 1.6 um wide, each
-  net every 11.52 um. Its supply pins are on M9, where the parent connects.
+  net every 5.76 um on M8 and every 11.52 um on M9. Its supply pins are on M9, where the parent
+  connects.
 - Static IR drop inside the engine is limited to 3% per rail, and the parent's own drop adds to
   it. The engine's figures assume that the parent lands 16 um bumps on the M9 straps, VDD and VSS
   alternating every 25 um along rows 50 um apart and centred on the die, so that each rail's

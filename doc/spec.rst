@@ -322,7 +322,7 @@ figure                              ``vse_lane``         ``vse_merge``        ``
 cell area of the netlist (um2)      4,044.7              2,318.0              2,676.9
 macro area (um2)                    2,117.9              0                    44,483.4
 core area (um2)                     9,899.0              4,635.4              61,265.4
-die (um)                            75.438 x 131.760     165.078 x 28.620     335.664 x 183.060
+die (um)                            75.438 x 131.760     165.078 x 28.620     335.664 x 191.700
 utilization, netlist                52.0%                50.0%                16.0%
 utilization, with scan flops        57.2%                55.3%                18.7%
 utilization, placed                 58.9%                56.3%                20.5%
@@ -375,9 +375,11 @@ minimum width. That gives 45 VDD and 46 VSS straps over a lane and 9 and 10 over
 partition (``logs/3_pdn.log``). The lane's M5 straps cross the SRAMs' M4 supply pins.
 
 The top has M1 and M2 rails and M5 straps of the same kind for its own cells, and M8 and M9 straps
-1.6 um wide, each net every 11.52 um, over the whole die. Its supply pins are on M9. The M8 straps
-lie on the partitions' M6 supply straps and join them through short M7 landing pads on M7 tracks,
-one V6 and one V7 cut each, every 2.88 um along each covered pin (1,364 on VDD and 1,260 on VSS).
+1.6 um wide over the whole die, each net every 5.76 um on M8 and every 11.52 um on M9. Its supply
+pins are on M9. The M8 straps lie on the partitions' M6 supply straps and join them through short
+M7 landing pads on M7 tracks, one V6 and one V7 cut each, every 2.88 um along each covered pin
+(2,620 on VDD and 2,677 on VSS). The M5-to-M8 stacks have at most two rows of cuts, which keeps
+their M6 pads within the 640 nm height limit of M6 (M6.W.2).
 A single M7 bar the length of a partition would cross the M7 tracks of the top's north-south buses.
 
 Static IR drop is limited to 3% per rail, shared as 1.0% inside each partition and 2.0% in the top,

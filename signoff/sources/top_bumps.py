@@ -5,7 +5,7 @@ a feed point every 4 um along each M9 strap of the bump's own rail under the bum
 and strap figures are those of flow/floorplan/vse.tcl and flow/pdn/vse.tcl.
 python3 signoff/sources/top_bumps.py
 """
-die_width, die_height = 335.664, 183.06
+die_width, die_height = 335.664, 191.7
 straps = {"VDD": [2.0 + 11.52 * i for i in range(29)], "VSS": [7.76 + 11.52 * i for i in range(29)]}
 columns = [die_width / 2 + 25 * k for k in range(-6, 7)]
 rows = [die_height / 2 + 50 * (m - 1.5) for m in range(4)]
