@@ -57,7 +57,7 @@ $(BUILD)/vse/6_cts.inputs.sha: flow/scripts/cts_partitions.tcl \
   $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(BUILD)/$(p)/views/$(p)_$(c).latency))
 
 $(BUILD)/%/7_route.inputs.sha: $(BUILD)/%/6_cts.odb flow/constraints/%.sdc flow/scripts/route.tcl \
-    flow/scripts/partition_routing.tcl FORCE
+    flow/scripts/partition_routing.tcl flow/scripts/port_buffers.tcl FORCE
 	$(call stage_stamp,$(call backend_env,$*))
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs.sha

@@ -242,6 +242,126 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES AT THE TOP
+# The tree builder puts the top's clock gates on a tree of their own, beside
+# the register tree, and balances the gates' clock pins against the
+# registers: the gate and the tree below it then come on top, and the channel
+# slices' gated registers stood 60 to 150 ps after the slices' other
+# registers (hold -63 ps at SS inside the slices). The tree is legalized
+# first, so that its buffers stand where they stay. Then each gate whose
+# registers' mean arrival at SS is more than gate_tolerance away from the
+# mean of all the clock's registers moves up its branch, to the highest net
+# whose driver's arrival is not earlier than that of its own driver less the
+# gate's lateness, in rounds on a fresh placement estimate. A gate moved past
+# that point made its registers early, and hold repair then put delay cells
+# on the shared read path of a slice FIFO (setup -269 ps).
+proc registers_behind {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend pins $iterm
+    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pins {*}[registers_behind $next]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {iterms} {
+  set values [lmap iterm $iterms {get_property [get_pins [iterm_name $iterm]] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc balance_clock_gates {tolerance} {
+  set gates {}
+  set all {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set clock [$inst findITerm CLK]
+      if {[$clock getNet] ne "NULL" && [llength [path_to_root [$clock getNet]]] > 1} {
+        lappend gates $inst
+      }
+    }
+  }
+  foreach net [path_to_root $::clock_net] {
+    lappend all {*}[registers_behind $net]
+  }
+  foreach gate $gates {
+    lappend all {*}[registers_behind [[$gate findITerm GCLK] getNet]]
+  }
+  set all [lsort -unique $all]
+  # registers on the register tree: every register net reached from the root
+  set mean [mean_arrival [lsort -unique [concat [registers_of_tree] $all]]]
+  set moved 0
+  set worst 0.0
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set registers [registers_behind [[$gate findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set late [expr {[mean_arrival $registers] - $mean}]
+    set worst [expr {max($worst, $late)}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set target [expr {[output_arrival $net max] - $late}]
+    set tap $net
+    foreach candidate [lrange [path_to_root $net] 1 end] {
+      if {$candidate eq $::clock_net || [output_arrival $candidate max] < $target} {
+        break
+      }
+      set tap $candidate
+    }
+    if {$tap ne $net} {
+      set pin [iterm_name $clock]
+      disconnect_pin [$net getName] $pin
+      connect_pin [$tap getName] $pin
+      incr moved
+    }
+  }
+  puts [format "clock gates: registers' mean %.1f ps at SS, latest gate's registers %.1f ps after it, %d of %d gates moved up" \
+    $mean $worst $moved [llength $gates]]
+  return $moved
+}
+
+# Registers whose clock comes through buffers alone from the clock port.
+proc registers_of_tree {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [llength [path_to_root [$clock getNet]]] > 0} {
+        lappend pins $clock
+      }
+    }
+  }
+  return $pins
+}
+
+if {$level eq "vse"} {
+  detailed_placement -max_displacement {80 80}
+  estimate_parasitics -placement
+  set gate_tolerance 20
+  foreach round {1 2 3} {
+    if {[balance_clock_gates $gate_tolerance] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # REPAIR
 # Data slew is repaired to 35% under the SDC's 150 ps (97.5 ps), so that the
 # next stepping's 100 ps limit holds without a large ECO. Hold is repaired

@@ -33,6 +33,27 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
 
+# PORT BUFFERS
+# Ports that the earlier stages left without a buffer get one of their own
+# (the merge's candidate-valid and reset inputs in run 05), legalized and
+# routed with the rest, so that repair counts their delay: added after repair
+# they cost the merge 34 ps, and between the incremental route's start and
+# repair they broke the parasitics estimate (EST-0104).
+source [file join [file dirname [info script]] port_buffers.tcl]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+if {[llength [buffer_bare_ports BUFx2_ASAP7_75t_R $clock_ports]] > 0} {
+  if {$level eq "vse"} {
+    detailed_placement -max_displacement {80 80}
+  } else {
+    detailed_placement
+  }
+}
+
 # Pin access and the M2 rails make M2 and M3 the hard layers for the detailed
 # router, while M4 and M5 were under a sixth full after placement. Higher
 # adjustments on M2 and M3 push the long wires up and leave the detailed
