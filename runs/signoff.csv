@@ -2,18 +2,18 @@ name,figure,value
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
-vse_lane,cell_area_um2,5021.66
+vse_lane,cell_area_um2,5022.08
 vse_lane,core_area_um2,9898.97
 vse_lane,die_area_um2,9939.71
 vse_lane,excepted_endpoints,0
 vse_lane,exceptions,2
-vse_lane,hold_slack_ns,0.006432
+vse_lane,hold_slack_ns,0.004106
 vse_lane,period_ns,0.937
-vse_lane,power_mw,33.3127
-vse_lane,setup_slack_ns,0.014892
+vse_lane,power_mw,18.5735
+vse_lane,setup_slack_ns,0.006944
 vse_lane,synth_cells,30157
 vse_lane,timed_endpoints,23410
-vse_lane,wire_length_um,171434
+vse_lane,wire_length_um,171383
 vse_merge,bench_cycles_per_header,1
 vse_merge,bench_cycles_per_result,1
 vse_merge,bench_cycles_per_scored_line,8

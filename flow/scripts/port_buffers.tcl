@@ -46,15 +46,19 @@ proc buffer_bare_ports {cell_name clock_ports} {
     set box [$bterm getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create [ord::get_db_block] "port_net_$index"]
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port keeps its net, which bears its name; the cells move to a new
+    # net on the buffer's other side.
+    set inner_net [odb::dbNet_create [ord::get_db_block] "port_net_$index"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
     }
     lappend buffered $name
   }

@@ -145,7 +145,12 @@ set channel [open $reports/route_summary.rpt w]
 puts $channel "Routing of $level: SS and FF loaded together"
 puts $channel "global route: [timing_line]"
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin 10
+# At the top, repair_design on the global route's wires had not finished its
+# first pass after 12 minutes (here and in run 05); slew there was repaired
+# at the clock tree stage with the same margin, and sign-off judges it.
+if {$level ne "vse"} {
+  repair_design -slew_margin $slew_margin -cap_margin 10
+}
 repair_timing -hold -hold_margin 0 -max_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 if {$level eq "vse"} {
