@@ -144,25 +144,23 @@ proc timing_line {} {
 set channel [open $reports/route_summary.rpt w]
 puts $channel "Routing of $level: SS and FF loaded together"
 puts $channel "global route: [timing_line]"
-global_route -start_incremental
-# At the top, repair_design on the global route's wires had not finished its
-# first pass after 12 minutes (here and in run 05); slew there was repaired
-# at the clock tree stage with the same margin, and sign-off judges it.
+# At the top, repair on the global route's wires had not finished its first
+# pass after 12 minutes, neither repair_design (here and in run 05) nor
+# repair_timing (at -299 ps of setup, run 06), so the top's first pass goes to
+# detailed routing with the clock tree stage's repair alone, on its first
+# global route; sign-off judges what that leaves.
 if {$level ne "vse"} {
+  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin 10
-}
-repair_timing -hold -hold_margin 0 -max_buffer_percent [expr {$level eq "vse" ? 25 : 8}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-if {$level eq "vse"} {
-  detailed_placement -max_displacement {80 80}
-} else {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 8
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   detailed_placement
-}
-# One run stopped here on a message that named report_checks: the trace is
-# printed with it.
-if {[catch {global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt} message]} {
-  puts $::errorInfo
-  error $message
+  # One run stopped here on a message that named report_checks: the trace is
+  # printed with it.
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt} message]} {
+    puts $::errorInfo
+    error $message
+  }
 }
 estimate_parasitics -global_routing
 puts $channel "after repair: [timing_line]"
