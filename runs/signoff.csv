@@ -17,15 +17,15 @@ vse_lane,wire_length_um,171383
 vse_merge,bench_cycles_per_header,1
 vse_merge,bench_cycles_per_result,1
 vse_merge,bench_cycles_per_scored_line,8
-vse_merge,cell_area_um2,2868.32
+vse_merge,cell_area_um2,2868.24
 vse_merge,core_area_um2,4635.39
 vse_merge,die_area_um2,4724.53
 vse_merge,excepted_endpoints,0
 vse_merge,exceptions,2
-vse_merge,hold_slack_ns,0.003932
+vse_merge,hold_slack_ns,0.006307
 vse_merge,period_ns,0.937
-vse_merge,power_mw,3.99886
-vse_merge,setup_slack_ns,0.01117
+vse_merge,power_mw,3.99821
+vse_merge,setup_slack_ns,0.007795
 vse_merge,synth_cells,17072
 vse_merge,timed_endpoints,13854
-vse_merge,wire_length_um,90907.1
+vse_merge,wire_length_um,90918.4

@@ -162,7 +162,13 @@ if {$level ne "vse"} {
     error $message
   }
 }
-estimate_parasitics -global_routing
+# At the top the antenna repair leaves no global route to estimate from, so
+# its figure after the (absent) repair is the placement estimate.
+if {$level eq "vse"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 puts $channel "after repair: [timing_line]"
 set setup_global [sta::worst_slack_cmd max]
 close $channel
