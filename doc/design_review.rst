@@ -55,7 +55,8 @@ the covering run has not been made.
      - ``scan_en`` is a static buffered net, never registered at a partition port.
      - scan shift simulation of every chain (``make scan-sim-<level>``), and the floorplan check's
        trace of ``scan_en`` from its port through buffers to every SE and partition pin
-     - pass on the placed netlists of every level; final netlists not built yet
+     - pass on the placed netlists of every level, and on the final netlists of ``vse_lane`` and
+       ``vse_merge`` (run 06); the top has no final netlist yet
    * - R5
      - Top slices leave reset 2 cycles before the partitions and raise ready over logic still in
        reset.
@@ -71,14 +72,20 @@ the covering run has not been made.
      - Partition SDC leaves at least 25 ps outside, views one corner per session, top tree balanced
        against flat arrivals.
      - flat timing script at FF, hold buffer area script on every level
-     - not run yet (no hold repair before the clock tree)
+     - partly run (run 06): hold buffers 2.52% (lane) and 2.00% (merge) of cell area on the final
+       databases; the top's clock tree stage reaches 8.23%, over the limit. Flat timing has not
+       run: the top has no final netlist and parasitics yet
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
      - serious
      - Early clock sized in A for 10 ps. A's repair margins set by a trial B ECO.
      - trial B ECO on the first full pass, ECO size script on the B databases
-     - not run yet
+     - partly run (run 06): the lane's SRAM inputs kept +23.5 to +44.3 ps of hold at FF under
+       10 ps while the tap was chosen; the trial B ECO of the lane added 52 cells and resized 1
+       (0.15%), of the merge 21 and 5 (0.14%), both PASS on size, but the lane's ECO route left
+       497 violations. The margins decided from it (slew repair at 40%, 5 ps of hold margin at
+       routing) are not applied yet; the top's ECO has not run
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.

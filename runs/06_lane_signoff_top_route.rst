@@ -1,5 +1,5 @@
 Run 06: partitions signed off, top clock gates balanced, top's first route
-=========================================================================
+==========================================================================
 
 Runs: every stage from synthesis on a new machine, ``build/`` empty at the start: ``make
 final-vse_lane final-vse_merge``, ``make views-vse_lane views-vse_merge``, ``make cts-vse`` and
@@ -78,22 +78,22 @@ Partitions
 ==================================  ====================  ====================
 figure                              vse_lane              vse_merge
 ==================================  ====================  ====================
-sign-off verdict                    **PASS**, 27 checks   see below
-setup SS / TT / FF (func)           +6.9 / +90.1 /        see below
-                                    +138.5 ps
-hold SS / TT / FF (func)            +22.4 / +12.6 /       see below
-                                    +4.1 ps
-setup SS (shift)                    +2.726 ns             see below
-clock latency / skew / port skew    338 / 51 / 20 ps      see below
-clock slew                          20.3 ps               see below
+sign-off verdict                    **PASS**, 27 checks   **PASS**, 26 checks
+setup SS / TT / FF (func)           +6.9 / +90.1 /        +7.8 / +86.5 /
+                                    +138.5 ps             +125.6 ps
+hold SS / TT / FF (func)            +22.4 / +12.6 /       +29.2 / +15.9 /
+                                    +4.1 ps               +6.3 ps
+setup SS (shift)                    +2.726 ns             +2.727 ns
+clock latency / skew / port skew    338 / 51 / 20 ps      249 / 27 / 13 ps
+clock slew                          20.3 ps               25.8 ps
 placed cells / cell area            34,611 / 5,022.1 um2  19,113 / 2,868.2 um2
-utilization (placed, with macros)   72.6%                 see below
+utilization (placed, with macros)   72.6%                 62.2%
 SLVT share (own script)             0.9%                  0.9%
 hold buffers (own script)           2.52%                 2.00%
 utilization at floorplan (own)      52.0%                 50.0%
-power (workload)                    18.6 mW               see below
-static IR drop VDD / VSS            0.81% / 0.80%         see below
-DRC (deck on 36 windows)            0                     see below
+power (workload)                    18.6 mW               4.0 mW
+static IR drop VDD / VSS            0.81% / 0.80%         0.37% / 0.28%
+DRC (deck on 36 windows)            0                     0
 detailed route                      0 violations, 27 min  0 violations
 scan shift of the final netlist     pass, 5,575 flops     pass, 3,397 flops
 ==================================  ====================  ====================
@@ -113,6 +113,9 @@ uncertainty 10 ps, data transition 100 ps) with the clock tree frozen:
   (worst 1.0 ps over);
 - size (``make target-eco-size``): 52 cells added (3 hold buffers) and 1 resized, 0.15% against
   4%; 1 moved, 0.00% against 5%. PASS.
+- ``make eco-b-vse_merge``: start setup +8.0 ps, hold at FF +1.3 ps, 50 data pins over 100 ps
+  (worst 12.8 ps over); after routing, extracted, setup +6.9 ps, hold at FF +1.4 ps, 2 data pins
+  over 100 ps (worst 3.4 ps over), 0 route violations; 21 added and 5 resized (0.14%), 0 moved.
 - Miss: the ECO's detailed route ended with 497 violations, metal spacing on clock and entry
   clock nets next to supply rails that the ECO did not touch, after three runs that each met
   DRT-1231 on another pin. The ECO database is not clean and is not signed off.
@@ -126,4 +129,49 @@ runs every level again from its clock tree.
 Top
 ---
 
-See below.
+Placement (commit a1d94eb code path, views of the routed partitions): 18,877 cells, 3,498.8 um2,
+17.8% of the free area, SLVT 0.4%; setup at SS with ideal clocks -50.8 ps, all of it on
+``scan_en`` paths (the worst other path +16.8 ps). Channels: 8.37 um between the lanes, 9.36 um
+under the merge (own script).
+
+Clock tree stage (commit fe304a7 code path; the merge's views of its first routing, before the
+port-buffer netlist fix, which changed the merge's Liberty views but not its abstract):
+
+- setup -119.3 ps at SS (total -5,097.6 ps), hold -0.2 ps at FF, +11.9 ps at SS, on the placement
+  estimate. The setup misses are on input ports: the memory channels' ready and beat inputs into
+  the slices (-68 to -118 ps, each behind one or two hold delay cells) and ``host_qry`` into the
+  loader (-48 ps).
+- register arrival at SS: 108 ps (the ``reg_clk`` port's registers), 510 to 685 ps on ``clk``,
+  mean 595.5 ps; partitions balanced on flat arrival within -30.6 to +3.7 ps of the top's mean.
+- 1,004 clock buffers and 3,544 hold buffers, 8.23% of the cell area: over the 8% target.
+- clock gates: 25, 13 and 5 gates moved up in three rounds; the latest gate's registers stay
+  87.7 ps after the mean.
+
+Routing stage (commit 67bbca7 code path, run by hand on the clock tree database above, since the
+stamps of the top's placement then named the merge's earlier views):
+
+- the first global route left 7,283 of overflow (M6 3,704, M4 1,992, M2 1,530): 3,155 in the
+  channel strip at the lanes' memory pins, 2,854 over the lanes' south ends, 546 in the channel
+  under the merge and 629 north of the lanes. The strip's overflow comes with the slices' hold
+  delay cells.
+- on that global route, setup -291.2 ps and hold -180.1 ps at FF, -299.0 ps at SS; on the
+  placement estimate -136.7 ps, -1.3 ps and +11.4 ps. The gap is the clock nets' detours on the
+  congested global route.
+- repair at global route was dropped for the top: neither ``repair_design`` nor ``repair_timing``
+  finished a pass in 12 minutes.
+- detailed routing: 44,265 violations after the first pass, 19,335 after the second and 19,458
+  after the third (12 threads, about 6 minutes a pass). It had not ended when this record was
+  written, so the top has no routed database, GDS, sign-off run, flat timing, scan simulation of
+  its final netlist or stepping B ECO in this run.
+
+Open for the next pass
+----------------------
+
+- The top's congestion: the strip at the lanes' memory pins still overflows once the hold delay
+  cells of the slices are in. The slices' input-port hold comes from their gated registers'
+  lateness; a tree that clocks the slices' gates early enough, or delay cells placed against the
+  pins, is the next step. The clock nets need their non-default rules back once the route is
+  clean.
+- The top's input-port setup, and its register spread, which sign-off's clocks check will judge.
+- The stepping A margins decided above, applied to every level.
+- The lane's stepping B ECO route, and the ECO of the top.

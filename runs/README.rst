@@ -19,15 +19,19 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 03     7728bc3     vse        placement    18,132  -3.6 (3)    -53.4        -8.1      -    3,420.5
 04     see record  vse_lane   clock tree   -       +6.5        0            +9.0      -    -
 04     see record  vse_lane   global rte   -       -162.3 (4)  -430.6       -1.8      -    -
+06     67bbca7     vse_lane   sign-off     34,611  +6.9        0            +4.1      0    5,022.1
+06     67bbca7     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
+06     fe304a7     vse        clock tree   -       -119.3 (5)  -5,097.6     -0.2      -    4,391.2
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
 on functional paths. (4) after one repair round at global route; -36.5 ps before it. Run 04
 is a trial on a copy of the placed lane; its scripts are those of the commit that added the
-record.
+record. (5) placement estimate; on input ports of the slices and the loader.
 
-Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111.
+Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
+to 621 at placement (trials), 7,283 at its first global route after the clock tree.
 
 Records
 -------
@@ -36,5 +40,8 @@ Records
 - ``02_first_placement.rst``: the first placement of every level.
 - ``03_placement_closure.rst``: the top's congestion cause, and placement timing met.
 - ``04_lane_clock_tree_and_route.rst``: the first clock tree and routing trial of the lane.
+- ``05_first_full_pass.rst``: partitions routed and signed off OPEN, the top's clock tree.
+- ``06_lane_signoff_top_route.rst``: both partitions SIGNOFF PASS, the top's clock gates, the
+  top's first route, the stepping B trial ECOs.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

@@ -9,7 +9,7 @@ keeps the global best K and feeds its K-th score back so that the lanes skip lin
 score bound cannot reach it; the top `vse` carries the memory channels, the query loader, the
 result drain and the register port. K is 16.
 
-<img src="runs/pictures/vse_place.png" width="560" alt="placed top level: four lanes along the south edge, the merge partition north of them">
+<img src="runs/pictures/vse_cts.png" width="560" alt="top level at its clock tree stage: four lanes along the south edge above the channel strip, the merge partition north of them">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan's review in
@@ -18,46 +18,46 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Run 05 ([runs/05_first_full_pass.rst](runs/05_first_full_pass.rst)) supersedes the table below
-where they differ: `vse_lane` and `vse_merge` are routed to GDS (partition code paths of commit
-9674286, sign-off configurations of 4535224) and their whole sign-off runs end **SIGNOFF OPEN**,
-25 checks passed each; open are the lane's IR drop (4.81%, inflated by placeholder SRAM power)
-and a missing port buffer at each partition (`signoff/pending`). Setup at SS: lane +14.9 ps,
-merge +11.2 ps; hold at FF: +6.4 and +3.9 ps. The top `vse` has a clock tree balanced against
-the partitions' register latency, but its first global route left 17,632 of overflow in the
-memory-channel strip under the lanes: it has no routed database, GDS or sign-off run, and the
-stepping B ECO has not run. The table's other rows come from run 03 (commit 7728bc3) and the
-commits they name. The RTL is frozen at d07daa2; coverage of every level runs in CI.
+Run 06 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst)) gives the
+figures below, from the flow of commit 67bbca7 rebuilt from an empty `build/`. Both partitions
+are **signed off for stepping A**: `signoff run signoff/vse_lane.toml` ends SIGNOFF PASS (27
+checks) and `signoff run signoff/vse_merge.toml` SIGNOFF PASS (26 checks), both recorded in
+`runs/signoff.csv`. The top `vse` is **not signed off**: its clock tree stage is built (setup -119.3 ps at SS on input ports, hold -0.2 ps at FF, hold buffers 8.23%), but its first global route left 7,283 of overflow and its detailed routing had not converged when run 06 was recorded (19,458 violations after three passes), so it has no routed database, GDS or sign-off run. Stepping B is not signed
+off at any level: a trial ECO of each partition at B's figures is 0.15% and 0.14% in size, but
+the lane's ECO route left 497 violations. The RTL is frozen at d07daa2; coverage of every level
+runs in CI.
 
-The design is **not signed off**. Own checks that run: scan shift simulation of every chain
-(`make scan-sim-<level>`, passing on both partitions' final netlists), the four-state check of
-the RTL (`make xcheck`), the floorplan and scan target check, the stage gate, and the target
-scripts of `flow/targets.mk`. Every stage is redone when the content of its inputs or settings
-changes; `make final-<level>` runs the clock tree, routing, fill, GDS and SPEF, and
-`make views-<partition>` a partition's abstract, timing views and register latency.
+Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
+`tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
+final netlists), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
+check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
+the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
+routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
+register latency, `make signoff-<level>` builds what a level's sign-off reads and runs it, and
+`make eco-b-<level>` the stepping B ECO with its size.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | placed, ideal clocks: lane +3.0 ps, merge +5.5 ps, top -3.6 ps (scan_en only; functional +6.0 ps) | run 03, 7728bc3 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | placed, ideal clocks, FF: lane -3.0 ps, merge +17.2 ps, top -8.1 ps; no clock tree yet | run 03, 7728bc3 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | not measured: no routed database | open |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +6.9 ps, merge +7.8 ps; top -119.3 ps at its clock tree stage (placement estimate, input ports), not routed | run 06, 67bbca7 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +22.4 / +4.1 ps, merge +29.2 / +6.3 ps (SS / FF); top -0.2 ps at FF, +11.9 ps at SS at its clock tree stage, not routed; B (trial ECO, own figures): lane +0.7 ps, merge +1.4 ps at FF | run 06, 67bbca7 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: sign-off electrical passes on both partitions; B: after the trial ECOs 6 (lane) and 2 (merge) data pins stay over 100 ps, by up to 3.4 ps | run 06, 67bbca7 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,581; about 153,000 in all | run 01 and `build/<level>/1_synth.stat`, d948d78 |
-| SLVT share, every level | at most 28% | lane 0.0%, merge 0.0%, top 0.3% (placed) | run 03, 7728bc3 |
-| starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | run 03, 7728bc3 |
-| channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | run 03, 7728bc3 |
-| top overflow at placement | 0 before detailed routing | 1,111 | run 03, 7728bc3 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | not measured: no routed database | open |
-| hold buffers after ECO | under 8% of cell area per level | not measured: no clock tree in the committed flow | open |
-| stepping B ECO size | 4% added or resized, 5% moved | not run | open |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `make ci` in a clean clone, 8e1bde2 |
-| coverage | 90% of lines and branches | 100% of lines and branches at every level, four reasoned exclusions; not yet in CI (it joins at RTL freeze) | `signoff --only coverage`, bench of 2f186f5 |
-| sign-off at every level, both steppings | SIGNOFF PASS | not run: the flow ends at placement | open |
+| SLVT share, every level | at most 28% | lane 0.9%, merge 0.9% (final); top 0.4% (placed) | `make target-slvt-<level>`, run 06 |
+| starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
+| channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
+| top overflow at placement | 0 before detailed routing | 554 to 621 on trial placements (strip of 17.28 um, run 06); 7,283 at the first global route after the clock tree | run 06 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37% (sign-off); top not measured (not routed) | run 06, 67bbca7 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00% (final, own script); top 8.23% at its clock tree (over) | `make target-hold-buffers-<level>`, run 06 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.15% / 0.00%, merge 0.14% / 0.00% (trial ECOs; the lane's route left 497 violations); top not run | `make eco-b-<level>`, run 06 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `signoff run signoff/vse_merge.toml`, run 06 |
+| coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse not run (not routed); B: not run | run 06, 67bbca7 |
 
 ## Building
 
