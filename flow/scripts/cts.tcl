@@ -52,6 +52,23 @@ foreach iterm $sram_clock_pins {
 }
 puts "SRAM clock pins taken off the clock: [llength $sram_clock_pins]"
 
+# SLICE REGIONS
+# The slices' regions have done their work at placement. Cells added later
+# belong to no region, and the legalizer put them outside every region: in a
+# trial, buffers added beside the slices' clock gates stood up to 51 um away,
+# in the gaps between the lanes.
+if {$level eq "vse"} {
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # PARTITION CLOCK PINS
 # Taken off the clock like the SRAMs. On the clock, the tree builder put them
 # on a macro tree and delayed the registers by the views' clock arcs: the
@@ -282,9 +299,9 @@ proc mean_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc balance_clock_gates {tolerance} {
+# Clock gates below the port's tree.
+proc clock_gates {} {
   set gates {}
-  set all {}
   foreach inst [$::block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set clock [$inst findITerm CLK]
@@ -293,15 +310,24 @@ proc balance_clock_gates {tolerance} {
       }
     }
   }
+  return $gates
+}
+
+proc gated_registers {} {
+  set all {}
   foreach net [path_to_root $::clock_net] {
     lappend all {*}[registers_behind $net]
   }
-  foreach gate $gates {
+  foreach gate [clock_gates] {
     lappend all {*}[registers_behind [[$gate findITerm GCLK] getNet]]
   }
-  set all [lsort -unique $all]
+  return [lsort -unique $all]
+}
+
+proc balance_clock_gates {tolerance} {
+  set gates [clock_gates]
   # registers on the register tree: every register net reached from the root
-  set mean [mean_arrival [lsort -unique [concat [registers_of_tree] $all]]]
+  set mean [mean_arrival [lsort -unique [concat [registers_of_tree] [gated_registers]]]]
   set moved 0
   set worst 0.0
   foreach gate $gates {
@@ -350,6 +376,77 @@ proc registers_of_tree {} {
   return $pins
 }
 
+# A gate still late after the rounds above sits where the next net up its
+# branch comes too early. Such a gate is hung through a buffer of its own,
+# beside it, on the net up its branch whose arrival plus the buffer's delay
+# comes nearest its target; in later rounds that buffer's input moves instead
+# (run 07: the channel slices' data registers stood 50 to 84 ps after the
+# mean, and their input ports took three hold delay cells a bit).
+proc hang_late_clock_gates {tolerance buffer_cell buffer_delay} {
+  set mean [mean_arrival [lsort -unique [concat [registers_of_tree] [gated_registers]]]]
+  set moves {}
+  foreach gate [clock_gates] {
+    set clock [$gate findITerm CLK]
+    set registers [registers_behind [[$gate findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set late [expr {[mean_arrival $registers] - $mean}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set driver [driver_of [$clock getNet]]
+    if {[string match *gate_clock_delay_* [[$driver getInst] getName]]} {
+      set pin [[$driver getInst] findITerm A]
+      set added 0
+    } else {
+      set pin $clock
+      set added $buffer_delay
+    }
+    set net [$pin getNet]
+    set target [expr {[output_arrival $net max] - $late - $added}]
+    set tap NULL
+    set best 1e9
+    foreach candidate [lrange [path_to_root $net] 1 end] {
+      if {$candidate eq $::clock_net} {
+        break
+      }
+      set error [expr {abs([output_arrival $candidate max] - $target)}]
+      if {$error < $best} {
+        set tap $candidate
+        set best $error
+      }
+    }
+    if {$tap ne "NULL" && $best < $late} {
+      lappend moves [list $gate $pin $net $tap $added]
+    }
+  }
+  # A query after insert_buffer on a net that connect_pin had changed stopped
+  # on EST-0104, so the pins move first and the buffers come after a new
+  # estimate.
+  foreach move $moves {
+    lassign $move gate pin net tap
+    disconnect_pin [$net getName] [iterm_name $pin]
+    connect_pin [$tap getName] [iterm_name $pin]
+  }
+  estimate_parasitics -placement
+  set added 0
+  foreach move $moves {
+    lassign $move gate pin net tap buffered
+    if {$buffered == 0} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    incr ::gate_buffers
+    incr added
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [iterm_name $pin]] \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name gate_clock_delay_$::gate_buffers -net_name gate_clock_$::gate_buffers
+  }
+  puts [format "clock gates: %d late gates moved up, %d of them through a new buffer of their own" [llength $moves] $added]
+  return [llength $moves]
+}
+
 if {$level eq "vse"} {
   detailed_placement -max_displacement {80 80}
   estimate_parasitics -placement
@@ -360,6 +457,15 @@ if {$level eq "vse"} {
     }
     estimate_parasitics -placement
   }
+  # A second and third round moved other gates by the load that the first
+  # round's wires added to the upper nets (reg_file gates from 57 to 105 ps
+  # late in a trial), so there is one.
+  set gate_buffers 0
+  if {[hang_late_clock_gates $gate_tolerance BUFx2_ASAP7_75t_R 25] > 0} {
+    detailed_placement -max_displacement {80 80}
+    estimate_parasitics -placement
+  }
+  balance_clock_gates 1000
 }
 
 # REPAIR
@@ -438,7 +544,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {(^|/)(clkbuf|delaybuf|sram_clock_buffer|partition_clock_root|partition_clock_pair|partition_clock_delay|register_clock_delay)(_|$)} [$inst getName]]} {
+  if {[regexp {(^|/)(clkbuf|delaybuf|sram_clock_buffer|partition_clock_root|partition_clock_pair|partition_clock_delay|register_clock_delay|gate_clock_delay)(_|$)} [$inst getName]]} {
     incr clock_buffer_count
   } elseif {[regexp {(^|/)hold\d+$} [$inst getName]]} {
     incr hold_buffer_count

@@ -185,7 +185,14 @@ if {$setup_global < [sta::time_ui_sta $setup_floor]} {
 if {$level eq "vse"} {
   swap_partitions [ord::get_db_block] abstract
 }
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/logs/7_route_maze.log -verbose 1
+# The top's routing is held to 25 passes, so that the stage ends and sign-off
+# counts what is left: in run 06 it stood at 13,605 violations after four.
+if {$level eq "vse"} {
+  set route_passes [list -droute_end_iter 25]
+} else {
+  set route_passes {}
+}
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/logs/7_route_maze.log -verbose 1 {*}$route_passes
 check_antennas -report_file $reports/route_antennas.rpt
 
 set violations 0
