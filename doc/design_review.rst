@@ -92,16 +92,29 @@ the covering run has not been made.
      - moderate
      - Lane list moved to the middle band. The corner keeps the port registers, the write buffer
        and the hold register.
-     - density map of the first placed lane
-     - not run yet
+     - density map of the first placed lane, ``make target-density-vse_lane``
+     - on ``build/vse_lane/5_place.odb``, the north-east corner is at 64.9% and the middle band
+       at 61.5%, against 60.6% for the whole lane, so the corner is no longer overcrowded. Its
+       densest grid window (19 x 22 um, at the query store's pin edge) is at 72%. The corner
+       still holds a quarter of the lane list (339 of 1,235 um2) and almost all of the
+       predicate. Measured at placement only, before the clock tree and hold repair
    * - R9
      - The east region (50 x 35 um) had to hold the 2,064-flop predicate table, the drain and the
        handshake at 72%, and the 516-bit entry crossed 180 um of channel.
      - moderate
      - Merge narrowed to a strip with a top region on each side (about 84 x 41 um each at the
        latest floorplan), entry sent west in three parts.
-     - region utilization and congestion of the top's first placement
-     - not run yet
+     - region utilization and congestion of the top's first placement,
+       ``make target-density-vse`` and the flow's global route estimate
+       (``congestion_png.tcl``) on a copy of the placed top
+     - on ``build/vse/5_place.odb``, the area west of the merge is at 34.7% and the east area
+       at 11.2%. The predicate table went west, not east. Two thirds of ``u_reg_file`` (792 of
+       1,208 um2) sits west beside ``u_qbus_driver`` and ``u_loader``, and most of the rest in
+       the channel under the merge. The east area holds ``u_result_drain`` and ``u_reg_port``.
+       The global route of that database leaves 1,091 of overflow, none in either area, where
+       the busiest cells of the router's grid reach 97% (west) and 89% (east) of capacity.
+       About 330 of it lies in the channel under the merge's west half and 173 over the merge.
+       The timing of the register port's path to the table across the die was not measured
    * - C1
      - A long host stall keeps a drain pending while a lane sends the next query's candidates, and
        the merge inserts them into the list being drained.

@@ -55,6 +55,27 @@ $(foreach l,$(UTILIZATION_LEVELS),$(eval $(call utilization_rule,$(l))))
 target-channels:
 	@$(call target_log,DATABASE=$(BUILD)/vse/5_place.odb $(call target_openroad,channels),channels)
 
+# PLACEMENT DENSITY
+# Windows in um, from the floorplans. In the lane, the north-east corner runs
+# from the east edge of the query store's buffer reserve (37.79) to the core's
+# east edge and from the query store's south edge (84.96) to the core's north
+# edge; the middle band spans the core between the beat FIFO halves' and the
+# query store's halos (34.68 to 83.88). In the top, the areas west and east of
+# the merge run from the lanes' halo (150.12) to the core's north edge, and
+# from the core's edges to the merge's halo (84.024 and 251.26).
+DENSITY_WINDOWS_vse_lane := north_east 37.79 84.96 75.438 131.49 middle 0 34.68 75.438 83.88
+DENSITY_GRID_vse_lane := 4 6
+DENSITY_WINDOWS_vse := west 0 150.12 84.024 191.43 east 251.26 150.12 335.664 191.43
+DENSITY_GRID_vse := 8 4
+
+.PHONY: target-density-vse_lane target-density-vse
+define density_rule
+target-density-$(1):
+	@$$(call target_log,DATABASE=$$(or $$(DATABASE),$$(BUILD)/$(1)/5_place.odb) WINDOWS="$$(DENSITY_WINDOWS_$(1))" \
+	  GRID="$$(DENSITY_GRID_$(1))" $$(call target_openroad,density),density_$(1))
+endef
+$(foreach l,vse_lane vse,$(eval $(call density_rule,$(l))))
+
 # IR DROP SHARES
 # From the report of each level's last whole signoff run.
 target-ir-share:
