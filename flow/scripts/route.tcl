@@ -185,10 +185,12 @@ if {$setup_global < [sta::time_ui_sta $setup_floor]} {
 if {$level eq "vse"} {
   swap_partitions [ord::get_db_block] abstract
 }
-# The top's routing is held to 25 passes, so that the stage ends and sign-off
-# counts what is left: in run 06 it stood at 13,605 violations after four.
+# The top's routing ends after pass 10, the eleventh, so that the stage ends
+# and sign-off counts what is left. In run 07 the passes from the tenth on
+# took 10 to 15 minutes each and removed about a tenth of the violations each
+# (4,109 after pass 10, 3,125 after pass 12).
 if {$level eq "vse"} {
-  set route_passes [list -droute_end_iter 25]
+  set route_passes [list -droute_end_iter 10]
 } else {
   set route_passes {}
 }
