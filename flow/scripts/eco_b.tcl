@@ -219,6 +219,19 @@ if {$level eq "vse"} {
 }
 
 # DETAILED ROUTE
+# The tree's non-default rules are taken off for the route and put back after
+# it. Read back from the database, the tree's vias at the clock pins are
+# judged by the rules' double spacing, though the first route drew them at the
+# normal one. Each via 18 nm from a rail then became a marker, and the router
+# tore up the frozen tree around the ECO (run 06, 497 violations left).
+set clock_rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend clock_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+
 # On a routed block the router can stop with DRT-1231, a pin without an
 # access point, on a net that the ECO did not touch. That net's wires are
 # destroyed too and the route is run again.
@@ -240,6 +253,9 @@ while {[catch {tee -file $eco_dir/logs/eco_b_route.log $route} message]} {
     }
     lappend rerouted [$net getName]
   }
+}
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
 }
 
 set violations 0
