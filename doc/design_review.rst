@@ -72,9 +72,11 @@ the covering run has not been made.
      - Partition SDC leaves at least 25 ps outside, views one corner per session, top tree balanced
        against flat arrivals.
      - flat timing script at FF, hold buffer area script on every level
-     - partly run (run 06): hold buffers 2.52% (lane) and 2.00% (merge) of cell area on the final
-       databases; the top's clock tree stage reaches 8.23%, over the limit. Flat timing has not
-       run: the top has no final netlist and parasitics yet
+     - run on the first routed top (run 07), missed: hold buffers are 2.52% (lane), 2.00% (merge)
+       and 8.20% (top, over the limit) of cell area on the final databases. Flat timing at SS,
+       TT and FF fails on 5 of 18 partition edges, with hold -131.6 ps at FF from the top into
+       lane 1 and setup -165.8 ps at SS into lane 3, since the routed clock branch of lanes 0
+       and 1 arrives about 190 ps later than the clock tree stage estimated
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -84,8 +86,9 @@ the covering run has not been made.
      - partly run (run 06): the lane's SRAM inputs kept +23.5 to +44.3 ps of hold at FF under
        10 ps while the tap was chosen; the trial B ECO of the lane added 52 cells and resized 1
        (0.15%), of the merge 21 and 5 (0.14%), both PASS on size, but the lane's ECO route left
-       497 violations. The margins decided from it (slew repair at 40%, 5 ps of hold margin at
-       routing) are not applied yet; the top's ECO has not run
+       497 violations, which route clean in run 07 with the clock rules taken off for the ECO's
+       route (+1.1 ps of hold at FF). The margins decided from it (slew repair at 40%, 5 ps of
+       hold margin at routing) are not applied yet; the top's ECO has not run
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.

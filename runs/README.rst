@@ -22,16 +22,23 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 06     67bbca7     vse_lane   sign-off     34,611  +6.9        0            +4.1      0    5,022.1
 06     67bbca7     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
 06     fe304a7     vse        clock tree   -       -119.3 (5)  -5,097.6     -0.2      -    4,391.2
+07     999c911     vse_lane   sign-off     34,611  +6.9        0            +4.1      0    5,022.1
+07     999c911     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
+07     f508a7c     vse        clock tree   -       -63.5 (5)   -1,817.0     +5.7      -    4,398.8
+07     f347e32     vse        sign-off     26,448  -354.6      -30,520      -116.7    (6)  4,409.5
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
 on functional paths. (4) after one repair round at global route; -36.5 ps before it. Run 04
 is a trial on a copy of the placed lane; its scripts are those of the commit that added the
-record. (5) placement estimate; on input ports of the slices and the loader.
+record. (5) placement estimate; on input ports of the slices and the loader in run 06, on the
+``scan_en`` tree (timed in the flow only) and the host inputs into the loader in run 07. (6) 4,109 detailed route violations and 5,267
+routing rule violations; the deck's count is in the record.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
-to 621 at placement (trials), 7,283 at its first global route after the clock tree.
+to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
+1,711 at its first global route after the clock tree.
 
 Records
 -------
@@ -43,5 +50,7 @@ Records
 - ``05_first_full_pass.rst``: partitions routed and signed off OPEN, the top's clock tree.
 - ``06_lane_signoff_top_route.rst``: both partitions SIGNOFF PASS, the top's clock gates, the
   top's first route, the stepping B trial ECOs.
+- ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
+  GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

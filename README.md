@@ -9,7 +9,7 @@ keeps the global best K and feeds its K-th score back so that the lanes skip lin
 score bound cannot reach it; the top `vse` carries the memory channels, the query loader, the
 result drain and the register port. K is 16.
 
-<img src="runs/pictures/vse_cts.png" width="560" alt="top level at its clock tree stage: four lanes along the south edge above the channel strip, the merge partition north of them">
+<img src="runs/pictures/vse_final.png" width="560" alt="routed top level: four lanes along the south edge above the channel strip, the merge partition north of them">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan's review in
@@ -18,18 +18,23 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Run 06 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst)) gives the
-figures below, from the flow of commit 67bbca7 rebuilt from an empty `build/`. Both partitions
-are **signed off for stepping A**: `signoff run signoff/vse_lane.toml` ends SIGNOFF PASS (27
-checks) and `signoff run signoff/vse_merge.toml` SIGNOFF PASS (26 checks), both recorded in
-`runs/signoff.csv`. The top `vse` is **not signed off**: its clock tree stage is built (setup -119.3 ps at SS on input ports, hold -0.2 ps at FF, hold buffers 8.23%), but its first global route left 7,283 of overflow and its detailed routing had not converged when run 06 was recorded (19,458 violations after three passes), so it has no routed database, GDS or sign-off run. Stepping B is not signed
-off at any level: a trial ECO of each partition at B's figures is 0.15% and 0.14% in size, but
-the lane's ECO route left 497 violations. The RTL is frozen at d07daa2; coverage of every level
-runs in CI.
+Runs 06 and 07 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst),
+[runs/07_top_first_signoff.rst](runs/07_top_first_signoff.rst)) give the figures below. Run 07
+rebuilt every level from an empty `build/` with the flow of commits 999c911 (partitions) and
+f347e32 (top). Both partitions are **signed off for stepping A**: `signoff run
+signoff/vse_lane.toml` ends SIGNOFF PASS (28 checks) and `signoff run signoff/vse_merge.toml`
+SIGNOFF PASS (27 checks), with the figures recorded in `runs/signoff.csv`. The top `vse` is
+routed, streamed and run through sign-off whole in both modes, and it is **not signed off**: its
+detailed route ends with 4,109 violations at the congested corner between lanes 0 and 1 and the
+merge, and it misses setup (-354.6 ps at SS), hold (-116.7 ps at FF), slew, clock spread, IR drop
+(3.23%), routing rules and LVS (27 shorts). Its pending rows in `signoff/pending` give each
+figure. Stepping B is not signed off at any level: the trial ECOs of both partitions pass on size
+(0.15% and 0.14%), and the lane's now routes clean, but the ECO databases have no sign-off run and
+the top's ECO has not run. The RTL is frozen at d07daa2; coverage of every level runs in CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
+final netlists; SCAN_TOP), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
 check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
 the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
 routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
@@ -40,24 +45,25 @@ register latency, `make signoff-<level>` builds what a level's sign-off reads an
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +6.9 ps, merge +7.8 ps; top -119.3 ps at its clock tree stage (placement estimate, input ports), not routed | run 06, 67bbca7 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +22.4 / +4.1 ps, merge +29.2 / +6.3 ps (SS / FF); top -0.2 ps at FF, +11.9 ps at SS at its clock tree stage, not routed; B (trial ECO, own figures): lane +0.7 ps, merge +1.4 ps at FF | run 06, 67bbca7 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: sign-off electrical passes on both partitions; B: after the trial ECOs 6 (lane) and 2 (merge) data pins stay over 100 ps, by up to 3.4 ps | run 06, 67bbca7 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +6.9 ps, merge +7.8 ps, top -354.6 ps (635 endpoints, first routed top) | runs 06 and 07, 67bbca7 and f347e32 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +22.4 / +4.1 ps, merge +29.2 / +6.3 ps, top -98.1 / -116.7 ps (SS / FF); B (trial ECO, own figures): lane +1.1 ps, merge +1.3 ps at FF | runs 06 and 07 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: sign-off electrical passes on both partitions, the top has 815 pins over 150 ps at SS; B: after the trial ECOs 3 (lane) and 2 (merge) data pins stay over 100 ps, by up to 3.4 ps | runs 06 and 07 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,581; about 153,000 in all | run 01 and `build/<level>/1_synth.stat`, d948d78 |
-| SLVT share, every level | at most 28% | lane 0.9%, merge 0.9% (final); top 0.4% (placed) | `make target-slvt-<level>`, run 06 |
+| SLVT share, every level | at most 28% | lane 0.9%, merge 0.9%, top 2.7% (final) | `make target-slvt-<level>`, runs 06 and 07 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
-| top overflow at placement | 0 before detailed routing | 554 to 621 on trial placements (strip of 17.28 um, run 06); 7,283 at the first global route after the clock tree | run 06 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37% (sign-off); top not measured (not routed) | run 06, 67bbca7 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00% (final, own script); top 8.23% at its clock tree (over) | `make target-hold-buffers-<level>`, run 06 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.15% / 0.00%, merge 0.14% / 0.00% (trial ECOs; the lane's route left 497 violations); top not run | `make eco-b-<level>`, run 06 |
+| top overflow at placement | 0 before detailed routing | 554 to 621 on trial placements (run 06); 1,711 at the first global route after the clock tree (7,283 in run 06); 4,109 detailed route violations left after pass 10 | run 07 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37%, top 3.23% (VDD, first routed top, over) | sign-off, runs 06 and 07 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00%, top 8.20% (final, own script; over) | `make target-hold-buffers-<level>`, runs 06 and 07 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | 5 of 18 edges fail at SS: hold into lanes 0 and 1 (-123.0 ps), setup into lanes 2 and 3 (-165.8 ps) and from lane 0 (-55.2 ps); the routed clock branch of lanes 0 and 1 is about 190 ps late | `make flat-timing-<corner>`, run 07 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.15% / 0.00% (0 route violations), merge 0.14% / 0.00%; top not run | `make eco-b-<level>`, runs 06 and 07 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `signoff run signoff/vse_merge.toml`, run 06 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse not run (not routed); B: not run | run 06, 67bbca7 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse FAIL on slack, electrical, clocks, routing, lvs, ir and drc (first routed top); B: not run | runs 06 and 07 |
 
 ## Building
 
@@ -73,7 +79,10 @@ signed off.
 | `make synth` | synthesis of every level, with cell counts (`build/<level>/1_synth.stat`) and netlist timing |
 | `make place-<level>` | floorplan, power grid and placement of `vse_lane`, `vse_merge` or `vse` |
 | `make gate-<level>`, `make check-floorplan-<level>` | the stage gate and the floorplan and scan target check of a placed level |
-| `make layout-<level>` | the layout picture of a placed level |
+| `make layout-<level>`, `make layout-final-<level>` | the layout picture of a placed or a final level |
+| `make final-<level>`, `make views-<partition>` | clock tree, routing, fill, GDS and SPEF of a level; a partition's abstract and timing views |
+| `make signoff-<level>`, `make eco-b-<level>` | what a level's sign-off reads, then the sign-off run; the stepping B ECO with its size |
+| `make targets`, `make target-density-<level>` | the target scripts of `flow/targets.mk`, and the placement density of named windows |
 | `signoff run signoff/<level>.toml` | sign-off of a level (`--only design,bench` for the bench alone) |
 
 Build results go to `build/`, which may be a link to a cache folder. A synthesis stage is
