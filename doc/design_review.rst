@@ -56,7 +56,8 @@ the covering run has not been made.
      - scan shift simulation of every chain (``make scan-sim-<level>``), and the floorplan check's
        trace of ``scan_en`` from its port through buffers to every SE and partition pin
      - pass on the placed netlists of every level, and on the final netlists of ``vse_lane`` and
-       ``vse_merge`` (run 06); the top has no final netlist yet
+       ``vse_merge`` (run 06), and on the top's final netlist with the partitions' final
+       netlists, all 8 chains (run 07)
    * - R5
      - Top slices leave reset 2 cycles before the partitions and raise ready over logic still in
        reset.

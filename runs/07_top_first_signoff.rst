@@ -103,7 +103,11 @@ Top sign-off
 ------------
 
 ``make final-vse`` gave the database, netlist, SPEF and GDS (26,448 placed cells, SLVT 2.7% by
-``make target-slvt-vse``). Sign-off ran whole on it, in both modes, at SS, TT and FF:
+``make target-slvt-vse``). Sign-off ran whole on it, in both modes, at SS, TT and FF, twice. The
+first run failed 16 checks only on pending rows written before the top had a routed database;
+with those rows removed and the others given this run's figures, the second run ends SIGNOFF
+OPEN with 22 checks passed and 7 open (``excerpts/07_vse_signoff.txt``). Its figures are in
+``runs/signoff.csv``; the workload power of the whole chip is 83.7 mW.
 
 =================  ===============================================================================
 check              result on the top (run 07)
@@ -117,13 +121,13 @@ clocks             port registers up to 100 ps from the mean at SS (700 of 1,554
                    117 register clock pins over 60 ps of slew at TT (worst 212 ps)
 routing            5,267 rule violations in the final layout
 lvs                27 shorts, among them VDD to VSS
-ir                 VDD 3.23%, VSS 2.58% against the top's 2.0%
+ir                 VDD 3.23%, VSS 2.58% against the top's 2.0%; with the lane's own drop 4.05%,
+                   over 3% (``make target-ir-share``)
 drc                85 markers of 10 rules in the deck's windows; those that the run names lie at
                    the congested corner (x 69 to 139 um, y 145 to 185 um), but one
 pass               lock, size, design, bench, coverage, mutants, equiv, structure, crossings,
                    macros, gatesim, rtl, power, exceptions, constrained, sdc, grid, placement,
-                   parasitics, corners (each of these failed only on its pending row, which is
-                   now removed)
+                   parasitics, corners, levels, goals
 =================  ===============================================================================
 
 Flat timing of the whole hierarchy (``make flat-timing-CORNER``, both partitions' and the top's
@@ -138,6 +142,11 @@ runs 40 um south over lane 1 (own scan of the final DEF for long M7 wires there,
 nets): the router took it round the congested corner, since the top's clock nets route without
 their non-default rules. The final picture (``pictures/vse_final.png``) shows the top's M6 and
 M7 wires spread over lane 1 from that corner.
+
+The scan shift simulation of the top's final netlist with both partitions' final netlists
+(``tests/scan/scan_shift.py vse --netlist build/vse/6_final.v``) flushes all 8 chains: 5,575
+flops on each of the four chains through a lane, 3,397 on the chain through the merge, 3,082
+and 3,083 on the top's own chains on ``clk`` and 137 on ``reg_clk``.
 
 Stepping B ECO
 --------------

@@ -24,17 +24,17 @@ rebuilt every level from an empty `build/` with the flow of commits 999c911 (par
 f347e32 (top). Both partitions are **signed off for stepping A**: `signoff run
 signoff/vse_lane.toml` ends SIGNOFF PASS (28 checks) and `signoff run signoff/vse_merge.toml`
 SIGNOFF PASS (27 checks), with the figures recorded in `runs/signoff.csv`. The top `vse` is
-routed, streamed and run through sign-off whole in both modes, and it is **not signed off**: its
-detailed route ends with 4,109 violations at the congested corner between lanes 0 and 1 and the
+routed, streamed and run through sign-off whole in both modes, which ends SIGNOFF OPEN (22 checks
+pass, 7 open), so it is **not signed off**: its detailed route ends with 4,109 violations at the congested corner between lanes 0 and 1 and the
 merge, and it misses setup (-354.6 ps at SS), hold (-116.7 ps at FF), slew, clock spread, IR drop
 (3.23%), routing rules and LVS (27 shorts). Its pending rows in `signoff/pending` give each
 figure. Stepping B is not signed off at any level: the trial ECOs of both partitions pass on size
-(0.15% and 0.14%), and the lane's now routes clean, but the ECO databases have no sign-off run and
+(0.15% and 0.14%) and both now route clean, but the ECO databases have no sign-off run and
 the top's ECO has not run. The RTL is frozen at d07daa2; coverage of every level runs in CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists; SCAN_TOP), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
+final netlists and on the top's with the partitions' final netlists, 8 chains, run 07), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
 check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
 the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
 routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
@@ -57,13 +57,13 @@ register latency, `make signoff-<level>` builds what a level's sign-off reads an
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
 | top overflow at placement | 0 before detailed routing | 554 to 621 on trial placements (run 06); 1,711 at the first global route after the clock tree (7,283 in run 06); 4,109 detailed route violations left after pass 10 | run 07 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37%, top 3.23% (VDD, first routed top, over) | sign-off, runs 06 and 07 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37%, top 3.23% (VDD, first routed top, over); lane and top 4.05% in all (over) | sign-off, runs 06 and 07 |
 | hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00%, top 8.20% (final, own script; over) | `make target-hold-buffers-<level>`, runs 06 and 07 |
 | flat timing of the hierarchy | every partition edge met at SS, TT and FF | 5 of 18 edges fail at SS: hold into lanes 0 and 1 (-123.0 ps), setup into lanes 2 and 3 (-165.8 ps) and from lane 0 (-55.2 ps); the routed clock branch of lanes 0 and 1 is about 190 ps late | `make flat-timing-<corner>`, run 07 |
 | stepping B ECO size | 4% added or resized, 5% moved | lane 0.15% / 0.00% (0 route violations), merge 0.14% / 0.00%; top not run | `make eco-b-<level>`, runs 06 and 07 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `signoff run signoff/vse_merge.toml`, run 06 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse FAIL on slack, electrical, clocks, routing, lvs, ir and drc (first routed top); B: not run | runs 06 and 07 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse SIGNOFF OPEN (22 checks pass; slack, electrical, clocks, routing, lvs, ir and drc open, first routed top); B: not run | runs 06 and 07 |
 
 ## Building
 
