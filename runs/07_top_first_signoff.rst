@@ -155,7 +155,8 @@ The lane's ECO route left 497 violations in run 06. Read back from the database,
 at clock pins are judged by the non-default rule's double spacing, though the first route drew
 them at the normal one, so every such via near a rail became a marker and the router tore up the
 frozen tree around each change. The ECO now takes the rules off for its route and puts them back
-after (c506fc3). Its geometry of all 795 clock nets is unchanged (own comparison of the DEFs).
+after (c506fc3). The geometry of all 795 clock nets is unchanged, and the 66 nets with a rule
+differ only in the TAPER flags of their vias (own comparison of the DEFs before and after).
 
 ==================================  ==================  ==================
 lane stepping B ECO                 run 06              run 07
@@ -176,7 +177,7 @@ clock wires, which sign-off did not judge: the ECO databases have no sign-off ru
 Not run or not met
 ------------------
 
-- The top fails sign-off on slack, electrical, clocks, routing, lvs, ir and drc. Its pending rows
+- The top's sign-off is open on slack, electrical, clocks, routing, lvs, ir and drc. Its pending rows
   give the figures. The first causes are the congested corner at lanes 0 and 1 and the routed
   partition clock branches.
 - The top's stepping B ECO did not run, and the partitions' ECO databases have no sign-off run.
