@@ -5,7 +5,7 @@
 
 BACKEND_THREADS := 4
 BACKEND_THREADS_vse_lane := 8
-BACKEND_THREADS_vse := 12
+BACKEND_THREADS_vse := 8
 
 # Detailed routing starts only with setup at global route within this floor.
 # The top's first pass goes on at any figure, so that its routed figures

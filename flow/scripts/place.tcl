@@ -61,6 +61,23 @@ puts [format "global placement at density %.2f (utilization %.1f%%)" $density [e
 global_placement -timing_driven -density $density
 write_db $build_dir/4_gplace.odb
 
+# REGIONS
+# The top's regions have done their work in global placement. Buffers that
+# repair adds belong to no region, and the legalizer put them outside every
+# region: in a trial with the register file in a region, its select nets came
+# back from outside it through up to ten buffers (-367.8 ps at placement).
+if {$level eq "vse"} {
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # SCAN CHAINS
 # Stitched by location once the flops have their places.
 if {$::env(SCAN_STITCH) ne ""} {

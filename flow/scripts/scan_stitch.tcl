@@ -71,6 +71,55 @@ proc scan_order {flops x y} {
   return $ordered
 }
 
+# Clock gate nearest a flop on its clock path, or "" for an ungated flop.
+proc scan_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Nearest neighbour by gate group: each group is chained whole, and the next
+# group is the one whose nearest flop lies closest to the last flop.
+proc scan_order_grouped {flops x y} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [scan_gate_of $inst] $inst
+  }
+  set ordered {}
+  while {[dict size $groups] > 0} {
+    set best ""
+    set best_distance inf
+    dict for {gate members} $groups {
+      foreach inst $members {
+        lassign [scan_location $inst] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+          set best $gate
+          set best_distance $distance
+        }
+      }
+    }
+    set part [scan_order [dict get $groups $best] $x $y]
+    lappend ordered {*}$part
+    lassign [scan_location [lindex $part end]] x y
+    dict unset groups $best
+  }
+  return $ordered
+}
+
 proc scan_stitch {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -138,7 +187,15 @@ proc scan_stitch {} {
     }
     set point [scan_location $input_bterm]
     set length 0
-    set ordered [concat [scan_order [lsearch -all -inline -not -exact $flops $last] {*}$point] [list $last]]
+    # At the top a hop between flops behind different clock gates took a
+    # hold buffer wherever the gates' arrivals differed (900 in the register
+    # file, runs/07), so the top chains each gate's flops together.
+    if {[$block getName] eq "vse"} {
+      set order_proc scan_order_grouped
+    } else {
+      set order_proc scan_order
+    }
+    set ordered [concat [$order_proc [lsearch -all -inline -not -exact $flops $last] {*}$point] [list $last]]
     foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
