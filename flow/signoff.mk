@@ -18,3 +18,9 @@ signoff_inputs = $(BUILD)/$(1)/6_final.gds $(SIGNOFF_MACRO_LIBS) \
 .PHONY: macro-libs $(foreach l,$(LEVELS),signoff-$(l))
 macro-libs: $(SIGNOFF_MACRO_LIBS)
 $(foreach l,$(LEVELS),$(eval signoff-$(l): $(call signoff_inputs,$(l)) ; $$(SIGNOFF) run signoff/$(l).toml))
+
+# make signoff-<partition>_b runs a partition's stepping B sign-off on its ECO
+# database, which the ECO rules rebuild from the stepping A one.
+.PHONY: $(foreach p,$(PARTITIONS),signoff-$(p)_b)
+$(foreach p,$(PARTITIONS),$(eval signoff-$(p)_b: $(BUILD)/$(p)_b/6_final.gds $(SIGNOFF_MACRO_LIBS) ; \
+  $$(SIGNOFF) run signoff/$(p)_b.toml))

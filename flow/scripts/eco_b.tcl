@@ -126,21 +126,31 @@ set start_places [cell_places $block]
 set start_pins [net_pins $block]
 
 # REPAIR
-# Slew and hold are repaired to stepping B's figures without margin, so that
-# the ECO stays as small as it can be. Setup, where it is missed, then gets
-# only resizing and Vt swaps, which add no cells.
-#
 # Nets that the repair changes are estimated from placement, and the others
 # keep their extracted parasitics. An estimate_parasitics after read_spef
 # leaves every net unannotated, so there is none in this session.
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -slew_margin 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 4
-if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+
+# Repaired without margin, the trial ECO left data pins up to 1.1 ps (lane)
+# and 3.4 ps (merge) over 100 ps once the new nets were routed and extracted,
+# so slew is repaired to 90 ps. Hold came out at +1.1 and +1.3 ps at FF, and
+# flat timing reads a block's hold a few ps worse than alone, so hold gets
+# 5 ps of margin.
+set slew_margin 10
+set hold_margin 5
+repair_design -slew_margin $slew_margin
+
+# With the slew margin alone, paths of the merge's global list that pass two
+# new slew buffers read +11.2 ps at SS estimated and -0.1 ps once routed and
+# extracted. Paths under 20 ps are therefore resized before the route. Setup
+# gets only resizing and Vt swaps, which add no cells.
+set setup_margin 20
+if {[sta::worst_slack_scene [sta::find_scene SS] max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 set repair_line [figures $reports/eco_slew_repair.rpt]
 puts "after repair: $repair_line"
 
@@ -321,6 +331,7 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_cou
 set hold_buffers [llength [lsearch -all -regexp $added {(^|/)hold\d+$}]]
 set channel [open $reports/eco_summary.rpt w]
 puts $channel "Stepping B ECO of $level: hold uncertainty 10 ps, data transition 100 ps; SS and FF loaded together"
+puts $channel "slew margin ${slew_margin}%, hold margin $hold_margin ps, setup margin $setup_margin ps"
 puts $channel "start, extracted: $start_line"
 puts $channel "after repair, estimated: $repair_line"
 puts $channel "after routing, extracted: $eco_line"
