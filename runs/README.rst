@@ -26,6 +26,9 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 07     999c911     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
 07     f508a7c     vse        clock tree   -       -63.5 (5)   -1,817.0     +5.7      -    4,398.8
 07     f347e32     vse        sign-off     26,448  -354.6      -30,520      -116.7    (6)  4,409.5
+08     see record  vse        clock tree   -       -52.8 (7)   -1,614.6     -1.2      -    4,200.3
+08     see record  vse_lane   B sign-off   35,165  +13.8       0            +4.1      0    5,080.3
+08     see record  vse_merge  B sign-off   19,471  +15.2       0            +4.1      0    2,904.2
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -34,11 +37,14 @@ on functional paths. (4) after one repair round at global route; -36.5 ps before
 is a trial on a copy of the placed lane; its scripts are those of the commit that added the
 record. (5) placement estimate; on input ports of the slices and the loader in run 06, on the
 ``scan_en`` tree (timed in the flow only) and the host inputs into the loader in run 07. (6) 4,109 detailed route violations and 5,267
-routing rule violations; the deck's count is in the record.
+routing rule violations; the deck's count is in the record. (7) host inputs into the loader; the
+third of the run's top trials, with scan chains by clock gate. Run 08's commits are those that
+added its record; hold of the B rows is at 10 ps of uncertainty.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
-1,711 at its first global route after the clock tree.
+1,711 at its first global route after the clock tree; run 08 top 8,818 and 9,671 with the top's
+units in regions, 2,269 without (first global route after the clock tree).
 
 Records
 -------
@@ -52,5 +58,7 @@ Records
   top's first route, the stepping B trial ECOs.
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
+- ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by
+  clock gate, the top's IR drop at the partitions' pins, stepping B sign-off of both partitions.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

@@ -18,19 +18,31 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Runs 06 and 07 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst),
-[runs/07_top_first_signoff.rst](runs/07_top_first_signoff.rst)) give the figures below. Run 07
-rebuilt every level from an empty `build/` with the flow of commits 999c911 (partitions) and
-f347e32 (top). Both partitions are **signed off for stepping A**: `signoff run
+Runs 06 to 08 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst),
+[runs/07_top_first_signoff.rst](runs/07_top_first_signoff.rst),
+[runs/08_top_units_scan_groups_stepping_b.rst](runs/08_top_units_scan_groups_stepping_b.rst))
+give the figures below. Both partitions are **signed off for stepping A**: `signoff run
 signoff/vse_lane.toml` ends SIGNOFF PASS (28 checks) and `signoff run signoff/vse_merge.toml`
-SIGNOFF PASS (27 checks), with the figures recorded in `runs/signoff.csv`. The top `vse` is
-routed, streamed and run through sign-off whole in both modes, which ends SIGNOFF OPEN (22 checks
-pass, 7 open), so it is **not signed off**: its detailed route ends with 4,109 violations at the congested corner between lanes 0 and 1 and the
-merge, and it misses setup (-354.6 ps at SS), hold (-116.7 ps at FF), slew, clock spread, IR drop
-(3.23%), routing rules and LVS (27 shorts). Its pending rows in `signoff/pending` give each
-figure. Stepping B is not signed off at any level: the trial ECOs of both partitions pass on size
-(0.15% and 0.14%) and both now route clean, but the ECO databases have no sign-off run and
-the top's ECO has not run. The RTL is frozen at d07daa2; coverage of every level runs in CI.
+SIGNOFF PASS (27 checks), on the databases of run 07 (flow of 999c911), run again in run 08 on the
+configurations as committed. For stepping B, `vse_merge_b` is **signed off** (SIGNOFF PASS, 27
+checks, ECO of 2.05% added or resized); `vse_lane_b` ends SIGNOFF OPEN on five SRAM clock buffer
+outputs at up to 104.5 ps against the 100 ps clock limit, which belong to the frozen stepping A
+clock tree. The same five pins pass stepping A's sign-off although they exceed its 100 ps clock
+limit too, which is a known weakness of the lane's stepping A hand-off. Stepping B's 10 ps of hold
+uncertainty and 100 ps data transition reach sign-off through the SDC (`STEPPING=B`), since a
+configuration cannot tighten the locked limits, so the `sdc` check holds the B SDC to A's figures.
+
+The top `vse` is **not signed off**. Its last routed database is run 07's (flow of f347e32):
+sign-off ends SIGNOFF OPEN (22 checks pass, 7 open) on 4,109 detailed route violations at the
+congested corner between lanes 0 and 1 and the merge, setup (-354.6 ps at SS), hold (-116.7 ps at
+FF), slew, clock spread, IR drop (3.23%), routing rules and LVS (27 shorts); `signoff/pending`
+gives each figure. Run 08 changed the top's placement and scan chains (chains by clock gate:
+hold buffers 5.32% at the clock tree stage, 8.22% in run 07) but did not route it, so the top's
+sign-off figures come from a database that the current flow no longer builds. Run 08 also
+found that most of the top's reported IR drop sits at the partitions' pin centres, where the
+drop analysis puts their current: the top grid itself drops 0.86% at the partitions' landing
+pads (own study, not in the flow yet). The top's stepping B ECO has not run. The RTL is frozen
+at d07daa2; coverage of every level runs in CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
@@ -39,15 +51,16 @@ check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage 
 the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
 routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
 register latency, `make signoff-<level>` builds what a level's sign-off reads and runs it, and
-`make eco-b-<level>` the stepping B ECO with its size.
+`make eco-b-<level>` the stepping B ECO with its size, and `make signoff-<partition>_b` the
+stepping B sign-off of a partition's ECO database.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +6.9 ps, merge +7.8 ps, top -354.6 ps (635 endpoints, first routed top) | runs 06 and 07, 67bbca7 and f347e32 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +22.4 / +4.1 ps, merge +29.2 / +6.3 ps, top -98.1 / -116.7 ps (SS / FF); B (trial ECO, own figures): lane +1.1 ps, merge +1.3 ps at FF | runs 06 and 07 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: sign-off electrical passes on both partitions, the top has 815 pins over 150 ps at SS; B: after the trial ECOs 3 (lane) and 2 (merge) data pins stay over 100 ps, by up to 3.4 ps | runs 06 and 07 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +22.4 / +4.1 ps, merge +29.2 / +6.3 ps, top -98.1 / -116.7 ps (SS / FF); B (sign-off of the ECO databases): lane +4.1 ps, merge +4.1 ps | runs 06 to 08 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: sign-off electrical passes on both partitions (5 lane SRAM clock buffer outputs at up to 104.5 ps are not judged against the clock limit), the top has 815 pins over 150 ps at SS; B: merge passes, lane open on those 5 clock pins, 0 data pins over 100 ps on both | runs 07 and 08 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
@@ -56,14 +69,14 @@ register latency, `make signoff-<level>` builds what a level's sign-off reads an
 | SLVT share, every level | at most 28% | lane 0.9%, merge 0.9%, top 2.7% (final) | `make target-slvt-<level>`, runs 06 and 07 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
-| top overflow at placement | 0 before detailed routing | 554 to 621 on trial placements (run 06); 1,711 at the first global route after the clock tree (7,283 in run 06); 4,109 detailed route violations left after pass 10 | run 07 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37%, top 3.23% (VDD, first routed top, over); lane and top 4.05% in all (over) | sign-off, runs 06 and 07 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00%, top 8.20% (final, own script; over) | `make target-hold-buffers-<level>`, runs 06 and 07 |
+| top overflow at placement | 0 before detailed routing | 1,711 at the first global route after the clock tree in run 07 (4,109 detailed route violations left after pass 10); 2,269 in run 08 with chains by clock gate; 8,818 and 9,671 with the top's units in regions (run 08 trials) | runs 07 and 08 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.81%, merge 0.37%, top 3.23% (VDD, first routed top, over); lane and top 4.05% in all (over); own study: the top grid drops 0.86% at the partitions' landing pads, and a trial of denser pads read 1.37% in the sign-off setup | sign-off, runs 06 and 07; study, run 08 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.52%, merge 2.00%, top 8.20% (final, run 07; over); B ECO databases lane 2.57%, merge 2.31%; top 5.32% at the clock tree stage with scan chains by clock gate (run 08, not routed) | `make target-hold-buffers-<level>`, runs 07 and 08 |
 | flat timing of the hierarchy | every partition edge met at SS, TT and FF | 5 of 18 edges fail at SS: hold into lanes 0 and 1 (-123.0 ps), setup into lanes 2 and 3 (-165.8 ps) and from lane 0 (-55.2 ps); the routed clock branch of lanes 0 and 1 is about 190 ps late | `make flat-timing-<corner>`, run 07 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.15% / 0.00% (0 route violations), merge 0.14% / 0.00%; top not run | `make eco-b-<level>`, runs 06 and 07 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 1.69% / 0.04% (0 route violations), merge 2.05% / 0.03% (0); top not run | `make eco-b-<level>`, run 08 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `signoff run signoff/vse_merge.toml`, run 06 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse SIGNOFF OPEN (22 checks pass; slack, electrical, clocks, routing, lvs, ir and drc open, first routed top); B: not run | runs 06 and 07 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS, vse SIGNOFF OPEN (22 checks pass; slack, electrical, clocks, routing, lvs, ir and drc open, run 07); B: vse_merge_b PASS, vse_lane_b SIGNOFF OPEN (27 pass; electrical open), vse not run | runs 07 and 08 |
 
 ## Building
 
@@ -81,9 +94,9 @@ signed off.
 | `make gate-<level>`, `make check-floorplan-<level>` | the stage gate and the floorplan and scan target check of a placed level |
 | `make layout-<level>`, `make layout-final-<level>` | the layout picture of a placed or a final level |
 | `make final-<level>`, `make views-<partition>` | clock tree, routing, fill, GDS and SPEF of a level; a partition's abstract and timing views |
-| `make signoff-<level>`, `make eco-b-<level>` | what a level's sign-off reads, then the sign-off run; the stepping B ECO with its size |
+| `make signoff-<level>`, `make eco-b-<level>`, `make signoff-<partition>_b` | what a level's sign-off reads, then the sign-off run; the stepping B ECO with its size; a partition's stepping B sign-off |
 | `make targets`, `make target-density-<level>` | the target scripts of `flow/targets.mk`, and the placement density of named windows |
-| `signoff run signoff/<level>.toml` | sign-off of a level (`--only design,bench` for the bench alone) |
+| `signoff run signoff/<level>.toml` | sign-off of a level (`--only design,bench` for the bench alone); `signoff/<partition>_b.toml` for stepping B |
 
 Build results go to `build/`, which may be a link to a cache folder. A synthesis stage is
 redone when the content of its inputs changes, not their dates.
