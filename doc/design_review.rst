@@ -77,7 +77,9 @@ the covering run has not been made.
        and 8.20% (top, over the limit) of cell area on the final databases. Flat timing at SS,
        TT and FF fails on 5 of 18 partition edges, with hold -131.6 ps at FF from the top into
        lane 1 and setup -165.8 ps at SS into lane 3, since the routed clock branch of lanes 0
-       and 1 arrives about 190 ps later than the clock tree stage estimated
+       and 1 arrives about 190 ps later than the clock tree stage estimated. In run 08 the
+       top's scan chains take each clock gate's flops together, and its clock tree stage adds
+       5.32% of hold buffers (not routed yet)
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -89,7 +91,11 @@ the covering run has not been made.
        (0.15%), of the merge 21 and 5 (0.14%), both PASS on size, but the lane's ECO route left
        497 violations, which route clean in run 07 with the clock rules taken off for the ECO's
        route (+1.1 ps of hold at FF). The margins decided from it (slew repair at 40%, 5 ps of
-       hold margin at routing) are not applied yet; the top's ECO has not run
+       hold margin at routing) are not applied to stepping A yet. In run 08 the ECO itself
+       repairs with margins (10% slew, 5 ps hold): lane 1.69% and merge 2.05% added or resized,
+       both within 4%, hold +4.1 ps at FF under 10 ps on both; ``vse_merge_b`` is SIGNOFF PASS
+       and ``vse_lane_b`` open on five frozen SRAM clock buffer outputs over 100 ps. The top's
+       ECO has not run
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.
