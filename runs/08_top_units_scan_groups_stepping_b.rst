@@ -72,7 +72,9 @@ flops behind different clock gates. The top's chains now take each gate's flops 
 nearest-neighbour order, and go on to the gate group whose nearest flop lies closest
 (``flow/scripts/scan_stitch.tcl``, top only). In all three trials the clock tree stage then
 added 1,891 to 2,192 hold buffers (4.5 to 5.3% of cell area), against 3,543 (8.22%) in run 07.
-The chains on ``clk`` are 14,510 and 7,629 um long in the third trial.
+The chains on ``clk`` are 14,510 and 7,629 um long in the third trial. The scan shift
+simulation of that trial's placed netlist (``make scan-sim-vse``, 34 minutes on three threads)
+flushes all 8 chains, the top's 3,082, 3,083 and 137 flops among them.
 
 Repair at global route
 ----------------------
@@ -169,8 +171,6 @@ Not run or not met
   since it could not end before this record. The top's sign-off figures stay those of run 07,
   on a database that the flow of this run no longer builds (its placement and scan chains now
   differ).
-- The scan shift simulation of the top's new chains was started on the placed netlist of the
-  third trial and had not ended at the time of this record.
 - The top's stepping B ECO, flat timing of the B databases, and the scan shift and four-state
   checks on the B netlists did not run.
 - The denser landing pads of the IR study are not in the flow.
