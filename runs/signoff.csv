@@ -18,18 +18,18 @@ vse,wire_length_um,385264
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
-vse_lane,cell_area_um2,5022.08
+vse_lane,cell_area_um2,5093.9
 vse_lane,core_area_um2,9898.97
 vse_lane,die_area_um2,9939.71
 vse_lane,excepted_endpoints,0
 vse_lane,exceptions,2
-vse_lane,hold_slack_ns,0.004106
+vse_lane,hold_slack_ns,0.003275
 vse_lane,period_ns,0.937
-vse_lane,power_mw,18.5735
-vse_lane,setup_slack_ns,0.006944
+vse_lane,power_mw,18.6466
+vse_lane,setup_slack_ns,0.009959
 vse_lane,synth_cells,30157
 vse_lane,timed_endpoints,23410
-vse_lane,wire_length_um,171383
+vse_lane,wire_length_um,171815
 vse_lane_b,bench_cycles_per_header,1
 vse_lane_b,bench_cycles_per_result,1
 vse_lane_b,bench_cycles_per_scored_line,8

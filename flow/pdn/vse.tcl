@@ -22,11 +22,19 @@ pdngen
 
 # PARTITIONS
 # Each M6 supply pin of a partition joins the M8 strap above it through short
-# M7 landing pads on M7 tracks, one V6 and one V7 cut each, every 2.88 um
-# along the pin. pdngen would join them with one M7 bar the length of the
+# M7 landing pads on M7 tracks, one V6 cut on the pin and a column of V7 cuts
+# up into the strap. pdngen would join them with one M7 bar the length of the
 # partition, which runs across the M7 tracks that the top's north-south buses
 # use over the partitions.
-proc partition_landing_pads {pitch} {
+# The pins are one M6 track wide, about 12 ohm a micron, so the current of a
+# stretch of pin leaves it only through the pads next to it. The pads stand
+# every 0.96 um, every 15th M7 track, and the V7 column stays on the pad's own
+# track inside the strap, so it costs no further M7 track.
+# With a pad every 2.88 um and one V7 cut, the top's first routed database
+# read 3.23% of drop, most of it in the pads and pins next to the partitions'
+# pin centres, where the drop analysis puts each partition's current; rebuilt
+# so on a copy of it, the analysis read 1.37% (runs/08).
+proc partition_landing_pads {pitch v7_cuts} {
   set tech [ord::get_db_tech]
   set m7 [$tech findLayer M7]
   set v67 [$tech findVia VIA67]
@@ -38,6 +46,8 @@ proc partition_landing_pads {pitch} {
   set inset [expr {round(1.0 * $dbu)}]
   set pad_x [expr {round(0.016 * $dbu)}]
   set pad_y [expr {round(0.048 * $dbu)}]
+  set cut_pitch [expr {round(0.078 * $dbu)}]
+  set enclosure [expr {round(0.027 * $dbu)}]
   foreach net_name {VDD VSS} {
     set net [$::block findNet $net_name]
     set straps {}
@@ -61,23 +71,33 @@ proc partition_landing_pads {pitch} {
             continue
           }
           set y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
-          set covered 0
-          foreach strap $straps {
-            if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
-              set covered 1
+          set strap {}
+          foreach candidate $straps {
+            if {$y > [lindex $candidate 0] && $y < [lindex $candidate 1]} {
+              set strap $candidate
             }
           }
-          if {!$covered} {
+          if {$strap eq {}} {
             continue
           }
+
+          # V7 column centred in the strap, on the pin's cut grid
+          set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+          set first [expr {$y + round(double($centre - $y) / $cut_pitch - ($v7_cuts - 1) / 2.0) * $cut_pitch}]
+          set last [expr {$first + ($v7_cuts - 1) * $cut_pitch}]
+          set pad_low [expr {min($y - $pad_y, $first - $enclosure)}]
+          set pad_high [expr {max($y + $pad_y, $last + $enclosure)}]
+
           set low [expr {$origin_x + [$box xMin] + $inset}]
           set high [expr {$origin_x + [$box xMax] - $inset}]
           for {set x $low} {$x <= $high} {incr x $step} {
             set x_track [expr {$track_offset + (($x - $track_offset) / $track) * $track}]
-            odb::dbSBox_create $swire $m7 [expr {$x_track - $pad_x}] [expr {$y - $pad_y}] \
-              [expr {$x_track + $pad_x}] [expr {$y + $pad_y}] STRIPE
+            odb::dbSBox_create $swire $m7 [expr {$x_track - $pad_x}] $pad_low \
+              [expr {$x_track + $pad_x}] $pad_high STRIPE
             odb::dbSBox_create $swire $v67 $x_track $y STRIPE
-            odb::dbSBox_create $swire $v78 $x_track $y STRIPE
+            for {set cut 0} {$cut < $v7_cuts} {incr cut} {
+              odb::dbSBox_create $swire $v78 $x_track [expr {$first + $cut * $cut_pitch}] STRIPE
+            }
             incr pads
           }
         }
@@ -87,4 +107,4 @@ proc partition_landing_pads {pitch} {
   }
 }
 
-partition_landing_pads 2.88
+partition_landing_pads 0.96 8

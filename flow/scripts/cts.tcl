@@ -34,7 +34,12 @@ unset_dont_use $::env(HOLD_CELLS)
 # Clock buffers come from the first Vt flavour.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set root_buffer BUFx12_ASAP7_75t_R
-set sram_clock_buffer BUFx4_ASAP7_75t_R
+# Each SRAM clock pin has a buffer of its own. With BUFx4 the beat FIFO's
+# clock pins read 103.0 to 104.5 ps of slew at SS on the routed lane, over the
+# 100 ps clock limit (runs/08), so the SRAMs get BUFx8. The top's partition
+# clock balance keeps BUFx4, whose step it is tuned to.
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set balance_buffer BUFx4_ASAP7_75t_R
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -247,7 +252,7 @@ foreach iterm $sram_clock_pins {
 
 # PARTITION BALANCE
 if {$level eq "vse"} {
-  set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $sram_clock_buffer 20]
+  set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $balance_buffer 20]
   puts "partition clocks balanced with $balance_buffers buffers"
 }
 
@@ -469,11 +474,13 @@ if {$level eq "vse"} {
 }
 
 # REPAIR
-# Data slew is repaired to 35% under the SDC's 150 ps (97.5 ps), so that the
-# next stepping's 100 ps limit holds without a large ECO. Hold is repaired
-# with 10 ps of margin: 5 ps for the next stepping's uncertainty and 5 ps that
-# flat timing of the hierarchy reads worse than the block alone.
-set slew_margin 35
+# Data slew is repaired to 40% under the SDC's 150 ps (90 ps), so that the
+# next stepping's 100 ps limit holds without a large ECO: at 35% (97.5 ps) the
+# trial stepping B ECO of run 06 found 215 data pins of the lane over 100 ps.
+# Hold is repaired with 10 ps of margin: 5 ps for the next stepping's
+# uncertainty and 5 ps that flat timing of the hierarchy reads worse than the
+# block alone.
+set slew_margin 40
 set hold_margin 10
 set setup_margin 5
 repair_design -slew_margin $slew_margin -cap_margin 10

@@ -122,11 +122,12 @@ check_antennas -report_file $reports/route_antennas_global.rpt
 # REPAIR AT GLOBAL ROUTE
 # The global route's wires load the nets more than the placement estimate
 # did, so slew and setup are repaired again with the clock tree stage's
-# margins. Hold keeps that stage's 10 ps where the wires leave it, and only
-# what the wires broke is repaired here. Setup within the floor of
+# margins. Hold keeps 5 ps of margin here, half the clock tree stage's 10 ps:
+# with none, the lane's final hold at FF of +4.1 ps read -0.9 ps under the
+# next stepping's 5 ps more of uncertainty (runs/06). Setup within the floor of
 # ROUTE_SETUP_FLOOR (flow/backend.mk) then goes on to detailed routing, which
 # has been 20 to 45 ps better than global routing here.
-set slew_margin 35
+set slew_margin 40
 set setup_margin 5
 set setup_floor $::env(ROUTE_SETUP_FLOOR)
 proc timing_line {} {
@@ -152,7 +153,7 @@ puts $channel "global route: [timing_line]"
 if {$level ne "vse"} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin 10
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 8
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 8
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   detailed_placement
   # One run stopped here on a message that named report_checks: the trace is
