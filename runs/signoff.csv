@@ -33,33 +33,33 @@ vse_lane,wire_length_um,171815
 vse_lane_b,bench_cycles_per_header,1
 vse_lane_b,bench_cycles_per_result,1
 vse_lane_b,bench_cycles_per_scored_line,8
-vse_lane_b,cell_area_um2,5080.28
+vse_lane_b,cell_area_um2,5111.76
 vse_lane_b,core_area_um2,9898.97
 vse_lane_b,die_area_um2,9939.71
 vse_lane_b,excepted_endpoints,0
 vse_lane_b,exceptions,2
-vse_lane_b,hold_slack_ns,0.004107
+vse_lane_b,hold_slack_ns,0.005038
 vse_lane_b,period_ns,0.937
-vse_lane_b,power_mw,18.6206
-vse_lane_b,setup_slack_ns,0.013779
+vse_lane_b,power_mw,18.6579
+vse_lane_b,setup_slack_ns,0.023931
 vse_lane_b,synth_cells,30157
 vse_lane_b,timed_endpoints,23410
-vse_lane_b,wire_length_um,171897
+vse_lane_b,wire_length_um,171968
 vse_merge,bench_cycles_per_header,1
 vse_merge,bench_cycles_per_result,1
 vse_merge,bench_cycles_per_scored_line,8
-vse_merge,cell_area_um2,2868.24
+vse_merge,cell_area_um2,2945.66
 vse_merge,core_area_um2,4635.39
 vse_merge,die_area_um2,4724.53
 vse_merge,excepted_endpoints,0
 vse_merge,exceptions,2
-vse_merge,hold_slack_ns,0.006307
+vse_merge,hold_slack_ns,0.004112
 vse_merge,period_ns,0.937
-vse_merge,power_mw,3.99821
-vse_merge,setup_slack_ns,0.007795
+vse_merge,power_mw,4.0141
+vse_merge,setup_slack_ns,0.011562
 vse_merge,synth_cells,17072
 vse_merge,timed_endpoints,13854
-vse_merge,wire_length_um,90918.4
+vse_merge,wire_length_um,91324.5
 vse_merge_b,bench_cycles_per_header,1
 vse_merge_b,bench_cycles_per_result,1
 vse_merge_b,bench_cycles_per_scored_line,8
