@@ -1,36 +1,58 @@
-# STEPPING B ECO
-# Each level's final database is repaired for stepping B's hold uncertainty and
-# data transition limit into $(BUILD)/<level>_b, with the same database,
-# netlist, DEF and GDS as the final stage and a summary in reports/eco_summary.rpt.
-# make eco-b-<level> then holds the ECO to its size limits.
+# ECOS ON ROUTED DATABASES
+# flow/scripts/eco.tcl repairs a routed level on its extracted parasitics, routes
+# the changed nets incrementally and writes a final database, netlist, DEF,
+# SPEF and GDS of its own, with a summary in reports/eco_summary.rpt.
+#
+# - The top's closure ECO of stepping A, $(BUILD)/vse_a: the top's route stage
+#   does not repair on the global route's wires (it did not finish there), so
+#   its routed database is repaired here, with setup buffering. vse_a is the
+#   top's stepping A database for sign-off.
+# - Stepping B's ECO of each level, $(BUILD)/<level>_b, from the level's
+#   stepping A database (the top's from vse_a), for stepping B's hold
+#   uncertainty and data transition limit. make eco-b-<level> then holds the
+#   ECO to its size limits.
 
 ECO_PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)_b/6_final.gds)
 
-# The top's GDS takes in the partitions' stepping B GDS.
+# Stepping A database of each level: the top's closure ECO, a partition's final stage.
+stepping_a_dir = $(if $(filter vse,$(1)),$(BUILD)/vse_a,$(BUILD)/$(1))
+
+# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
 eco_env = $(call backend_env,$(1)) \
-  ECO_DIR=$(BUILD)/$(1)_b \
-  STEPPING=B \
+  BUILD_DIR=$(2) \
+  ECO_DIR=$(3) \
+  STEPPING=$(4) \
+  ECO_SETUP_BUFFERING=$(if $(filter A,$(4)),1,0) \
+  ECO_PORT_CLOCKS=$(if $(filter A,$(4)),1,0) \
   OPENROAD=$(OPENROAD) \
-  GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(ECO_PARTITION_GDS))"
+  GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))"
 
-define eco_rules
-$$(BUILD)/$(1)_b/6_final.odb: \
-    $$(BUILD)/$(1)/6_final.odb flow/constraints/$(1).sdc flow/scripts/eco_b.tcl
-	@mkdir -p $$(BUILD)/$(1)_b/logs
-	@echo "openroad eco_b $(1) > $$(BUILD)/$(1)_b/logs/eco_b.log"
-	@rm -rf $$(BUILD)/$(1)_b/scripts && mkdir -p $$(BUILD)/$(1)_b/scripts && cp flow/scripts/*.tcl $$(BUILD)/$(1)_b/scripts/
-	@$$(call eco_env,$(1)) $$(PIN) $$(OPENROAD) -no_init -no_splash -exit $$(BUILD)/$(1)_b/scripts/eco_b.tcl \
-	  > $$(BUILD)/$(1)_b/logs/eco_b.log 2>&1 || { tail -20 $$(BUILD)/$(1)_b/logs/eco_b.log; exit 1; }
+# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
+define eco_rule
+$(3)/6_final.odb: $(2)/6_final.odb flow/constraints/$(1).sdc flow/scripts/eco.tcl flow/scripts/port_clocks.tcl
+	@mkdir -p $(3)/logs
+	@echo "openroad eco $(1) stepping $(4) > $(3)/logs/eco.log"
+	@rm -rf $(3)/scripts && mkdir -p $(3)/scripts && cp flow/scripts/*.tcl $(3)/scripts/
+	@$$(call eco_env,$(1),$(2),$(3),$(4),$(5)) $$(PIN) $$(OPENROAD) -no_init -no_splash -exit $(3)/scripts/eco.tcl \
+	  > $(3)/logs/eco.log 2>&1 || { tail -20 $(3)/logs/eco.log; exit 1; }
 
-$$(BUILD)/$(1)_b/6_final.v $$(BUILD)/$(1)_b/6_final.def $$(BUILD)/$(1)_b/6_final.gds: $$(BUILD)/$(1)_b/6_final.odb ;
-
-eco-b-$(1): $$(BUILD)/$(1)_b/6_final.odb
-	@cat $$(BUILD)/$(1)_b/reports/eco_summary.rpt
-	@$$(MAKE) --no-print-directory target-eco-size START=$$(BUILD)/$(1)/6_final.odb ECO=$$(BUILD)/$(1)_b/6_final.odb \
-	  TARGET_BUILD=$$(BUILD)/$(1)_b/reports
+$(3)/6_final.v $(3)/6_final.def $(3)/6_final.spef $(3)/6_final.gds: $(3)/6_final.odb ;
 endef
-$(foreach l,$(LEVELS),$(eval $(call eco_rules,$(l))))
 
+$(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a,A,$(PARTITION_GDS)))
+$(foreach l,$(LEVELS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
+
+$(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
 $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS)
 
-.PHONY: $(foreach l,$(LEVELS),eco-b-$(l))
+define eco_size_rule
+eco-b-$(1): $$(BUILD)/$(1)_b/6_final.odb
+	@cat $$(BUILD)/$(1)_b/reports/eco_summary.rpt
+	@$$(MAKE) --no-print-directory target-eco-size START=$(call stepping_a_dir,$(1))/6_final.odb ECO=$$(BUILD)/$(1)_b/6_final.odb \
+	  TARGET_BUILD=$$(BUILD)/$(1)_b/reports
+endef
+$(foreach l,$(LEVELS),$(eval $(call eco_size_rule,$(l))))
+
+.PHONY: eco-a-vse $(foreach l,$(LEVELS),eco-b-$(l))
+eco-a-vse: $(BUILD)/vse_a/6_final.odb
+	@cat $(BUILD)/vse_a/reports/eco_summary.rpt

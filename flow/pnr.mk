@@ -91,6 +91,11 @@ $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/layout_png.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
 	  > $(BUILD)/$*/logs/layout.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout.log; exit 1; }
 
+# The top's final picture is that of its closure ECO (flow/eco.mk).
+$(BUILD)/vse_a/layout_6_final.png: $(BUILD)/vse_a/6_final.odb flow/scripts/layout_png.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=6_final LEVEL=vse BUILD_DIR=$(BUILD)/vse_a $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
+	  > $(BUILD)/vse_a/logs/layout_final.log 2>&1 || { tail -20 $(BUILD)/vse_a/logs/layout_final.log; exit 1; }
+
 $(BUILD)/%/layout_6_final.png: $(BUILD)/%/6_final.odb flow/scripts/layout_png.tcl
 	QT_QPA_PLATFORM=offscreen STAGE=6_final LEVEL=$* BUILD_DIR=$(BUILD)/$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/layout_png.tcl \
 	  > $(BUILD)/$*/logs/layout_final.log 2>&1 || { tail -20 $(BUILD)/$*/logs/layout_final.log; exit 1; }
@@ -135,7 +140,8 @@ $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/2_floorplan.odb))
 $(foreach l,$(LEVELS),$(eval pdn-$(l): $(BUILD)/$(l)/3_pdn.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb $(BUILD)/$(l)/reports/place_summary.rpt))
 $(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png $(BUILD)/$(l)/congestion.png))
-$(foreach l,$(LEVELS),$(eval layout-final-$(l): $(BUILD)/$(l)/layout_6_final.png))
+$(foreach l,$(PARTITIONS),$(eval layout-final-$(l): $(BUILD)/$(l)/layout_6_final.png))
+layout-final-vse: $(BUILD)/vse_a/layout_6_final.png
 $(foreach p,$(PARTITIONS),$(eval views-$(p): $(BUILD)/$(p)/views/$(p).lef \
   $(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)))
 

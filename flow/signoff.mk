@@ -10,9 +10,10 @@ $(BUILD)/macros/%.lib: $(LIB_DIR)/%.lib flow/scripts/strip_macro_power.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/scripts/strip_macro_power.py $< $@
 
-# make signoff-<level> builds what the level's sign-off reads, then runs it whole.
+# make signoff-<level> builds what the level's sign-off reads, then runs it whole: a
+# partition's final stage, the top's closure ECO (flow/eco.mk).
 # The top's run also reads each partition's own sign-off report.
-signoff_inputs = $(BUILD)/$(1)/6_final.gds $(SIGNOFF_MACRO_LIBS) \
+signoff_inputs = $(call stepping_a_dir,$(1))/6_final.gds $(SIGNOFF_MACRO_LIBS) \
   $(if $(filter vse,$(1)),$(foreach p,$(PARTITIONS),views-$(p)))
 
 .PHONY: macro-libs $(foreach l,$(LEVELS),signoff-$(l))

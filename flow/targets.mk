@@ -15,8 +15,9 @@ target_openroad = $(PIN) $(OPENROAD) -threads $(TARGET_THREADS) -no_init -no_spl
 target_log = mkdir -p $(TARGET_BUILD) && $(1) 2>&1 | tee $(TARGET_BUILD)/$(2).log
 
 # The level's latest database, or the final one, which the script then
-# reports missing.
-latest_database = $(or $(firstword $(wildcard $(foreach stage,6_final 5_place 3_pdn 2_floorplan,$(BUILD)/$(1)/$(stage).odb))),$(BUILD)/$(1)/6_final.odb)
+# reports missing. The top's latest is its closure ECO's (flow/eco.mk).
+latest_database = $(or $(firstword $(wildcard $(if $(filter vse,$(1)),$(BUILD)/vse_a/6_final.odb) \
+  $(foreach stage,6_final 5_place 3_pdn 2_floorplan,$(BUILD)/$(1)/$(stage).odb))),$(BUILD)/$(1)/6_final.odb)
 
 # Every flavour's cells at one corner, and the SRAMs' only view.
 corner_libs = $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),$(1))) $(MACRO_LIBS)

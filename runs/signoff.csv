@@ -63,15 +63,15 @@ vse_merge,wire_length_um,91324.5
 vse_merge_b,bench_cycles_per_header,1
 vse_merge_b,bench_cycles_per_result,1
 vse_merge_b,bench_cycles_per_scored_line,8
-vse_merge_b,cell_area_um2,2904.22
+vse_merge_b,cell_area_um2,2963.11
 vse_merge_b,core_area_um2,4635.39
 vse_merge_b,die_area_um2,4724.53
 vse_merge_b,excepted_endpoints,0
 vse_merge_b,exceptions,2
-vse_merge_b,hold_slack_ns,0.004135
+vse_merge_b,hold_slack_ns,0.004115
 vse_merge_b,period_ns,0.937
-vse_merge_b,power_mw,4.00603
-vse_merge_b,setup_slack_ns,0.015221
+vse_merge_b,power_mw,4.01617
+vse_merge_b,setup_slack_ns,0.01582
 vse_merge_b,synth_cells,17072
 vse_merge_b,timed_endpoints,13854
-vse_merge_b,wire_length_um,91082
+vse_merge_b,wire_length_um,91425

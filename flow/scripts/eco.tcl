@@ -6,6 +6,17 @@ set_thread_count $::env(THREADS)
 file mkdir $reports $eco_dir/logs
 set started [clock seconds]
 
+# ECO ON A ROUTED DATABASE
+# Two uses (flow/eco.mk): stepping B's ECO of each level (STEPPING = B), and
+# the top's closure ECO of stepping A (STEPPING = A), which repairs what its
+# route left, since repair at the top's global route does not finish. Each
+# repairs on the final database's extracted parasitics, routes the changed
+# nets incrementally and writes a final database, netlist, DEF, SPEF and GDS
+# of its own. ECO_SETUP_BUFFERING = 1 lets setup repair add buffers; stepping
+# B only resizes.
+set stepping $::env(STEPPING)
+set setup_buffering [expr {[info exists ::env(ECO_SETUP_BUFFERING)] ? $::env(ECO_SETUP_BUFFERING) : 0}]
+
 # LIBRARIES AND CONSTRAINTS
 # The SDC gives stepping B's hold uncertainty and data transition limit when
 # STEPPING is B.
@@ -133,6 +144,17 @@ remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# PORT REGISTER CLOCKS (the top's closure ECO, flow/scripts/port_clocks.tcl)
+# Leaves more than 25 ps off the mean at SS move; sign-off's bound is 46.85 ps.
+set port_clock_lines {}
+if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  set port_clock_lines [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5]
+  foreach line $port_clock_lines {
+    puts "port register clocks: $line"
+  }
+}
+
 # Repaired without margin, the trial ECO left data pins up to 1.1 ps (lane)
 # and 3.4 ps (merge) over 100 ps once the new nets were routed and extracted,
 # so slew is repaired to 90 ps. Hold came out at +1.1 and +1.3 ps at FF, and
@@ -148,7 +170,11 @@ repair_design -slew_margin $slew_margin
 # gets only resizing and Vt swaps, which add no cells.
 set setup_margin 20
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  if {$setup_buffering} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 set repair_line [figures $reports/eco_slew_repair.rpt]
@@ -246,10 +272,10 @@ foreach net [$block getNets] {
 # access point, on a net that the ECO did not touch. That net's wires are
 # destroyed too and the route is run again.
 set attempts 0
-set route [list detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $eco_dir/logs/eco_b_maze.log -verbose 1]
-while {[catch {tee -file $eco_dir/logs/eco_b_route.log $route} message]} {
+set route [list detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $eco_dir/logs/eco_maze.log -verbose 1]
+while {[catch {tee -file $eco_dir/logs/eco_route.log $route} message]} {
   incr attempts
-  set channel [open $eco_dir/logs/eco_b_route.log]
+  set channel [open $eco_dir/logs/eco_route.log]
   set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $channel]]
   close $channel
   if {$attempts > 3 || [llength $pins] == 0} {
@@ -330,7 +356,11 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_cou
 # SUMMARY
 set hold_buffers [llength [lsearch -all -regexp $added {(^|/)hold\d+$}]]
 set channel [open $reports/eco_summary.rpt w]
-puts $channel "Stepping B ECO of $level: hold uncertainty 10 ps, data transition 100 ps; SS and FF loaded together"
+if {$stepping eq "B"} {
+  puts $channel "Stepping B ECO of $level: hold uncertainty 10 ps, data transition 100 ps; SS and FF loaded together"
+} else {
+  puts $channel "Stepping $stepping closure ECO of $level: the stepping's own SDC; SS and FF loaded together"
+}
 puts $channel "slew margin ${slew_margin}%, hold margin $hold_margin ps, setup margin $setup_margin ps"
 puts $channel "start, extracted: $start_line"
 puts $channel "after repair, estimated: $repair_line"
@@ -338,5 +368,8 @@ puts $channel "after routing, extracted: $eco_line"
 puts $channel [format "cells: %d at the start, %d added (%d hold buffers), %d resized, %d moved, %d removed" \
   [dict size $start_places] [llength $added] $hold_buffers [llength $resized] [llength $moved] [llength $removed]]
 puts $channel "nets rerouted: [llength [lsort -unique $rerouted]], detailed route runs: [expr {$attempts + 1}], violations left: $violations"
+foreach line $port_clock_lines {
+  puts $channel "port register clocks: $line"
+}
 puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
 close $channel

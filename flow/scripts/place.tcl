@@ -57,8 +57,81 @@ proc utilization {} {
 # the placer diverged there (GPL-0305), so that is the floor.
 lassign [utilization] cell_area start_utilization
 set density [expr {min(max($start_utilization + 0.10, 0.55), 0.90)}]
+
+# KEEP-OUTS
+# The channel under the merge and the channels between the lanes carry the
+# buses between the partitions: the query bus, the thresholds and the
+# candidates. Placed freely, the top's register file, loader and query bus
+# driver filled them (1,309 register file cells under the merge in run 08),
+# and the first global route overflowed there. Global placement keeps the
+# top's logic out of them, with fixed spacer cells over their rows that are
+# taken out again after it, so that repair and the clock tree can still put
+# buffers there. Placement blockages do not serve: the placer counts every
+# blockage against each slice region's free area, gives the regions a negative
+# target density and diverges (GPL-0307).
+# The channels between the lanes are held on every second row only. Held whole,
+# they joined the lanes into one area without free bins, and the placer's
+# overflow stalled at 0.37 and it diverged (GPL-0305); held so, the first
+# global route estimate after placement read 42 of overflow (runs/09).
+proc keepout_boxes {} {
+  set lanes {}
+  foreach inst [$::block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq "vse_lane"} {
+      lappend lanes [$inst getBBox]
+    } elseif {$name eq "vse_merge"} {
+      set merge [$inst getBBox]
+    }
+  }
+  set lanes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $lanes]
+  set lane_bottom [[lindex $lanes 0] yMin]
+  set lane_top [[lindex $lanes 0] yMax]
+  set boxes [list [list [$merge xMin] $lane_top [$merge xMax] [$merge yMin]]]
+  foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+    lappend boxes [list [$west xMax] $lane_bottom [$east xMin] $lane_top alternate]
+  }
+  return $boxes
+}
+
+proc place_keepouts {boxes master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set cells {}
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
+        continue
+      }
+      if {[lindex $box 4] eq "alternate" && ([$row_box yMin] / [$row_box dy]) % 2 == 1} {
+        continue
+      }
+      set low [expr {max($x0, [$row_box xMin])}]
+      set high [expr {min($x1, [$row_box xMax])}]
+      for {set x $low} {$x + $width <= $high} {incr x $width} {
+        set inst [odb::dbInst_create $::block $master keepout_[llength $cells]]
+        $inst setLocation $x [$row_box yMin]
+        $inst setOrient [$row getOrient]
+        $inst setPlacementStatus FIRM
+        lappend cells $inst
+      }
+    }
+  }
+  puts "keep-outs: [llength $cells] fixed spacer cells over [llength $boxes] channels"
+  return $cells
+}
+
+if {$level eq "vse"} {
+  set keepouts [place_keepouts [keepout_boxes] DECAPx10_ASAP7_75t_R]
+}
 puts [format "global placement at density %.2f (utilization %.1f%%)" $density [expr {100 * $start_utilization}]]
 global_placement -timing_driven -density $density
+if {$level eq "vse"} {
+  foreach inst $keepouts {
+    odb::dbInst_destroy $inst
+  }
+}
 write_db $build_dir/4_gplace.odb
 
 # REGIONS
