@@ -24,6 +24,8 @@ eco_env = $(call backend_env,$(1)) \
   STEPPING=$(4) \
   ECO_SETUP_BUFFERING=$(if $(filter A,$(4)),1,0) \
   ECO_PORT_CLOCKS=$(if $(filter A,$(4)),1,0) \
+  ECO_CLOCK_SLEW=$(if $(filter A,$(4)),1,0) \
+  ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
   OPENROAD=$(OPENROAD) \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))"
 

@@ -144,12 +144,68 @@ remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# PORT REGISTER CLOCKS (the top's closure ECO, flow/scripts/port_clocks.tcl)
-# Leaves more than 25 ps off the mean at SS move; sign-off's bound is 46.85 ps.
 set port_clock_lines {}
+
+# CLOCK NET SLEW (the top's closure ECO)
+# A clock net whose loads see more than 90% of the slew limit gets a buffer
+# of its own at its loads' centre, which takes all its loads: on run 09's
+# routed top one net fed twelve of the register tree's leaf buffers in the
+# loader's corner at 384 to 397 ps, and those registers came 100 to 125 ps
+# after the mean.
+proc repair_clock_slew {block limit buffer_cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set repaired {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        set loads {}
+        break
+      }
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {[llength $loads] > 1 && $worst > 0.9 * $limit} {
+      lappend repaired [list $net $loads $worst [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
+    }
+  }
+  set index 0
+  set lines {}
+  foreach entry $repaired {
+    lassign $entry net loads worst x y
+    incr index
+    lappend lines [format "clock net %s: %d loads at up to %.1f ps, buffer at %.1f %.1f um" [$net getName] [llength $loads] $worst $x $y]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_slew_buffer_$index -net_name clock_slew_$index
+  }
+  return $lines
+}
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
+  foreach line [repair_clock_slew $block 150 BUFx12f_ASAP7_75t_R] {
+    puts "clock slew: $line"
+    lappend port_clock_lines "clock slew: $line"
+  }
+}
+
+# PORT REGISTER CLOCKS (the top's closure ECO, flow/scripts/port_clocks.tcl)
+# Early leaves more than 25 ps off the mean at SS get buffers; sign-off's bound
+# is 46.85 ps.
 if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
   source [file join [file dirname [info script]] port_clocks.tcl]
-  set port_clock_lines [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5]
+  set port_clock_lines [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5 0]
   foreach line $port_clock_lines {
     puts "port register clocks: $line"
   }
@@ -272,7 +328,14 @@ foreach net [$block getNets] {
 # access point, on a net that the ECO did not touch. That net's wires are
 # destroyed too and the route is run again.
 set attempts 0
+# The top's closure ECO ends its route after pass 16 (ECO_ROUTE_END_ITER): in
+# run 09 its route went from 3,082 to 268 violations in its first 17 passes,
+# then rose to 615 and stopped on DRT-1231; run again, it rose the same way
+# at pass 17, from 643 to 989.
 set route [list detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $eco_dir/logs/eco_maze.log -verbose 1]
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  lappend route -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
 while {[catch {tee -file $eco_dir/logs/eco_route.log $route} message]} {
   incr attempts
   set channel [open $eco_dir/logs/eco_route.log]

@@ -8,6 +8,10 @@
 # a late leaf's buffer takes its input from a net higher up its branch, an
 # early leaf gets a buffer of its own ahead of its loads. Leaves behind a
 # clock gate are left alone.
+# Moving late leaves is off in the flow (move_late 0): in run 09 it moved 12
+# of the loader's leaf buffers onto a net higher up, which the estimate
+# passed, but routed and extracted that net gave the leaf inputs 415 to 432 ps
+# of slew and the loader's host inputs -132.2 ps of hold at FF.
 
 proc pc_iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -160,7 +164,7 @@ proc pc_leaf_loads {leaf} {
 # its branch at a time, an early leaf gets up to max_buffers buffers of its own
 # in a chain. The changed nets are estimated from placement, the rest keep
 # their extracted parasitics. Returns the report lines.
-proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers} {
+proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers move_late} {
   set dbu [$block getDbUnitsPerMicron]
   set skip {clk reg_clk rst_n reg_rst_n scan_*}
   set ::pc_pins [pc_clock_pins]
@@ -187,7 +191,7 @@ proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers} {
   set index 0
   dict for {leaf members} $leaves {
     set offset [pc_leaf_offset $members $mean_max]
-    if {$offset > $tolerance} {
+    if {$move_late && $offset > $tolerance} {
       set input [[[pc_driver_of $leaf] getInst] findITerm A]
       while {$offset > $tolerance} {
         set net [$input getNet]
