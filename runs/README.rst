@@ -29,7 +29,13 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 08     see record  vse        clock tree   -       -52.8 (7)   -1,614.6     -1.2      -    4,200.3
 08     see record  vse_lane   B sign-off   35,165  +13.8       0            +4.1      0    5,080.3
 08     see record  vse_merge  B sign-off   19,471  +15.2       0            +4.1      0    2,904.2
-=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+09     f520778     vse_lane   sign-off     35,301  +10.0       0            +3.3      0    5,093.9
+09     f520778     vse_merge  sign-off     19,913  +11.6       0            +4.1      0    2,945.7
+09     76a32ed     vse_lane   B sign-off   35,440  +23.9       0            +5.0      0    5,111.8
+09     76a32ed     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0    2,963.1
+09     76a32ed     vse        placement    18,416  +7.1        0            -7.9      -    3,481.4
+09     76a32ed     vse        clock tree   -       -57.0 (5)   -1,156.0     +2.4      -    4,236.1
+TOPROWS=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
@@ -39,12 +45,15 @@ record. (5) placement estimate; on input ports of the slices and the loader in r
 ``scan_en`` tree (timed in the flow only) and the host inputs into the loader in run 07. (6) 4,109 detailed route violations and 5,267
 routing rule violations; the deck's count is in the record. (7) host inputs into the loader; the
 third of the run's top trials, with scan chains by clock gate. Run 08's commits are those that
-added its record; hold of the B rows is at 10 ps of uncertainty.
+added its record; hold of the B rows is at 10 ps of uncertainty. (8) 326 router rule violations,
+41 deck markers, 60 shorts; the top's closure ECO database, SIGNOFF FAIL on a pending row with
+nothing under it (IR drop 1.36%).
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
 1,711 at its first global route after the clock tree; run 08 top 8,818 and 9,671 with the top's
-units in regions, 2,269 without (first global route after the clock tree).
+units in regions, 2,269 without (first global route after the clock tree); run 09 top 42 at placement with the channels kept free of logic, 160 at its first global route
+after the clock tree.
 
 Records
 -------
@@ -56,6 +65,8 @@ Records
 - ``05_first_full_pass.rst``: partitions routed and signed off OPEN, the top's clock tree.
 - ``06_lane_signoff_top_route.rst``: both partitions SIGNOFF PASS, the top's clock gates, the
   top's first route, the stepping B trial ECOs.
+- ``09_partition_rebuild_top_keepouts.rst``: partitions rebuilt with stepping A's margins and
+  signed off for A and B, the top's channels kept free of logic, its closure ECO and sign-off.
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 - ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by

@@ -2,19 +2,19 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4409.55
+vse,cell_area_um2,4277.83
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.116739
-vse,max_delays_ns,53.2685
+vse,hold_slack_ns,-0.010171
+vse,max_delays_ns,53.1963
 vse,period_ns,0.937
-vse,power_mw,83.7257
-vse,setup_slack_ns,-0.35457
+vse,power_mw,83.9928
+vse,setup_slack_ns,-0.038032
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,385264
+vse,wire_length_um,316172
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8

@@ -18,41 +18,38 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Runs 06 to 08 ([runs/06_lane_signoff_top_route.rst](runs/06_lane_signoff_top_route.rst),
-[runs/07_top_first_signoff.rst](runs/07_top_first_signoff.rst),
-[runs/08_top_units_scan_groups_stepping_b.rst](runs/08_top_units_scan_groups_stepping_b.rst))
-give the figures below. Both partitions are **signed off for stepping A**: `signoff run
-signoff/vse_lane.toml` ends SIGNOFF PASS (28 checks) and `signoff run signoff/vse_merge.toml`
-SIGNOFF PASS (27 checks), on the databases of run 07 (flow of 999c911), run again in run 08 on the
-configurations as committed. For stepping B, `vse_merge_b` is **signed off** (SIGNOFF PASS, 27
-checks, ECO of 2.05% added or resized); `vse_lane_b` ends SIGNOFF OPEN on five SRAM clock buffer
-outputs at up to 104.5 ps against the 100 ps clock limit, which belong to the frozen stepping A
-clock tree. The same five pins pass stepping A's sign-off although they exceed its 100 ps clock
-limit too, which is a known weakness of the lane's stepping A hand-off. Stepping B's 10 ps of hold
-uncertainty and 100 ps data transition reach sign-off through the SDC (`STEPPING=B`), since a
-configuration cannot tighten the locked limits, so the `sdc` check holds the B SDC to A's figures.
+Run 09 ([runs/09_partition_rebuild_top_keepouts.rst](runs/09_partition_rebuild_top_keepouts.rst))
+gives the figures below, from the flow of commit 74f1a9e (partitions of f520778 and 76a32ed); runs 06 to 08 are the earlier
+records. Both partitions were rebuilt from their clock tree stage with the stepping A margins
+that the run 06 trial had decided (data slew repaired to 90 ps, 5 ps of hold margin at global
+route) and with BUFx8 on each SRAM clock pin. All four partition runs are **signed off**:
+`vse_lane` SIGNOFF PASS (27 checks; setup +10.0 ps, hold +3.3 ps), `vse_merge` SIGNOFF PASS (26;
++11.6 / +4.1 ps), `vse_lane_b` SIGNOFF PASS (28; +23.9 / +5.0 ps at 10 ps of uncertainty) and
+`vse_merge_b` SIGNOFF PASS (27). The stepping B ECOs add or resize 0.42% (lane) and 0.96%
+(merge) of the cells. Stepping B's 10 ps of hold uncertainty and 100 ps data transition reach
+sign-off through the SDC (`STEPPING=B`), since a configuration cannot tighten the locked limits,
+so the `sdc` check holds the B SDC to A's figures.
 
-The top `vse` is **not signed off**. Its last routed database is run 07's (flow of f347e32):
-sign-off ends SIGNOFF OPEN (22 checks pass, 7 open) on 4,109 detailed route violations at the
-congested corner between lanes 0 and 1 and the merge, setup (-354.6 ps at SS), hold (-116.7 ps at
-FF), slew, clock spread, IR drop (3.23%), routing rules and LVS (27 shorts); `signoff/pending`
-gives each figure. Run 08 changed the top's placement and scan chains (chains by clock gate:
-hold buffers 5.32% at the clock tree stage, 8.22% in run 07) but did not route it, so the top's
-sign-off figures come from a database that the current flow no longer builds. Run 08 also
-found that most of the top's reported IR drop sits at the partitions' pin centres, where the
-drop analysis puts their current: the top grid itself drops 0.86% at the partitions' landing
-pads (own study, not in the flow yet). The top's stepping B ECO has not run. The RTL is frozen
-at d07daa2; coverage of every level runs in CI.
+The top `vse` is **not signed off**: `signoff run signoff/vse.toml` on its closure ECO database ends SIGNOFF FAIL only because the pending row for IR drop no longer has anything under it (the top now drops 1.36%, under its 2.0%; the row is removed in the commit after the run), with 22 checks passing and routing (326 rule violations), drc (41 markers), lvs (60 shorts), slack (setup -38.0 ps, hold -9.9 ps), clocks (187 of 1,554 port registers over 46.85 ps) and electrical (57 pins over 150 ps at SS) open, each in `signoff/pending`. The top's global placement now keeps its logic out
+of the channel under the merge and the channels between the lanes, which took its first global
+route after the clock tree from 2,269 (run 08) to 160 overflows and its detailed route from
+4,109 (run 07) to 424 violations after pass 10. Its grid lands the partitions' supply pins every
+0.96 um with 8 V7 cuts. Repair after the route is a closure ECO on the routed database
+(`make eco-a-vse`, `build/vse_a`), whose database is the top's stepping A database for sign-off.
+The top's stepping B ECO has not run. The RTL is frozen at d07daa2; coverage of every level runs
+in CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists and on the top's with the partitions' final netlists, 8 chains, run 07), the four-state check of the RTL (`make xcheck`), the floorplan and scan target
+final netlists of run 09, and in run 09 on the top's placed netlist, 8 chains; the top's closure ECO netlist has not been simulated), the
+four-state check of the RTL (`make xcheck`), the floorplan and scan target
 check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
 the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
 routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
 register latency, `make signoff-<level>` builds what a level's sign-off reads and runs it, and
-`make eco-b-<level>` the stepping B ECO with its size, and `make signoff-<partition>_b` the
-stepping B sign-off of a partition's ECO database.
+`make eco-a-vse` the top's closure ECO on its routed database, `make eco-b-<level>` the
+stepping B ECO with its size, and `make signoff-<partition>_b` the stepping B sign-off of a
+partition's ECO database.
 
 ## Targets and results
 
