@@ -20,6 +20,79 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# M5 STRAP ENDS AT THE PARTITIONS
+# pdngen ends each M5 strap 96 nm short of a partition's edge, and the
+# partitions' M5 pins on that edge stand one spacing beside the straps (a
+# pin every 96 nm, some between a VDD and a VSS strap). The route into such a
+# pin then ran down M5 beside a 120 nm strap, which wants more than the
+# minimum spacing: the top's closure ECO database had 39 M5 shorts and 58 M5
+# spacing violations there, and the deck's M5.AUX.3 and M5.S.2 markers (run
+# 09). Each strap that ends at a partition's edge is cut back by trim um, and
+# the vias and pads on the cut stretch go with it, so the routes leave the
+# pins on M4 before they meet a strap.
+proc trim_straps_at_partitions {layer_name trim} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {round(0.3 * $dbu)}]
+  set cut [expr {round($trim * $dbu)}]
+  set margin [expr {round(0.1 * $dbu)}]
+  set edges {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [$inst getBBox]
+    }
+  }
+  set trimmed 0
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      set boxes [$swire getWires]
+      set stretches {}
+      foreach box $boxes {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        foreach edge $edges {
+          if {[$box xMax] <= [$edge xMin] || [$box xMin] >= [$edge xMax]} {
+            continue
+          }
+          if {$y1 <= [$edge yMin] && $y1 > [$edge yMin] - $reach} {
+            lappend stretches [list [$box xMin] [$box xMax] [expr {$y1 - $cut}] [$edge yMin]]
+            set y1 [expr {$y1 - $cut}]
+          }
+          if {$y0 >= [$edge yMax] && $y0 < [$edge yMax] + $reach} {
+            lappend stretches [list [$box xMin] [$box xMax] [$edge yMax] [expr {$y0 + $cut}]]
+            set y0 [expr {$y0 + $cut}]
+          }
+        }
+        if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
+          if {$y1 > $y0} {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
+          }
+          odb::dbSBox_destroy $box
+          incr trimmed
+        }
+      }
+      # Vias and pads that lie wholly on a cut stretch.
+      foreach box [$swire getWires] {
+        foreach stretch $stretches {
+          lassign $stretch x0 x1 s0 s1
+          if {[$box xMin] >= $x0 - $margin && [$box xMax] <= $x1 + $margin &&
+              [$box yMin] >= $s0 && [$box yMax] <= $s1} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "$layer_name: $trimmed straps cut back by $trim um at partition edges, $removed vias and pads removed"
+}
+
+trim_straps_at_partitions M5 1.0
+
 # PARTITIONS
 # Each M6 supply pin of a partition joins the M8 strap above it through short
 # M7 landing pads on M7 tracks, one V6 cut on the pin and a column of V7 cuts

@@ -11,8 +11,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ABSTRACT
 # M1 to M5 are obstructed whole. On M6 the obstruction covers the two free
-# tracks of every three and leaves the third, with its spacing, open for the
-# top's east-west buses; the supply pins' tracks are left to the pins.
+# tracks of every three, each with a rectangle one track wide, and leaves the
+# third, with its spacing, open for the top's east-west buses; the supply
+# pins' tracks are left to the pins. The technology reads obstructions at
+# their drawn width (USEMINSPACING OBS OFF), and M6 wider than 33 nm wants
+# 72 nm of spacing: with one 96 nm band over both tracks, each top wire on a
+# reserved track broke the spacing rule (180 M6 spacing violations on the
+# top's closure ECO database, run 09).
 if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
   set lef $views/$level.lef
   set raw $views/$level.bloated.lef
@@ -34,9 +39,12 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
     }
   }
   set m6 {}
+  set track_width 0.032
   for {set index 0} {($index * $group + $band) <= $height} {incr index} {
     if {$index ni $supply_rows} {
-      lappend m6 [format "     RECT  0 %.3f %.3f %.3f ;" [expr {$index * $group}] $width [expr {$index * $group + $band}]]
+      foreach low [list [expr {$index * $group}] [expr {$index * $group + $band - $track_width}]] {
+        lappend m6 [format "     RECT  0 %.3f %.3f %.3f ;" $low $width [expr {$low + $track_width}]]
+      }
     }
   }
 
