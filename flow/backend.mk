@@ -64,7 +64,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs.sha
 	$(call backend_run,$*,route,7_route)
 
 # The final database, netlist, DEF, SPEF and GDS come from one run.
-$(BUILD)/%/6_final.inputs.sha: $(BUILD)/%/7_route.odb flow/scripts/finish.tcl FORCE
+$(BUILD)/%/6_final.inputs.sha: $(BUILD)/%/7_route.odb flow/scripts/finish.tcl flow/scripts/stream_gds.tcl FORCE
 	$(call stage_stamp,$(call backend_env,$*))
 
 # The database is written first; the rest are not targets of their own, since

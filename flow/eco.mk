@@ -26,12 +26,32 @@ eco_env = $(call backend_env,$(1)) \
   ECO_PORT_CLOCKS=$(if $(filter A,$(4)),1,0) \
   ECO_CLOCK_SLEW=$(if $(filter A,$(4)),1,0) \
   ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
+  ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
+  ECO_CLEANUP_ROUNDS=2 \
   OPENROAD=$(OPENROAD) \
-  GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))"
+  GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))" \
+  $(if $(filter vse,$(1)),$(if $(filter B,$(4)),SLOW_LIBS="$(SLOW_LIBS) $(call partition_b_libs,SS)" \
+    FAST_LIBS="$(FAST_LIBS) $(call partition_b_libs,FF)"))
+
+# STEPPING B TIMING VIEWS
+# Each partition's views written from its stepping B database, one corner a
+# session as for stepping A (flow/scripts/views.tcl), for the top's stepping B
+# ECO and sign-off. The abstract stays stepping A's: outline and pins are frozen.
+partition_b_libs = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)_b/views/$(p)_$(1).lib)
+define eco_view_rule
+$(BUILD)/$(1)_b/views/$(1)_$(2).lib: $(BUILD)/$(1)_b/6_final.odb flow/constraints/$(1).sdc flow/scripts/views.tcl
+	@mkdir -p $(BUILD)/$(1)_b/logs $(BUILD)/$(1)_b/views
+	@echo "openroad views $(1) stepping B $(2) > $(BUILD)/$(1)_b/logs/views_$(2).log"
+	@$$(call pnr_env,$(1),$(2)) BUILD_DIR=$(BUILD)/$(1)_b CORNER=$(2) STEPPING=B $$(PIN) $$(OPENROAD) -no_init -no_splash -exit \
+	  flow/scripts/views.tcl > $(BUILD)/$(1)_b/logs/views_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)_b/logs/views_$(2).log; exit 1; }
+endef
+$(foreach p,$(PARTITIONS),$(foreach c,$(PNR_VIEW_CORNERS),$(eval $(call eco_view_rule,$(p),$(c)))))
+.PHONY: views-b
+views-b: $(foreach p,$(PARTITIONS),$(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)_b/views/$(p)_$(c).lib))
 
 # $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
 define eco_rule
-$(3)/6_final.odb: $(2)/6_final.odb flow/constraints/$(1).sdc flow/scripts/eco.tcl flow/scripts/port_clocks.tcl
+$(3)/6_final.odb: $(2)/6_final.odb flow/constraints/$(1).sdc flow/scripts/eco.tcl flow/scripts/port_clocks.tcl flow/scripts/stream_gds.tcl
 	@mkdir -p $(3)/logs
 	@echo "openroad eco $(1) stepping $(4) > $(3)/logs/eco.log"
 	@rm -rf $(3)/scripts && mkdir -p $(3)/scripts && cp flow/scripts/*.tcl $(3)/scripts/
@@ -45,7 +65,7 @@ $(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a,A,$(PARTITION_GDS)))
 $(foreach l,$(LEVELS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
 
 $(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
-$(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS)
+$(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) $(call partition_b_libs,SS) $(call partition_b_libs,FF)
 
 define eco_size_rule
 eco-b-$(1): $$(BUILD)/$(1)_b/6_final.odb

@@ -20,8 +20,11 @@ signoff_inputs = $(call stepping_a_dir,$(1))/6_final.gds $(SIGNOFF_MACRO_LIBS) \
 macro-libs: $(SIGNOFF_MACRO_LIBS)
 $(foreach l,$(LEVELS),$(eval signoff-$(l): $(call signoff_inputs,$(l)) ; $$(SIGNOFF) run signoff/$(l).toml))
 
-# make signoff-<partition>_b runs a partition's stepping B sign-off on its ECO
-# database, which the ECO rules rebuild from the stepping A one.
-.PHONY: $(foreach p,$(PARTITIONS),signoff-$(p)_b)
+# make signoff-<level>_b runs a level's stepping B sign-off on its ECO database,
+# which the ECO rules rebuild from the stepping A one; the top's reads the
+# partitions' stepping B GDS and timing views.
+.PHONY: $(foreach l,$(LEVELS),signoff-$(l)_b)
 $(foreach p,$(PARTITIONS),$(eval signoff-$(p)_b: $(BUILD)/$(p)_b/6_final.gds $(SIGNOFF_MACRO_LIBS) ; \
   $$(SIGNOFF) run signoff/$(p)_b.toml))
+signoff-vse_b: $(BUILD)/vse_b/6_final.gds $(SIGNOFF_MACRO_LIBS) views-b
+	$(SIGNOFF) run signoff/vse_b.toml

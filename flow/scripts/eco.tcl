@@ -220,6 +220,29 @@ set slew_margin 10
 set hold_margin 5
 repair_design -slew_margin $slew_margin
 
+# PARTITION INPUT HOLD MARGIN (the top, ECO_PARTITION_HOLD_MARGIN ps)
+# The top times a partition's inputs on its timing view. Flat timing of run
+# 09's hierarchy (make flat-timing-FF) read the top's slice registers into
+# lane 2 at -21.1 ps of hold at FF where the top's own timing read -8.4 ps:
+# the view holds neither the derates nor the spread of the partition's input
+# registers. Hold repair here sees the partitions' clock pins with that much
+# more hold uncertainty, in this session only; the SDC is unchanged.
+if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_MARGIN) ne ""} {
+  set partition_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          lappend partition_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  set sdc_hold [expr {$stepping eq "B" ? 10 : 5}]
+  set_clock_uncertainty -hold [expr {$sdc_hold + $::env(ECO_PARTITION_HOLD_MARGIN)}] $partition_clock_pins
+  puts "partition clock pins with [expr {$sdc_hold + $::env(ECO_PARTITION_HOLD_MARGIN)}] ps of hold uncertainty: [llength $partition_clock_pins]"
+}
+
 # With the slew margin alone, paths of the merge's global list that pass two
 # new slew buffers read +11.2 ps at SS estimated and -0.1 ps once routed and
 # extracted. Paths under 20 ps are therefore resized before the route. Setup
@@ -227,6 +250,8 @@ repair_design -slew_margin $slew_margin
 set setup_margin 20
 if {[sta::worst_slack_scene [sta::find_scene SS] max] < $setup_margin} {
   if {$setup_buffering} {
+    # Buffer removal stays off: on run 10's routed top its first removal
+    # stopped the incremental global route (GRT-0703, no segment at a pin).
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   } else {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
@@ -353,6 +378,76 @@ while {[catch {tee -file $eco_dir/logs/eco_route.log $route} message]} {
     lappend rerouted [$net getName]
   }
 }
+
+# CLEAN-UP ROUNDS
+# On run 10's top the route stood at 148 violations from its 4th pass to its
+# 16th, among new and untouched nets alike. The signal nets named in what is
+# left lose their wires and the route runs again, at most ECO_CLEANUP_ROUNDS
+# times, while that lowers the count.
+proc drc_report_nets {block report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+proc drc_report_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+set cleanup_rounds [expr {[info exists ::env(ECO_CLEANUP_ROUNDS)] && $::env(ECO_CLEANUP_ROUNDS) ne "" ? $::env(ECO_CLEANUP_ROUNDS) : 0}]
+set cleanup_lines {}
+for {set round 1} {$round <= $cleanup_rounds} {incr round} {
+  set before [drc_report_count $reports/eco_route_drc.rpt]
+  if {$before == 0} {
+    break
+  }
+  file copy -force $reports/eco_route_drc.rpt $reports/eco_route_drc_$round.rpt
+  set nets [drc_report_nets $block $reports/eco_route_drc.rpt]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  if {[catch {tee -file $eco_dir/logs/eco_route_$round.log $route} message]} {
+    lappend cleanup_lines "clean-up round $round: $before violations, [llength $nets] nets rerouted, route stopped: $message"
+    puts [lindex $cleanup_lines end]
+    break
+  }
+  set after [drc_report_count $reports/eco_route_drc.rpt]
+  lappend cleanup_lines "clean-up round $round: $before violations, [llength $nets] nets rerouted, $after left"
+  puts [lindex $cleanup_lines end]
+  if {$after >= $before} {
+    break
+  }
+}
+
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }
@@ -383,23 +478,9 @@ write_db $eco_dir/6_final.odb
 write_verilog $eco_dir/6_final.v
 write_def $eco_dir/6_final.def
 
-# GDS
-# KLayout reads the LEFs named in the technology file relative to the DEF's
-# folder, so the file is written for that folder.
-set def_dir [file normalize $eco_dir]
-set lyt $def_dir/6_final.lyt
-exec $::env(PYTHON) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $::env(PLATFORM_DIR)/KLayout/asap7.lyt --output $lyt \
-  --lef-files {*}[lmap lef $::env(PD_LEFS) {file normalize $lef}] --reference-dir $def_dir \
-  >@ stdout 2>@ stderr
-
-# The SRAM macros have no layout in the kit and stay empty cells.
-set ::env(GDS_ALLOW_EMPTY) {fake.*}
-exec klayout -zz -rd design_name=$level -rd in_def=$def_dir/6_final.def \
-  -rd in_files=[join [lmap gds $::env(GDS_FILES) {file normalize $gds}] " "] \
-  -rd seal_file= -rd layer_map= -rd tech_file=$lyt -rd out_file=$def_dir/6_final.gds \
-  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
-puts "GDS written: $eco_dir/6_final.gds"
+# GDS (flow/scripts/stream_gds.tcl)
+source [file join [file dirname [info script]] stream_gds.tcl]
+stream_gds $level $eco_dir
 
 # ECO PARASITICS
 # Written after the database and the DEF, which keep the router's patches.
@@ -431,6 +512,9 @@ puts $channel "after routing, extracted: $eco_line"
 puts $channel [format "cells: %d at the start, %d added (%d hold buffers), %d resized, %d moved, %d removed" \
   [dict size $start_places] [llength $added] $hold_buffers [llength $resized] [llength $moved] [llength $removed]]
 puts $channel "nets rerouted: [llength [lsort -unique $rerouted]], detailed route runs: [expr {$attempts + 1}], violations left: $violations"
+foreach line $cleanup_lines {
+  puts $channel $line
+}
 foreach line $port_clock_lines {
   puts $channel "port register clocks: $line"
 }
