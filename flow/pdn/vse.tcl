@@ -29,7 +29,32 @@ pdngen
 # spacing violations there, and the deck's M5.AUX.3 and M5.S.2 markers (run
 # 09). Each strap that ends at a partition's edge is cut back by trim um, and
 # the vias and pads on the cut stretch go with it, so the routes leave the
-# pins on M4 before they meet a strap.
+# pins on M4 before they meet a strap. A strap whose only M5-to-M8 stack lies
+# on the cut stretch keeps it, and is cut back to the stack: cut whole, the
+# straps in the strip north of the merge lost their only stack to the VDD M8
+# strap there, and sign-off read 11.5% of VDD drop in that strip (run 10).
+# Whether a stack's pad lies on the kept part low..high of a strap between
+# x0 and x1, and the pads that lie wholly on its cut part, between high and
+# far or far and low.
+proc strap_pads {pads x0 x1 low high far} {
+  set kept 0
+  set cut_pads {}
+  foreach pad $pads {
+    lassign $pad px0 px1 py0 py1
+    if {$px0 < $x0 || $px1 > $x1} {
+      continue
+    }
+    if {$py0 >= $low && $py1 <= $high} {
+      set kept 1
+    } elseif {$far > $high && $py0 >= $high && $py1 <= $far} {
+      lappend cut_pads $pad
+    } elseif {$far < $low && $py0 >= $far && $py1 <= $low} {
+      lappend cut_pads $pad
+    }
+  }
+  return [list $kept $cut_pads]
+}
+
 proc trim_straps_at_partitions {layer_name trim} {
   set dbu [$::block getDbUnitsPerMicron]
   set reach [expr {round(0.3 * $dbu)}]
@@ -46,6 +71,13 @@ proc trim_straps_at_partitions {layer_name trim} {
   foreach net_name {VDD VSS} {
     foreach swire [[$::block findNet $net_name] getSWires] {
       set boxes [$swire getWires]
+      # M6 pads of the M5-to-M8 stacks
+      set pads {}
+      foreach box $boxes {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+          lappend pads [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
       set stretches {}
       foreach box $boxes {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
@@ -58,12 +90,22 @@ proc trim_straps_at_partitions {layer_name trim} {
             continue
           }
           if {$y1 <= [$edge yMin] && $y1 > [$edge yMin] - $reach} {
-            lappend stretches [list [$box xMin] [$box xMax] [expr {$y1 - $cut}] [$edge yMin]]
-            set y1 [expr {$y1 - $cut}]
+            set end [expr {$y1 - $cut}]
+            lassign [strap_pads $pads [$box xMin] [$box xMax] $y0 $end $y1] kept cut_pads
+            if {!$kept && [llength $cut_pads] > 0} {
+              set end [tcl::mathfunc::min {*}[lmap pad $cut_pads {lindex $pad 3}]]
+            }
+            lappend stretches [list [$box xMin] [$box xMax] $end [$edge yMin]]
+            set y1 $end
           }
           if {$y0 >= [$edge yMax] && $y0 < [$edge yMax] + $reach} {
-            lappend stretches [list [$box xMin] [$box xMax] [$edge yMax] [expr {$y0 + $cut}]]
-            set y0 [expr {$y0 + $cut}]
+            set end [expr {$y0 + $cut}]
+            lassign [strap_pads $pads [$box xMin] [$box xMax] $end $y1 $y0] kept cut_pads
+            if {!$kept && [llength $cut_pads] > 0} {
+              set end [tcl::mathfunc::max {*}[lmap pad $cut_pads {lindex $pad 2}]]
+            }
+            lappend stretches [list [$box xMin] [$box xMax] [$edge yMax] $end]
+            set y0 $end
           }
         }
         if {$y0 != [$box yMin] || $y1 != [$box yMax]} {
