@@ -79,7 +79,12 @@ the covering run has not been made.
        lane 1 and setup -165.8 ps at SS into lane 3, since the routed clock branch of lanes 0
        and 1 arrives about 190 ps later than the clock tree stage estimated. In run 08 the
        top's scan chains take each clock gate's flops together, and its clock tree stage adds
-       5.32% of hold buffers (not routed yet)
+       5.32% of hold buffers (not routed yet). In run 09 the top's tree meets the partitions'
+       flat arrivals within 15.4 ps at the clock tree stage, the top's hold buffers are 4.60% on
+       its closure ECO database (pass), and flat timing passes all 18 edges at SS but fails
+       hold from the top into the lanes at TT (-8.7 ps) and FF (-21.1 ps, into lane 2, where
+       the top's timing on the view read -8.4 ps). From run 10 the top's ECO repairs hold with
+       20 ps more uncertainty on the partitions' clock pins; on run 10b the top's hold at FF is -8.4 ps, on the loader's host inputs, not at a partition edge. Flat timing has not been run on run 10's databases
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -94,8 +99,13 @@ the covering run has not been made.
        hold margin at routing) are not applied to stepping A yet. In run 08 the ECO itself
        repairs with margins (10% slew, 5 ps hold): lane 1.69% and merge 2.05% added or resized,
        both within 4%, hold +4.1 ps at FF under 10 ps on both; ``vse_merge_b`` is SIGNOFF PASS
-       and ``vse_lane_b`` open on five frozen SRAM clock buffer outputs over 100 ps. The top's
-       ECO has not run
+       and ``vse_lane_b`` open on five frozen SRAM clock buffer outputs over 100 ps. In run 09,
+       with the margins applied to stepping A, both partitions' B ECOs shrink to 0.42% and
+       0.96% and both B sign-offs pass. The top's trial B ECO (run 10, on a database whose
+       grid was later mended) found 1,047 data pins between 100 and 150 ps, added 1,164 cells
+       and resized 210 (5.42%, over 4%), and its rerouted long nets read up to 1.3 ns of slew:
+       the top's stepping A repairs data slew only to 135 ps, and must repair to 90 ps as the
+       partitions do. That margin is not applied yet
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.

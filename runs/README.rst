@@ -35,7 +35,11 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 09     76a32ed     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0    2,963.1
 09     76a32ed     vse        placement    18,416  +7.1        0            -7.9      -    3,481.4
 09     76a32ed     vse        clock tree   -       -57.0 (5)   -1,156.0     +2.4      -    4,236.1
-TOPROWS=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+09     74f1a9e     vse        sign-off     25,073  -38.0       -581         -9.9      (8)  4,277.8
+10a    2a5f690     vse        sign-off     25,354  -58.0       -1,751       -12.9     (9)  4,304.5
+10a    2a5f690     vse        B sign-off   26,518  -545.3      -17,150      -11.6     (10) 4,445.0
+10b    c5770f0     vse        sign-off     25,425  -66.9       -3,787       -8.4      (11) 4,312.5
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
@@ -47,13 +51,18 @@ routing rule violations; the deck's count is in the record. (7) host inputs into
 third of the run's top trials, with scan chains by clock gate. Run 08's commits are those that
 added its record; hold of the B rows is at 10 ps of uncertainty. (8) 326 router rule violations,
 41 deck markers, 60 shorts; the top's closure ECO database, SIGNOFF FAIL on a pending row with
-nothing under it (IR drop 1.36%).
+nothing under it (IR drop 1.36%). Cells of the top rows from run 09 on are the database's
+instances without taps and fill, partitions counted as one each. (9) 0 router rule violations,
+3 deck markers, 5 shorts; SIGNOFF FAIL on 11.5% of IR drop (a grid fault, mended for 10b) and
+on the routing pending row, which had nothing under it. (10) the trial stepping B ECO of 10a:
+1 deck marker, 5 shorts, 622 pins over 100 ps, ECO size 5.42% (over 4%). (11) 0 router rule
+violations at sign-off (1,815 left by the ECO's router), 4 deck markers, 5 shorts; SIGNOFF OPEN.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
 1,711 at its first global route after the clock tree; run 08 top 8,818 and 9,671 with the top's
 units in regions, 2,269 without (first global route after the clock tree); run 09 top 42 at placement with the channels kept free of logic, 160 at its first global route
-after the clock tree.
+after the clock tree; run 10 top 101 at its first global route after the clock tree (10a).
 
 Records
 -------
@@ -67,6 +76,9 @@ Records
   top's first route, the stepping B trial ECOs.
 - ``09_partition_rebuild_top_keepouts.rst``: partitions rebuilt with stepping A's margins and
   signed off for A and B, the top's channels kept free of logic, its closure ECO and sign-off.
+- ``10_top_abstract_tracks_strap_ends.rst``: partition abstracts with one-track M6
+  obstructions and the top's straps kept off the partitions' pins (detailed route clean), the
+  grid fault of 10a and its repair, the top's trial stepping B ECO, flat timing.
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 - ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by

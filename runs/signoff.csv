@@ -2,19 +2,35 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4277.83
+vse,cell_area_um2,4312.46
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.010171
-vse,max_delays_ns,53.1963
+vse,hold_slack_ns,-0.008447
+vse,max_delays_ns,53.1814
 vse,period_ns,0.937
-vse,power_mw,83.9928
-vse,setup_slack_ns,-0.038032
+vse,power_mw,83.952
+vse,setup_slack_ns,-0.066918
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,316172
+vse,wire_length_um,317138
+vse_b,bench_cycles_per_header,1
+vse_b,bench_cycles_per_result,1
+vse_b,bench_cycles_per_scored_line,8
+vse_b,cell_area_um2,4445.05
+vse_b,core_area_um2,64165.5
+vse_b,die_area_um2,64346.8
+vse_b,excepted_endpoints,514
+vse_b,exceptions,11
+vse_b,hold_slack_ns,-0.011585
+vse_b,max_delays_ns,53.2044
+vse_b,period_ns,0.937
+vse_b,power_mw,84.1143
+vse_b,setup_slack_ns,-0.545271
+vse_b,synth_cells,15586
+vse_b,timed_endpoints,30850
+vse_b,wire_length_um,395021
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
