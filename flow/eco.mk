@@ -17,6 +17,15 @@ ECO_PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)_b/6_final.gds)
 # Stepping A database of each level: the top's closure ECO, a partition's final stage.
 stepping_a_dir = $(if $(filter vse,$(1)),$(BUILD)/vse_a,$(BUILD)/$(1))
 
+# Useful skew in the top's closure ECO (flow/scripts/port_clocks.tcl,
+# early_launch): the register port's access address registers launch into
+# the register file's word clock gates across the die (about 200 um, 690 ps of
+# data path at SS) and were clocked 650 to 706 ps into the tree, against a
+# mean near 570 ps, behind two clock nets of about 70 um each; run 10b missed
+# setup there by 66.9 ps. Their own inputs, from the register port's request
+# handshake, had 390 ps of setup slack at SS and hold is repaired after.
+ECO_EARLY_LAUNCH_vse := u_reg_port/access_addr*
+
 # $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
 eco_env = $(call backend_env,$(1)) \
   BUILD_DIR=$(2) \
@@ -25,9 +34,10 @@ eco_env = $(call backend_env,$(1)) \
   ECO_SETUP_BUFFERING=$(if $(filter A,$(4)),1,0) \
   ECO_PORT_CLOCKS=$(if $(filter A,$(4)),1,0) \
   ECO_CLOCK_SLEW=$(if $(filter A,$(4)),1,0) \
+  ECO_EARLY_LAUNCH="$(if $(filter A,$(4)),$(ECO_EARLY_LAUNCH_$(1)))" \
   ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
-  ECO_CLEANUP_ROUNDS=2 \
+  ECO_CLEANUP_ROUNDS=0 \
   OPENROAD=$(OPENROAD) \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))" \
   $(if $(filter vse,$(1)),$(if $(filter B,$(4)),SLOW_LIBS="$(SLOW_LIBS) $(call partition_b_libs,SS)" \

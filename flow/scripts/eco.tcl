@@ -200,14 +200,31 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
   }
 }
 
+# EARLY LAUNCH (the top's closure ECO, ECO_EARLY_LAUNCH, flow/eco.mk)
+# The registers named there get a clock buffer of their own, fed two nets up
+# their branch of the tree, so that they launch earlier (useful skew).
+if {[info exists ::env(ECO_EARLY_LAUNCH)] && $::env(ECO_EARLY_LAUNCH) ne ""} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  foreach line [early_launch $block [[$block findBTerm clk] getNet] $::env(ECO_EARLY_LAUNCH) 2 BUFx12_ASAP7_75t_R] {
+    puts "early launch: $line"
+    lappend port_clock_lines "early launch: $line"
+  }
+}
+
 # PORT REGISTER CLOCKS (the top's closure ECO, flow/scripts/port_clocks.tcl)
-# Early leaves more than 25 ps off the mean at SS get buffers; sign-off's bound
-# is 46.85 ps.
+# Early leaves of port registers more than 25 ps off the mean at SS get
+# buffers ahead of their loads. Sign-off's bound is 46.85 ps. Late leaves are
+# left alone: in run 11b every late leaf's tap buffer broke the 90 ps bound on
+# its slew and was taken out again, and that left the leaf's input net on the
+# placement estimate in this session. The loader's leaves then read on time
+# (0 port registers over, estimated), hold repair trusted that, and routed
+# and extracted the loader's registers came 95 ps after the mean at FF, with
+# -58.8 ps of hold on the host inputs.
 if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
   source [file join [file dirname [info script]] port_clocks.tcl]
-  set port_clock_lines [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5 0]
-  foreach line $port_clock_lines {
+  foreach line [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5 0] {
     puts "port register clocks: $line"
+    lappend port_clock_lines "port register clocks: $line"
   }
 }
 
@@ -216,6 +233,11 @@ if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
 # so slew is repaired to 90 ps. Hold came out at +1.1 and +1.3 ps at FF, and
 # flat timing reads a block's hold a few ps worse than alone, so hold gets
 # 5 ps of margin.
+# Stepping A at the top keeps 10% too. Repairing its data slew to 90 ps (40%
+# under 150 ps, run 11a) took 5,116 nets through the incremental route, and
+# the top's long nets to the partitions came back with up to 1.19 ns of slew
+# and setup at -472 ps: the top's slew toward stepping B has to be met before
+# its detailed route, not by this ECO.
 set slew_margin 10
 set hold_margin 5
 repair_design -slew_margin $slew_margin
@@ -257,6 +279,12 @@ if {[sta::worst_slack_scene [sta::find_scene SS] max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   }
 }
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
+# Hold repair can put a small buffer ahead of a whole fan-out: on run 10b's
+# top one BUFx2 drove 28 of the loader's pins at 218 ps of slew, which no
+# repair after it saw. Slew is repaired again after hold, and hold once more
+# for what that changed.
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 set repair_line [figures $reports/eco_slew_repair.rpt]
 puts "after repair: $repair_line"
@@ -383,7 +411,8 @@ while {[catch {tee -file $eco_dir/logs/eco_route.log $route} message]} {
 # On run 10's top the route stood at 148 violations from its 4th pass to its
 # 16th, among new and untouched nets alike. The signal nets named in what is
 # left lose their wires and the route runs again, at most ECO_CLEANUP_ROUNDS
-# times, while that lowers the count.
+# times, while that lowers the count. The flow sets none (flow/eco.mk): one
+# round left 1,815 of 1,815 on run 10b's top and 4,717 of 4,716 on run 11a's.
 proc drc_report_nets {block report} {
   set nets {}
   if {![file exists $report]} {
@@ -516,7 +545,7 @@ foreach line $cleanup_lines {
   puts $channel $line
 }
 foreach line $port_clock_lines {
-  puts $channel "port register clocks: $line"
+  puts $channel $line
 }
 puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
 close $channel

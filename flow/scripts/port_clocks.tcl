@@ -8,10 +8,13 @@
 # a late leaf's buffer takes its input from a net higher up its branch, an
 # early leaf gets a buffer of its own ahead of its loads. Leaves behind a
 # clock gate are left alone.
-# Moving late leaves is off in the flow (move_late 0): in run 09 it moved 12
-# of the loader's leaf buffers onto a net higher up, which the estimate
-# passed, but routed and extracted that net gave the leaf inputs 415 to 432 ps
-# of slew and the loader's host inputs -132.2 ps of hold at FF.
+# Moving a late leaf's buffer itself up its branch (move_late 1) is off in the
+# flow: in run 09 it moved 12 of the loader's leaf buffers onto a net higher
+# up, which the estimate passed, but routed and extracted that net gave the
+# leaf inputs 415 to 432 ps of slew and the loader's host inputs -132.2 ps of
+# hold at FF. With move_late "tap", a late leaf's buffer is fed instead by a
+# tap buffer of its own two nets up (pc_tap_buffer), which drives that long
+# wire alone.
 
 proc pc_iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -159,12 +162,95 @@ proc pc_leaf_loads {leaf} {
   return $loads
 }
 
+# TAP BUFFERS
+# A new clock buffer beside the driver of the net `up` nets above `net` on its
+# branch (the tap), with its input on the tap and the given load pins (odb
+# terminals, now on `net`) behind it. The tap's net gains one short stub, and
+# the new buffer drives the long wire to the loads alone: in run 09, leaf
+# buffers moved onto a net higher up loaded that net with their long wires,
+# and routed it gave 415 to 432 ps of slew. Returns the new buffer, or NULL
+# when the branch is too short or leaves the clock's buffers.
+proc pc_tap_buffer {block loads net root up buffer_cell name} {
+  set path [pc_path_to_root $net $root]
+  if {[llength $path] <= $up} {
+    return NULL
+  }
+  set tap [lindex $path $up]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[pc_driver_of $tap] getInst] getLocation] x y
+  set pins {}
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap
+    set inst_name [[$iterm getInst] getName]
+    if {[dict exists $::pc_pins $inst_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [dict get $::pc_pins $inst_name]
+    } else {
+      lappend pins [get_pins [pc_iterm_name $iterm]]
+    }
+  }
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  # insert_buffer may append a number to the names that it is given
+  return [[[lindex $loads 0] getNet] getName]
+}
+
+# Takes a tap buffer out again: its loads go back to `net`.
+proc pc_undo_tap_buffer {block loads net} {
+  set buffer_net [[lindex $loads 0] getNet]
+  set buffer [[pc_driver_of $buffer_net] getInst]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+}
+
+# EARLY LAUNCH (useful skew)
+# The registers that match the patterns get a tap buffer of their own, `up`
+# nets above their clock net, so that they launch earlier. Each use names its
+# reason where the patterns are set (flow/eco.mk).
+proc early_launch {block root patterns up buffer_cell} {
+  set ::pc_pins [pc_clock_pins]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ ""} $name]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+          dict lappend groups [$clock getNet] $clock
+        }
+        break
+      }
+    }
+  }
+  set lines {}
+  set index 0
+  dict for {net loads} $groups {
+    set before [lmap iterm $loads {get_property [dict get $::pc_pins [[$iterm getInst] getName]] arrival_max_rise}]
+    incr index
+    set buffer_net [pc_tap_buffer $block $loads $net $root $up $buffer_cell early_launch_$index]
+    if {$buffer_net eq "NULL"} {
+      lappend lines [format "%s: %d registers, branch too short, left" [$net getName] [llength $loads]]
+      continue
+    }
+    set after [lmap iterm $loads {get_property [dict get $::pc_pins [[$iterm getInst] getName]] arrival_max_rise}]
+    lappend lines [format "%s: %d registers from %.1f to %.1f ps at SS (latest, estimated), tap buffer on %s" \
+      [$net getName] [llength $loads] [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after] $buffer_net]
+  }
+  return $lines
+}
+
 # Leaves one at a time, each change kept only if it brings the leaf's port
 # registers nearer the mean: a late leaf's buffer takes its input one net up
 # its branch at a time, an early leaf gets up to max_buffers buffers of its own
 # in a chain. The changed nets are estimated from placement, the rest keep
 # their extracted parasitics. Returns the report lines.
-proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers move_late} {
+proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers move_late {tap_cell BUFx12_ASAP7_75t_R} {tap_slew 90}} {
   set dbu [$block getDbUnitsPerMicron]
   set skip {clk reg_clk rst_n reg_rst_n scan_*}
   set ::pc_pins [pc_clock_pins]
@@ -191,7 +277,28 @@ proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers mov
   set index 0
   dict for {leaf members} $leaves {
     set offset [pc_leaf_offset $members $mean_max]
-    if {$move_late && $offset > $tolerance} {
+    if {$move_late eq "tap" && $offset > $tolerance} {
+      # A late leaf's buffer is fed by a tap buffer two nets up its branch,
+      # kept only if that brings the leaf's registers nearer the mean. The tap
+      # buffer drives the long wire to the leaf: as a BUFx4 it gave the leaf
+      # inputs up to 199 ps of slew (estimated), so it is the tree's BUFx12.
+      set input [[[pc_driver_of $leaf] getInst] findITerm A]
+      set net [$input getNet]
+      incr index
+      set buffer_net [pc_tap_buffer $block [list $input] $net $root 2 $tap_cell port_clock_tap_$index]
+      if {$buffer_net ne "NULL"} {
+        set after [pc_leaf_offset $members $mean_max]
+        # A tap far up the tree can lie 100 um and more from the leaf: with
+        # no bound, two leaf inputs kept 157 and 195 ps of slew (estimated).
+        set slew [get_property [get_pins [pc_iterm_name $input]] slew_max]
+        if {abs($after) >= abs($offset) || $slew > $tap_slew} {
+          pc_undo_tap_buffer $block [list $input] $net
+          incr undone
+        } else {
+          incr moved
+        }
+      }
+    } elseif {$move_late eq "1" && $offset > $tolerance} {
       set input [[[pc_driver_of $leaf] getInst] findITerm A]
       while {$offset > $tolerance} {
         set net [$input getNet]
@@ -229,7 +336,7 @@ proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers mov
       }
     }
   }
-  lappend lines [format "late leaves: %d moves up a branch kept, %d undone; early leaves: %d buffers added" \
+  lappend lines [format "late leaves: %d moves up a branch or tap buffers kept, %d undone; early leaves: %d buffers added" \
     $moved $undone $buffered]
   set mean_max [pc_mean_arrival clk max]
   lappend lines [pc_report "after, estimated" $registers $mean_max [pc_mean_arrival clk min] $limit]
