@@ -105,7 +105,11 @@ the covering run has not been made.
        grid was later mended) found 1,047 data pins between 100 and 150 ps, added 1,164 cells
        and resized 210 (5.42%, over 4%), and its rerouted long nets read up to 1.3 ns of slew:
        the top's stepping A repairs data slew only to 135 ps, and must repair to 90 ps as the
-       partitions do. That margin is not applied yet
+       partitions do. Applied in the top's closure ECO (run 11a) that margin rerouted 5,116
+       nets, and the top's long nets came back with up to 1.19 ns of slew and -472 ps of setup;
+       the closure ECO keeps 10%, and the top's 90 ps has to be met before its detailed route.
+       Not met yet; the top's B ECO on run 11c's database started from 1,103 data pins over
+       100 ps
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.

@@ -39,6 +39,7 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 10a    2a5f690     vse        sign-off     25,354  -58.0       -1,751       -12.9     (9)  4,304.5
 10a    2a5f690     vse        B sign-off   26,518  -545.3      -17,150      -11.6     (10) 4,445.0
 10b    c5770f0     vse        sign-off     25,425  -66.9       -3,787       -8.4      (11) 4,312.5
+11c    6deeb4b     vse        sign-off     25,427  -45.6       -2,474       -8.2      (12) 4,313.9
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -57,6 +58,8 @@ instances without taps and fill, partitions counted as one each. (9) 0 router ru
 on the routing pending row, which had nothing under it. (10) the trial stepping B ECO of 10a:
 1 deck marker, 5 shorts, 622 pins over 100 ps, ECO size 5.42% (over 4%). (11) 0 router rule
 violations at sign-off (1,815 left by the ECO's router), 4 deck markers, 5 shorts; SIGNOFF OPEN.
+(12) the third closure ECO of run 11 on 10b's routed top; 0 router rule violations at sign-off
+(1,665 left by the ECO's router), the same 4 deck markers and 5 shorts as 10b; SIGNOFF OPEN.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -79,6 +82,9 @@ Records
 - ``10_top_abstract_tracks_strap_ends.rst``: partition abstracts with one-track M6
   obstructions and the top's straps kept off the partitions' pins (detailed route clean), the
   grid fault of 10a and its repair, the top's trial stepping B ECO, flat timing.
+- ``11_top_closure_eco_useful_skew.rst``: three closure ECOs of the top (useful skew for the
+  register port, slew repair after hold; a 40% slew margin and tap buffers for late leaves
+  tried and dropped), the top's sign-off on the third, flat timing and targets.
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 - ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by

@@ -2,19 +2,19 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4312.46
+vse,cell_area_um2,4313.92
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.008447
-vse,max_delays_ns,53.1814
+vse,hold_slack_ns,-0.008178
+vse,max_delays_ns,53.1824
 vse,period_ns,0.937
-vse,power_mw,83.952
-vse,setup_slack_ns,-0.066918
+vse,power_mw,84.0148
+vse,setup_slack_ns,-0.045562
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,317138
+vse,wire_length_um,317101
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8

@@ -18,11 +18,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Run 10 ([runs/10_top_abstract_tracks_strap_ends.rst](runs/10_top_abstract_tracks_strap_ends.rst))
-gives the top's figures below, from the flow of commit c5770f0 (run 10b; 10a from 2a5f690); the
+Run 11 ([runs/11_top_closure_eco_useful_skew.rst](runs/11_top_closure_eco_useful_skew.rst))
+gives the top's stepping A figures below, from the flow of commit 6deeb4b (run 11c, a closure
+ECO on run 10b's routed top from c5770f0, [runs/10_top_abstract_tracks_strap_ends.rst](runs/10_top_abstract_tracks_strap_ends.rst)); the
 partitions' figures are run 09's
 ([runs/09_partition_rebuild_top_keepouts.rst](runs/09_partition_rebuild_top_keepouts.rst)),
-from f520778 and 76a32ed, whose databases run 10 did not rebuild. All four partition runs are
+from f520778 and 76a32ed, whose databases runs 10 and 11 did not rebuild. All four partition runs are
 **signed off**: `vse_lane` SIGNOFF PASS (27 checks; setup +10.0 ps, hold +3.3 ps), `vse_merge`
 SIGNOFF PASS (26; +11.6 / +4.1 ps), `vse_lane_b` SIGNOFF PASS (28; +23.9 / +5.0 ps at 10 ps of
 uncertainty) and `vse_merge_b` SIGNOFF PASS (27). The stepping B ECOs add or resize 0.42% (lane)
@@ -33,9 +34,12 @@ the locked limits, so the `sdc` check holds the B SDC to A's figures.
 The top `vse` is **not signed off**. Run 10 wrote the partitions' M6 obstructions one track wide
 (the 96 nm bands of before forced wide-metal spacing on every reserved track) and keeps the
 top's M5 straps 1 um off the partitions' pins; the top's detailed route now ends with 0
-violations (424 in run 09). `signoff run signoff/vse.toml` on its closure ECO database (run 10b) ends **SIGNOFF OPEN**, 24 checks passing, routing (0 rule violations) and IR drop (1.36%) among them; open, each in `signoff/pending`: slack (setup -66.9 ps, register port into the register file's clock gates; hold -8.4 ps at FF, host inputs into the loader), clocks (113 of 1,554 port registers over 46.85 ps, 21 clock pins over 60 ps at TT), electrical (48 pins over 150 ps at SS), drc (4 markers at the lanes' north edges) and lvs (5 signal shorts). The top's trial stepping B ECO, on 10a's database,
-is over its size limit (5.42% against 4%) and its sign-off fails; the top's closure ECO must
-repair data slew to 90 ps first. The RTL is frozen at d07daa2; coverage of every level runs in
+violations (424 in run 09). Run 11's closure ECO launches the register port's access address
+registers from a clock buffer of their own (useful skew) and repairs slew again after hold.
+`signoff run signoff/vse.toml` on its database (run 11c) ends **SIGNOFF OPEN**, 24 checks passing, routing (0 rule violations) and IR drop (1.36%) among them; open, each in `signoff/pending`: slack (setup -45.6 ps, -66.9 in 10b, now the sequencer into the query bus driver's clock gate; hold -8.2 ps at FF, host inputs into the loader, and -6.6 ps at SS on a scan input), clocks (113 of 1,554 port registers over 46.85 ps, 25 clock pins over 60 ps at TT), electrical (23 pins over 150 ps at SS, 48 in 10b), drc (4 markers at the lanes' north edges) and lvs (5 signal shorts); drc and lvs name the same places in 10b and 11c, which points to the top's route rather than its ECO (the routed top was not signed off alone to show it). The top's trial stepping B ECO, on 10a's database,
+is over its size limit (5.42% against 4%) and its sign-off fails. Repairing the top's data slew
+to 90 ps in the closure ECO (run 11a) rerouted 5,116 nets, which came back with up to 1.2 ns of
+slew: that margin has to be met before the top's detailed route. The RTL is frozen at d07daa2; coverage of every level runs in
 CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
@@ -54,25 +58,25 @@ partition's ECO database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09); top -66.9 ps (run 10b), -58.0 ps (10a), -38.0 ps (run 09) | runs 09 and 10 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09), top -8.4 ps at FF (run 10b); B: lane +5.0 ps, merge +4.1 ps (run 09), top -11.6 ps (trial on 10a) | runs 09 and 10 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09); top 48 pins over 150 ps at SS (run 10b), 16 (10a), 57 (run 09); B: both partitions pass; top 622 pins over 100 ps (trial on 10a) | runs 09 and 10 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09); top -45.6 ps (run 11c), -66.9 ps (10b), -58.0 ps (10a), -38.0 ps (run 09) | runs 09 to 11 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09), top -8.2 ps at FF and -6.6 ps at SS (run 11c), -8.4 ps at FF (10b); B: lane +5.0 ps, merge +4.1 ps (run 09), top -11.6 ps (trial on 10a) | runs 09 and 10 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09); top 23 pins over 150 ps at SS (run 11c), 48 (10b), 16 (10a), 57 (run 09); B: both partitions pass; top 622 pins over 100 ps (trial on 10a) | runs 09 and 10 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,581; about 153,000 in all | run 01 and `build/<level>/1_synth.stat`, d948d78 |
-| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9% (run 09), top 3.1% (closure ECO database of run 09) | `make target-slvt-<level>`, runs 09 and 10 |
+| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9% (run 09), top 2.8% (closure ECO database of run 11c), 3.1% (run 09) | `make target-slvt-<level>`, runs 09 to 11 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
 | top overflow at placement | 0 before detailed routing | 101 at the first global route after the clock tree (run 10; 160 in run 09, 1,711 in run 07); detailed route 0 violations after pass 7 (424 after pass 10 in run 09) | runs 07 to 10 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09); top 1.36% VDD / 1.19% VSS (run 09, and run 10b before its ECO, `--only ir`), 11.5% in 10a (grid fault, mended); sums 2.16% and 1.70% (`make target-ir-share`, run 09 reports) | sign-off, runs 09 and 10 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.49%, 2.28% (run 09); top 4.60% on its closure ECO database of run 09 | `make target-hold-buffers-<level>`, runs 09 and 10 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | on run 09's databases: all 18 edges pass at SS; hold from the top into the lanes fails 3 edges at TT (-8.7 ps) and 4 at FF (-21.1 ps, into lane 2); not run on run 10's top | `make flat-timing-<corner>`, run 10 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09); top 1.36% VDD / 1.19% VSS (run 11c; also run 09), 11.5% in 10a (grid fault, mended); sums 2.16% and 1.70% (`make target-ir-share`, run 11c reports) | sign-off, runs 09 to 11 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.49%, 2.28% (run 09); top 5.43% on its closure ECO database of run 11c (4.60% in run 09) | `make target-hold-buffers-<level>`, runs 09 to 11 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | on run 11c's databases: all 18 edges pass at SS and TT; hold from the top into lanes 2 and 3 fails at FF (-12.7 ps). Run 10b: SS 1 edge (-6.5 ps), FF 2 (-6.7 ps); run 09: TT 3, FF 4 (-21.1 ps) | `make flat-timing-<corner>`, runs 10 and 11 |
 | stepping B ECO size | 4% added or resized, 5% moved | lane 0.42% / 0.01%, merge 0.96% / 0.02% (run 09, 0 route violations); top 5.42% / 0.24% (trial on 10a, over) | `make eco-b-<level>`, runs 09 and 10 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 30 of 30 (100%), 18 of 20 in control logic (90%) | `signoff run signoff/vse_merge.toml`, run 06 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS (run 09), vse SIGNOFF OPEN (24 checks pass; slack, clocks, electrical, drc, lvs open) (run 10b); B: vse_lane_b PASS, vse_merge_b PASS (run 09), vse_b SIGNOFF FAIL (trial on 10a: ir, drc, lvs, slack, clocks, electrical) | runs 09 and 10 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS (run 09), vse SIGNOFF OPEN (24 checks pass; slack, clocks, electrical, drc, lvs open) (run 11c); B: vse_lane_b PASS, vse_merge_b PASS (run 09), vse_b SIGNOFF FAIL (trial on 10a: ir, drc, lvs, slack, clocks, electrical) | runs 09 to 11 |
 
 ## Building
 
