@@ -127,7 +127,8 @@ yet, and are listed as misses.
 On 11c's databases: flat timing passes all 18 edges at SS and at TT; at FF hold from the top
 into lane 2 (-12.7 ps) and lane 3 (-9.2 ps) fails. ``target-hold-buffers-vse`` 5.43% (PASS),
 ``target-slvt-vse`` 2.8% (PASS), ``target-ir-share`` PASS (2.16% and 1.70%). The scan shift
-simulation of 11c's netlist had not finished by the time of this record.
+simulation of 11c's netlist (``tests/scan/scan_shift.py vse --netlist build/vse_a/6_final.v``)
+passes all 8 chains.
 
 The top's stepping B ECO on 11c
 -------------------------------

@@ -44,7 +44,7 @@ CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists of run 09, on the top's placed netlist in run 09, 8 chains, and on the top's closure ECO netlist of run 10b, 8 chains), the
+final netlists of run 09, on the top's placed netlist in run 09, 8 chains, and on the top's closure ECO netlists of runs 10b and 11c, 8 chains), the
 four-state check of the RTL (`make xcheck`), the floorplan and scan target
 check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
 the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
