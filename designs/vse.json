@@ -84,7 +84,7 @@
       "+test=predicate",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=ties",
+      "+test=ties +then=list_order",
       "+test=full_slots",
       "+test=result_stall",
       "+test=threshold",

@@ -18,3 +18,13 @@ xcheck-netlist: $(foreach l,$(LEVELS),$(BUILD)/$(l)/1_synth.v)
 	$(PIN) $(PYTHON) tests/xcheck/xcheck.py --netlist
 
 .PHONY: $(foreach l,$(SCAN_LEVELS),scan-sim-$(l)) xcheck xcheck-netlist
+
+# FORMAL CHECKS
+# The query bus driver against copies with its pred_part load condition changed. The
+# inverted condition, which the mutant draw for vse leaves as a survivor, must be proved
+# equivalent at the driver's outputs, and the condition stuck at 0 must fail.
+
+formal-qbus-pred-part:
+	$(PIN) $(PYTHON) tests/formal/qbus_pred_part/pred_part_equiv.py
+
+.PHONY: formal-qbus-pred-part

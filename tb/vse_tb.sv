@@ -1319,9 +1319,96 @@ module vse_tb;
     end
   endtask
 
+  // RUN: LANE LIST ORDER
+  // Every lane's last header of a query is held until the lines before it have been delivered,
+  // and for 100 cycles more, so that the last line meets a full lane list.
+  task automatic run_list_order();
+    int earlier_lines;
+    int waited;
+    set_memory(0, 0, 0, 20);
+    qry_stall = 0;
+    res_stall = 0;
+    res_always_ready = 1'b1;
+    write_entry(0, 0);
+    for (int job = 0; job < job_count; job++) begin
+      earlier_lines = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < job_lane_count[job][lane] - 1; i++) begin
+          earlier_lines += int'(!header_info(job, lane, i)[34]);
+        end
+        hold_job[lane] = job;
+      end
+      send_query(job);
+      waited = 0;
+      while (delivered_cycle[job].size() < earlier_lines && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (delivered_cycle[job].size() < earlier_lines) begin
+        fail($sformatf("query %0d: %0d of %0d lines delivered before the last headers", job,
+                       delivered_cycle[job].size(), earlier_lines));
+      end
+      wait_cycles(100);
+      for (int lane = 0; lane < LANES; lane++) begin
+        hold_job[lane] = -1;
+      end
+      wait_done(job + 1, 4000);
+    end
+  endtask
+
+  // CASES
+  task automatic clear_case_records();
+    loaded_count = 0;
+    done_count = 0;
+    records_taken = 0;
+    result_index = 0;
+    for (int job = 0; job < MAX_JOBS; job++) begin
+      query_start_cycle[job] = 0;
+      first_record_cycle[job] = 0;
+      last_record_cycle[job] = 0;
+      scored_cycle[job].delete();
+      delivered_cycle[job].delete();
+      scored_value[job].delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_header_cycle[lane][job] = 0;
+        last_header_cycle[lane][job] = 0;
+        header_count[lane][job] = 0;
+        first_line_cycle[lane][job] = 0;
+        last_line_cycle[lane][job] = 0;
+        line_count[lane][job] = 0;
+        request_count[lane][job] = 0;
+      end
+    end
+  endtask
+
+  task automatic run_case(string name);
+    case (name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "slot_reuse":   run_slot_reuse();
+      "predicate":    run_predicate();
+      "core_reset":   run_core_reset();
+      "reg_reset":    run_reg_reset();
+      "ties":         run_ties();
+      "full_slots":   run_full_slots();
+      "result_stall": run_result_stall();
+      "threshold":    run_threshold();
+      "backpressure": run_backpressure();
+      "list_order":   run_list_order();
+      default:        fail({"unknown test ", name});
+    endcase
+
+    wait_cycles(50);
+    if (result_jobs.size() != 0 || result_index != 0 || query_queue.size() != 0) begin
+      fail($sformatf("run ended with %0d queries awaiting results, %0d beats unsent",
+                     result_jobs.size(), query_queue.size()));
+    end
+  endtask
+
   // MAIN
   initial begin
     string test;
+    string next_test;
     int seed;
     // Gate-level runs start from random register states, and the RTL's assertions see the
     // internal resets only once the port resets have passed their synchronizers: they are
@@ -1349,14 +1436,10 @@ module vse_tb;
     query_offered = '0;
     qry_stall = 0;
     beats_taken = 0;
-    loaded_count = 0;
     sink_on = 1'b0;
     res_hold = 1'b0;
     res_stall = 0;
     res_always_ready = 1'b0;
-    result_index = 0;
-    done_count = 0;
-    records_taken = 0;
     previous_record_cycle = 0;
     previous_record = '0;
     null_seen = 1'b0;
@@ -1406,23 +1489,7 @@ module vse_tb;
       score_estimate[lane] = 0;
       header_queue[lane].delete();
     end
-    for (int job = 0; job < MAX_JOBS; job++) begin
-      query_start_cycle[job] = 0;
-      first_record_cycle[job] = 0;
-      last_record_cycle[job] = 0;
-      scored_cycle[job].delete();
-      delivered_cycle[job].delete();
-      scored_value[job].delete();
-      for (int lane = 0; lane < LANES; lane++) begin
-        first_header_cycle[lane][job] = 0;
-        last_header_cycle[lane][job] = 0;
-        header_count[lane][job] = 0;
-        first_line_cycle[lane][job] = 0;
-        last_line_cycle[lane][job] = 0;
-        line_count[lane][job] = 0;
-        request_count[lane][job] = 0;
-      end
-    end
+    clear_case_records();
     set_memory(0, 0, 0, 100);
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -1446,25 +1513,18 @@ module vse_tb;
     sink_on = 1'b1;
     repeat (6) @(posedge reg_clk);
 
-    case (test)
-      "workload":     run_workload();
-      "random":       run_random();
-      "slot_reuse":   run_slot_reuse();
-      "predicate":    run_predicate();
-      "core_reset":   run_core_reset();
-      "reg_reset":    run_reg_reset();
-      "ties":         run_ties();
-      "full_slots":   run_full_slots();
-      "result_stall": run_result_stall();
-      "threshold":    run_threshold();
-      "backpressure": run_backpressure();
-      default:        fail({"unknown test ", test});
-    endcase
+    run_case(test);
 
-    wait_cycles(50);
-    if (result_jobs.size() != 0 || result_index != 0 || query_queue.size() != 0) begin
-      fail($sformatf("run ended with %0d queries awaiting results, %0d beats unsent",
-                     result_jobs.size(), query_queue.size()));
+    // A second case may follow on the engine as the first one left it
+    if ($value$plusargs("then=%s", next_test)) begin
+      $display("%s: %0d queries loaded, %0d returned, %0d records", test, loaded_count, done_count,
+               records_taken);
+      load_case(next_test);
+      if (errors != 0) begin
+        end_run();
+      end
+      clear_case_records();
+      run_case(next_test);
     end
     end_run();
   end

@@ -673,10 +673,42 @@ def case_backpressure():
     return case
 
 
+def case_list_order():
+    case = Case("list_order", 1212)
+    rng = case.rng
+    everything = case.pred(ALL_PASS)
+
+    # one lane takes K + 1 lines, the others none. The first three arrive in falling order and the
+    # next K - 3 each rank above all lines before them, which moves the second and third lines to
+    # the last two places of the full lane list. The last line ranks between those two, so it must
+    # enter and push the third line out. The run holds it until the other lines are scored, and with
+    # exact bounds the lane's own K-th score decides whether it is fetched.
+    for exact in (False, True):
+        for focus in range(model.LANES):
+            query = random_vector(rng)
+            vectors = []
+            values = set()
+            while len(vectors) < model.K + 1:
+                vector = random_vector(rng)
+                value = model.score(query, vector)
+                if value not in values:
+                    values.add(value)
+                    vectors.append(vector)
+            vectors.sort(key=lambda vector: -model.score(query, vector))
+            rising = vectors[:model.K - 3][::-1]
+            first, second, last, third = vectors[model.K - 3:]
+            options = {"slack": 0} if exact else {"bound": model.SCORE_MAX}
+            shards = [[] for _ in range(model.LANES)]
+            shards[focus] = [case.line(vector, query=query, **options)
+                             for vector in [first, second, third] + rising + [last]]
+            case.job(query, rng.getrandbits(7), 0, everything, shards)
+    return case
+
+
 def main():
     builders = [case_workload, case_random, case_slot_reuse, case_predicate, case_core_reset,
                 case_reg_reset, case_ties, case_full_slots, case_result_stall, case_threshold,
-                case_backpressure]
+                case_backpressure, case_list_order]
     for build in builders:
         case = build()
         count = case.write()
