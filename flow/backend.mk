@@ -1,7 +1,8 @@
 # CLOCK TREE, ROUTING AND FINISHING
 # Stages per level: 6_cts (tree, SRAM clocks, repair at SS and FF), 7_route
 # (global route with antenna repair, detailed route) and 6_final (fill, final
-# checks, database, netlist, DEF and GDS).
+# checks, database, netlist, DEF and GDS); at the top, 7_slew (global route and
+# data slew repair on its wires) comes between 6_cts and 7_route.
 
 BACKEND_THREADS := 4
 BACKEND_THREADS_vse_lane := 8
@@ -34,14 +35,14 @@ backend_env = LEVEL=$(1) \
   PARTITION_LATENCIES_FAST="$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_FF.latency)" \
   PYTHON=$(PYTHON)
 
-# $(1) level, $(2) script, $(3) log name. OpenROAD reads its script as it
+# $(1) level, $(2) script, $(3) log name, $(4) settings of the stage. OpenROAD reads its script as it
 # goes, so each run works on a copy of the scripts taken at its start, and the
 # work tree can change under a long run.
 define backend_run
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "openroad $(2) $(1) > $(BUILD)/$(1)/logs/$(3).log"
 	@rm -rf $(BUILD)/$(1)/scripts/$(3) && mkdir -p $(BUILD)/$(1)/scripts/$(3) && cp flow/scripts/*.tcl $(BUILD)/$(1)/scripts/$(3)/
-	@$(call backend_env,$(1)) $(PIN) $(OPENROAD) -no_init -no_splash -exit $(BUILD)/$(1)/scripts/$(3)/$(2).tcl \
+	@$(call backend_env,$(1)) $(4) $(PIN) $(OPENROAD) -no_init -no_splash -exit $(BUILD)/$(1)/scripts/$(3)/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -62,6 +63,17 @@ $(BUILD)/%/7_route.inputs.sha: $(BUILD)/%/6_cts.odb flow/constraints/%.sdc flow/
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs.sha
 	$(call backend_run,$*,route,7_route)
+
+# The top's global route and data slew repair on its wires come first, in a
+# stage of their own (flow/scripts/route.tcl, ROUTE_STAGE=slew).
+$(BUILD)/vse/7_slew.inputs.sha: $(BUILD)/vse/6_cts.odb flow/constraints/vse.sdc flow/scripts/route.tcl \
+    flow/scripts/partition_routing.tcl flow/scripts/port_buffers.tcl FORCE
+	$(call stage_stamp,$(call backend_env,vse) ROUTE_STAGE=slew)
+
+$(BUILD)/vse/7_slew.odb: $(BUILD)/vse/7_slew.inputs.sha
+	$(call backend_run,vse,route,7_slew,ROUTE_STAGE=slew)
+
+$(BUILD)/vse/7_route.inputs.sha: $(BUILD)/vse/7_slew.odb
 
 # The final database, netlist, DEF, SPEF and GDS come from one run.
 $(BUILD)/%/6_final.inputs.sha: $(BUILD)/%/7_route.odb flow/scripts/finish.tcl flow/scripts/stream_gds.tcl FORCE

@@ -4,6 +4,17 @@ set reports $build_dir/reports
 set_thread_count $::env(THREADS)
 file mkdir $reports
 
+# STAGES
+# A partition routes in one stage, 7_route. The top routes in two: 7_slew
+# (ROUTE_STAGE=slew) routes globally, repairs data slew on the global route's
+# wires and legalizes; 7_route then routes globally again, in a session of its
+# own, and in detail. Repaired only on the placement estimate, the top came
+# out of detailed routing with about 1,100 data pins over stepping B's 100 ps
+# (runs/11), and repair on extracted wires after detailed routing rerouted its
+# long nets far longer than placed (run 11a), so the top's 90 ps is met here.
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route"}]
+set input [expr {$level eq "vse" && $stage eq "route" ? "7_slew" : "6_cts"}]
+
 # LIBRARIES AND CONSTRAINTS
 suppress_message STA 1212
 define_corners SS FF
@@ -13,7 +24,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner FF $lib
 }
-read_db $build_dir/6_cts.odb
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -75,7 +86,12 @@ if {$level eq "vse"} {
 # detail on their abstracts.
 if {$level eq "vse"} {
   source [file join [file dirname [info script]] partition_routing.tcl]
-  read_router_views $reports $::env(PD_LEFS) [list SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)]
+  # The database of 7_slew already holds the copies' LEF.
+  if {[[ord::get_db] findMaster vse_lane_routing] eq "NULL"} {
+    read_router_views $reports $::env(PD_LEFS) [list SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)]
+  } else {
+    read_router_views $reports {} [list SS $::env(SLOW_LIBS) FF $::env(FAST_LIBS)]
+  }
   swap_partitions [ord::get_db_block] routing
 }
 
@@ -99,8 +115,8 @@ if {$level eq "vse"} {
 # fifty rounds at the placement of that pass had not cleared the channel under
 # the merge after half an hour. Its overflow is reported with the stage.
 if {$level eq "vse"} {
-  global_route -guide_file $build_dir/7_route.guide -congestion_iterations 10 -verbose -allow_congestion \
-    -congestion_report_file $reports/route_congestion.rpt
+  global_route -guide_file $build_dir/7_$stage.guide -congestion_iterations 10 -verbose -allow_congestion \
+    -congestion_report_file $reports/${stage}_congestion.rpt
 } elseif {[catch {global_route -guide_file $build_dir/7_route.guide -congestion_iterations 50 -verbose \
       -congestion_report_file $reports/route_congestion.rpt} message]} {
   write_db $build_dir/7_global_route_failed.odb
@@ -112,6 +128,65 @@ if {$level eq "vse"} {
 estimate_parasitics -global_routing
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# SLEW REPAIR AT THE TOP'S GLOBAL ROUTE (7_slew)
+# Data slew is repaired to 40% under the SDC's 150 ps (90 ps, as at the clock
+# tree stage) on the global route's wires, without incremental routing: with
+# global_route -start_incremental, repair_design had not finished a pass
+# after 14 minutes at the top (runs 05 and 08); without, it took 4.5 minutes
+# and left 16 data pins over 100 ps of 761 (trial on the clock tree database
+# of commit 5d8087b). New and changed nets are estimated from placement here,
+# and 7_route routes them with the rest. Setup and hold are not repaired on
+# these wires: the global route's clock nets, routed without their
+# non-default rule, read up to 357 ps of slew at the leaf buffers, and setup
+# -172 ps and hold -34 ps at FF are mostly that clock skew; the closure ECO
+# repairs timing on the extracted wires.
+proc data_slew_count {limit} {
+  set_max_transition $limit [current_design]
+  set file $::reports/slew_over_$limit.rpt
+  report_check_types -max_slew -violators > $file
+  set_max_transition 150 [current_design]
+  set count 0
+  set worst 0.0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    if {[string first / $name] >= 0} {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    } else {
+      set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+    }
+    if {[$net getSigType] ne "CLOCK"} {
+      incr count
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  close $channel
+  return [format "%d data pins over %d ps (worst %.1f ps)" $count $limit $worst]
+}
+proc slew_line {} {
+  set setup [sta::find_scene SS]
+  set hold [sta::find_scene FF]
+  return [format "setup at SS %s ps, hold at FF %s ps; %s, %s, %s" \
+    [sta::format_time [sta::worst_slack_scene $setup max] 1] [sta::format_time [sta::worst_slack_scene $hold min] 1] \
+    [data_slew_count 90] [data_slew_count 100] [data_slew_count 150]]
+}
+if {$stage eq "slew"} {
+  set channel [open $reports/slew_summary.rpt w]
+  puts $channel "Slew repair of $level at global route: SS and FF loaded together, global route parasitics"
+  puts $channel "global route: [slew_line]"
+  flush $channel
+  repair_design -slew_margin 40 -cap_margin 10
+  puts $channel "after repair_design: [slew_line]"
+  detailed_placement -max_displacement {80 80}
+  check_placement -verbose
+  close $channel
+  swap_partitions [ord::get_db_block] abstract
+  write_db $build_dir/7_slew.odb
+  exit
+}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and no diode cell, so both
