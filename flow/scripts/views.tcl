@@ -40,12 +40,45 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
   }
   set m6 {}
   set track_width 0.032
-  for {set index 0} {($index * $group + $band) <= $height} {incr index} {
+  # Each rectangle is written where it fits under the die's top edge, not
+  # each pair: the lane is 686 groups and 48 nm tall, so its last free track
+  # (lane-local y 131.728 um) stood in no rectangle, the lane's router had
+  # two signal jumpers on it, and the top's router put its own M6 wires and
+  # pin pads on the same track, which sign-off read as 6 shorts and a V5
+  # spacing marker (runs 10 to 12).
+  set m6_bands {}
+  for {set index 0} {($index * $group + $track_width) <= $height + 0.0005} {incr index} {
     if {$index ni $supply_rows} {
       foreach low [list [expr {$index * $group}] [expr {$index * $group + $band - $track_width}]] {
-        lappend m6 [format "     RECT  0 %.3f %.3f %.3f ;" $low $width [expr {$low + $track_width}]]
+        if {$low + $track_width <= $height + 0.0005} {
+          lappend m6 [format "     RECT  0 %.3f %.3f %.3f ;" $low $width [expr {$low + $track_width}]]
+          lappend m6_bands [list $low [expr {$low + $track_width}]]
+        }
       }
     }
+  }
+
+  # Every M6 track of the partition's own grid must stand in a rectangle, or
+  # in a supply pin's group, so that the top routes on the reserved tracks
+  # alone.
+  set uncovered {}
+  set m6_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+  foreach track [$m6_grid getGridY] {
+    set y [expr {double($track) / $dbu}]
+    set covered [expr {int(floor($y / $group + 0.001)) in $supply_rows}]
+    foreach range $m6_bands {
+      lassign $range low high
+      if {$y >= $low - 0.0005 && $y <= $high + 0.0005} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend uncovered [format %.3f $y]
+    }
+  }
+  if {[llength $uncovered] > 0} {
+    error "[llength $uncovered] M6 tracks of $level stand in no obstruction: [lrange $uncovered 0 4]"
   }
 
   set input [open $raw]
@@ -109,7 +142,7 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
   if {[llength $blocked] > 0} {
     error "reserved M6 tracks covered by [llength $blocked] shapes: [lrange $blocked 0 4]"
   }
-  puts "$lef: M1 to M5 obstructed, every reserved M6 track open"
+  puts "$lef: M1 to M5 obstructed, every own M6 track obstructed, every reserved M6 track open"
   exit
 }
 
