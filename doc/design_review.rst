@@ -84,7 +84,11 @@ the covering run has not been made.
        its closure ECO database (pass), and flat timing passes all 18 edges at SS but fails
        hold from the top into the lanes at TT (-8.7 ps) and FF (-21.1 ps, into lane 2, where
        the top's timing on the view read -8.4 ps). From run 10 the top's ECO repairs hold with
-       20 ps more uncertainty on the partitions' clock pins; on run 10b the top's hold at FF is -8.4 ps, on the loader's host inputs, not at a partition edge. Flat timing has not been run on run 10's databases
+       20 ps more uncertainty on the partitions' clock pins; on run 10b the top's hold at FF is -8.4 ps, on the loader's host inputs, not at a partition edge.
+       Flat timing on run 10b's databases fails 1 edge at SS (-6.5 ps) and 2 at FF (-6.7 ps), on
+       run 11c's 2 at FF (-12.7 ps). On run 12's it passes all 18 edges at SS and TT and fails
+       one at FF, hold from the merge into the top (-1.3 ps, into a top register clocked 66 ps
+       after the merge's); the top's hold buffers are 4.57% and sign-off's hold passes
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -108,8 +112,12 @@ the covering run has not been made.
        partitions do. Applied in the top's closure ECO (run 11a) that margin rerouted 5,116
        nets, and the top's long nets came back with up to 1.19 ns of slew and -472 ps of setup;
        the closure ECO keeps 10%, and the top's 90 ps has to be met before its detailed route.
-       Not met yet; the top's B ECO on run 11c's database started from 1,103 data pins over
-       100 ps
+       Run 12 does so in a stage of its own, ``7_slew``: data slew repaired to 90 ps on the top's
+       global route (761 data pins over 100 ps there, 16 after). The top's B ECO then started
+       from 205 data pins over 100 ps (1,103 on run 11c's database), added 447 cells and resized
+       93 (2.07%, within 4%) and moved 40 (0.15%), with 0 route violations; its rerouted nets
+       still left 96 pins over 100 ps at SS at sign-off (worst 320 ps, a single-load wire of the
+       clock tree), so the top's stepping B sign-off stays open
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.

@@ -6,41 +6,47 @@ uncertainty; before the clock tree they use ideal clocks, and hold is at FF. Ove
 placement-stage global route estimate. Area is placed standard-cell area without fill, taps or
 macros. A dash marks a figure that the run did not produce.
 
-=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
-run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold      DRC  area (um2)
-=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
-01     0e7ab97     vse_lane   synthesis    34,921  -           -            -         -    -
-01     dbef0a5     vse_lane   synthesis    30,157  +56.2 (1)   0            -         -    4,044.7
-02     ab42c76*    vse_lane   placement    31,039  -36.1       -3,175.4     -         -    4,585.6
-02     ab42c76*    vse_merge  placement    18,445  -133.8 (2)  -19,036.4    -         -    2,700.0
-02     ab42c76*    vse        placement    19,092  -396.2 (2)  -805,368.7   -         -    3,511.7
-03     7728bc3     vse_lane   placement    31,152  +3.0        0            -3.0      -    4,581.2
-03     7728bc3     vse_merge  placement    16,992  +5.5        0            +17.2     -    2,609.5
-03     7728bc3     vse        placement    18,132  -3.6 (3)    -53.4        -8.1      -    3,420.5
-04     see record  vse_lane   clock tree   -       +6.5        0            +9.0      -    -
-04     see record  vse_lane   global rte   -       -162.3 (4)  -430.6       -1.8      -    -
-06     67bbca7     vse_lane   sign-off     34,611  +6.9        0            +4.1      0    5,022.1
-06     67bbca7     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
-06     fe304a7     vse        clock tree   -       -119.3 (5)  -5,097.6     -0.2      -    4,391.2
-07     999c911     vse_lane   sign-off     34,611  +6.9        0            +4.1      0    5,022.1
-07     999c911     vse_merge  sign-off     19,113  +7.8        0            +6.3      0    2,868.2
-07     f508a7c     vse        clock tree   -       -63.5 (5)   -1,817.0     +5.7      -    4,398.8
-07     f347e32     vse        sign-off     26,448  -354.6      -30,520      -116.7    (6)  4,409.5
-08     see record  vse        clock tree   -       -52.8 (7)   -1,614.6     -1.2      -    4,200.3
-08     see record  vse_lane   B sign-off   35,165  +13.8       0            +4.1      0    5,080.3
-08     see record  vse_merge  B sign-off   19,471  +15.2       0            +4.1      0    2,904.2
-09     f520778     vse_lane   sign-off     35,301  +10.0       0            +3.3      0    5,093.9
-09     f520778     vse_merge  sign-off     19,913  +11.6       0            +4.1      0    2,945.7
-09     76a32ed     vse_lane   B sign-off   35,440  +23.9       0            +5.0      0    5,111.8
-09     76a32ed     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0    2,963.1
-09     76a32ed     vse        placement    18,416  +7.1        0            -7.9      -    3,481.4
-09     76a32ed     vse        clock tree   -       -57.0 (5)   -1,156.0     +2.4      -    4,236.1
-09     74f1a9e     vse        sign-off     25,073  -38.0       -581         -9.9      (8)  4,277.8
-10a    2a5f690     vse        sign-off     25,354  -58.0       -1,751       -12.9     (9)  4,304.5
-10a    2a5f690     vse        B sign-off   26,518  -545.3      -17,150      -11.6     (10) 4,445.0
-10b    c5770f0     vse        sign-off     25,425  -66.9       -3,787       -8.4      (11) 4,312.5
-11c    6deeb4b     vse        sign-off     25,427  -45.6       -2,474       -8.2      (12) 4,313.9
-=====  ==========  =========  ===========  ======  ==========  ===========  ========  ===  ==========
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
+run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold      DRC   area (um2)
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
+01     0e7ab97     vse_lane   synthesis    34,921  -           -            -         -     -
+01     dbef0a5     vse_lane   synthesis    30,157  +56.2 (1)   0            -         -     4,044.7
+02     ab42c76*    vse_lane   placement    31,039  -36.1       -3,175.4     -         -     4,585.6
+02     ab42c76*    vse_merge  placement    18,445  -133.8 (2)  -19,036.4    -         -     2,700.0
+02     ab42c76*    vse        placement    19,092  -396.2 (2)  -805,368.7   -         -     3,511.7
+03     7728bc3     vse_lane   placement    31,152  +3.0        0            -3.0      -     4,581.2
+03     7728bc3     vse_merge  placement    16,992  +5.5        0            +17.2     -     2,609.5
+03     7728bc3     vse        placement    18,132  -3.6 (3)    -53.4        -8.1      -     3,420.5
+04     see record  vse_lane   clock tree   -       +6.5        0            +9.0      -     -
+04     see record  vse_lane   global rte   -       -162.3 (4)  -430.6       -1.8      -     -
+06     67bbca7     vse_lane   sign-off     34,611  +6.9        0            +4.1      0     5,022.1
+06     67bbca7     vse_merge  sign-off     19,113  +7.8        0            +6.3      0     2,868.2
+06     fe304a7     vse        clock tree   -       -119.3 (5)  -5,097.6     -0.2      -     4,391.2
+07     999c911     vse_lane   sign-off     34,611  +6.9        0            +4.1      0     5,022.1
+07     999c911     vse_merge  sign-off     19,113  +7.8        0            +6.3      0     2,868.2
+07     f508a7c     vse        clock tree   -       -63.5 (5)   -1,817.0     +5.7      -     4,398.8
+07     f347e32     vse        sign-off     26,448  -354.6      -30,520      -116.7    (6)   4,409.5
+08     see record  vse        clock tree   -       -52.8 (7)   -1,614.6     -1.2      -     4,200.3
+08     see record  vse_lane   B sign-off   35,165  +13.8       0            +4.1      0     5,080.3
+08     see record  vse_merge  B sign-off   19,471  +15.2       0            +4.1      0     2,904.2
+09     f520778     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+09     f520778     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+09     76a32ed     vse_lane   B sign-off   35,440  +23.9       0            +5.0      0     5,111.8
+09     76a32ed     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0     2,963.1
+09     76a32ed     vse        placement    18,416  +7.1        0            -7.9      -     3,481.4
+09     76a32ed     vse        clock tree   -       -57.0 (5)   -1,156.0     +2.4      -     4,236.1
+09     74f1a9e     vse        sign-off     25,073  -38.0       -581         -9.9      (8)   4,277.8
+10a    2a5f690     vse        sign-off     25,354  -58.0       -1,751       -12.9     (9)   4,304.5
+10a    2a5f690     vse        B sign-off   26,518  -545.3      -17,150      -11.6     (10)  4,445.0
+10b    c5770f0     vse        sign-off     25,425  -66.9       -3,787       -8.4      (11)  4,312.5
+11c    6deeb4b     vse        sign-off     25,427  -45.6       -2,474       -8.2      (12)  4,313.9
+12     5d8087b     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+12     5d8087b     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+12     5d8087b     vse_lane   B sign-off   35,440  +23.9       0            +5.0      0     5,111.8
+12     5d8087b     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0     2,963.1
+12     a8d489a     vse        sign-off     26,037  -39.6       -336         +2.2      (13)  4,407.9
+12     a8d489a     vse        B sign-off   26,484  -33.3       -529         -8.3      (14)  4,463.4
+=====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
 worst functional paths -40.7 ps (merge) and -106.6 ps (top). (3) scan_en paths only; +6.0 ps
@@ -60,6 +66,11 @@ on the routing pending row, which had nothing under it. (10) the trial stepping 
 violations at sign-off (1,815 left by the ECO's router), 4 deck markers, 5 shorts; SIGNOFF OPEN.
 (12) the third closure ECO of run 11 on 10b's routed top; 0 router rule violations at sign-off
 (1,665 left by the ECO's router), the same 4 deck markers and 5 shorts as 10b; SIGNOFF OPEN.
+(13) run 12, the rebuilt top with data slew repaired on its global route (``7_slew``); 0 router
+rule violations at sign-off (131 left by the closure ECO's router), 1 deck marker, 6 shorts;
+SIGNOFF OPEN. (14) its stepping B ECO (2.07% added or resized); 0 router violations, drc
+passes, the same 6 shorts; SIGNOFF OPEN. Run 12's partition rows rebuild run 09's databases
+on a new machine; sign-off wrote the same figures.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -85,6 +96,9 @@ Records
 - ``11_top_closure_eco_useful_skew.rst``: three closure ECOs of the top (useful skew for the
   register port, slew repair after hold; a 40% slew margin and tap buffers for late leaves
   tried and dropped), the top's sign-off on the third, flat timing and targets.
+- ``12_rebuild_top_slew_stage.rst``: every level rebuilt from the repository, the top's data
+  slew repaired on its global route before its detailed route (``7_slew``), the top's stepping
+  A and B sign-off, the cause of the top's shorts (the lane abstract's last M6 track).
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 - ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by

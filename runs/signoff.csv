@@ -2,35 +2,35 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4313.92
+vse,cell_area_um2,4407.85
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.008178
-vse,max_delays_ns,53.1824
+vse,hold_slack_ns,0.002213
+vse,max_delays_ns,53.1958
 vse,period_ns,0.937
-vse,power_mw,84.0148
-vse,setup_slack_ns,-0.045562
+vse,power_mw,84.05
+vse,setup_slack_ns,-0.039584
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,317101
+vse,wire_length_um,317922
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8
-vse_b,cell_area_um2,4445.05
+vse_b,cell_area_um2,4463.42
 vse_b,core_area_um2,64165.5
 vse_b,die_area_um2,64346.8
 vse_b,excepted_endpoints,514
 vse_b,exceptions,11
-vse_b,hold_slack_ns,-0.011585
-vse_b,max_delays_ns,53.2044
+vse_b,hold_slack_ns,-0.00826
+vse_b,max_delays_ns,53.2003
 vse_b,period_ns,0.937
-vse_b,power_mw,84.1143
-vse_b,setup_slack_ns,-0.545271
+vse_b,power_mw,84.1209
+vse_b,setup_slack_ns,-0.033328
 vse_b,synth_cells,15586
 vse_b,timed_endpoints,30850
-vse_b,wire_length_um,395021
+vse_b,wire_length_um,324597
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
