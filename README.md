@@ -40,8 +40,8 @@ SDC to A's figures.
 The top `vse` is **not signed off**. In run 12 a new stage of the top, `7_slew`, repairs data
 slew to 90 ps on the global route's wires before the detailed route, which still ends with 0
 violations. `signoff run signoff/vse.toml` on the top's closure ECO database ends **SIGNOFF
-OPEN**, with 24 checks passing, routing, IR drop (1.36%) and hold at every corner (worst +2.2 ps)
-among them. Open, each in `signoff/pending`:
+OPEN**, with 24 checks passing, routing and IR drop (1.36%) among them; hold passes at every
+corner (worst +2.2 ps). Open, each in `signoff/pending`:
 
 - slack: setup -39.6 ps, 18 endpoints, from the `host_res_ready` input through a hold delay
   cell (-45.6 ps in run 11c).
@@ -54,7 +54,8 @@ among them. Open, each in `signoff/pending`:
 
 The drc marker and the shorts have one cause: the lane's abstract left its last M6 track
 unobstructed, and both routers used it. Commit 7368def mends the abstract; the top has not been
-run on it. The top's stepping B ECO on run 12 adds or resizes 2.07% (within 4%) and moves
+run on it, so `make` from this commit rebuilds the top from its floorplan on the mended abstract,
+and its figures will differ from run 12's. The top's stepping B ECO on run 12 adds or resizes 2.07% (within 4%) and moves
 0.15%. Its sign-off (`vse_b`) ends SIGNOFF OPEN, with 26 checks passing, ir and drc among them.
 Open are slack, clocks, electrical and lvs; its rerouted nets left 96 pins over 100 ps. The RTL is frozen at d07daa2; coverage of every level runs in CI.
 
