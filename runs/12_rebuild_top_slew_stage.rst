@@ -223,3 +223,15 @@ Open after this run
   60 ps at TT, the single-load clock wire at 254 to 320 ps, and B's port registers.
 - The top's B ECO: its rerouted long nets leave 96 pins over 100 ps at SS.
 - Flat timing at FF: hold from the merge into the top's relay register, -1.3 ps.
+
+Trial 12d: a single-load clock wire in the closure ECO
+------------------------------------------------------
+
+The closure ECO's clock slew repair now also buffers a clock net with one load, halfway from its
+driver (``flow/scripts/eco.tcl``, ``repair_clock_slew``). Run on run 12's routed top, outside
+make (``build/vse`` unchanged, its own ECO folder), it put a buffer on ``net8934`` (253.6 ps).
+Extracted after routing, against run 12's closure ECO: setup -56.4 ps (-60.0, ``scan_en``'s
+tree), hold -0.5 ps at FF on 1 endpoint (+2.2 ps), 2 data pins and 0 clock pins over 150 ps (2
+and 1), 249 cells added (190 hold buffers; 292 and 230), 683 nets rerouted, 144 router
+violations. This database was not signed off; the change stays in the flow for the top's next
+run.

@@ -151,7 +151,9 @@ set port_clock_lines {}
 # of its own at its loads' centre, which takes all its loads: on run 09's
 # routed top one net fed twelve of the register tree's leaf buffers in the
 # loader's corner at 384 to 397 ps, and those registers came 100 to 125 ps
-# after the mean.
+# after the mean. A net with one load gets its buffer halfway from its
+# driver: on run 12's top the clock tree's wire buffer wire8934 read 253.6 ps
+# at its input at sign-off, which the centre of its one load did not mend.
 proc repair_clock_slew {block limit buffer_cell} {
   set dbu [$block getDbUnitsPerMicron]
   set repaired {}
@@ -180,6 +182,15 @@ proc repair_clock_slew {block limit buffer_cell} {
     }
     if {[llength $loads] > 1 && $worst > 0.9 * $limit} {
       lappend repaired [list $net $loads $worst [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
+    } elseif {[llength $loads] == 1 && $worst > 0.9 * $limit} {
+      # A single load gets its buffer halfway along the wire from its driver.
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+          lappend repaired [list $net $loads $worst [expr {double($sum_x + $driver_x) / 2 / $dbu}] [expr {double($sum_y + $driver_y) / 2 / $dbu}]]
+          break
+        }
+      }
     }
   }
   set index 0
