@@ -9,15 +9,14 @@ lassign [master_size $query_store] store_width store_height
 lassign [master_size $fifo_west] fifo_width fifo_height
 
 # SIZE
-# Height on the grid of rows and M4 tracks (2.16 um), so that the query store
-# is flush with the north edge with its pins on track. The core stays one row
-# inside the north and south edges, where the outer rails get their vias.
-set utilization 0.52
-set aspect 1.73 ;# height over width, the plan's 114 by 66 um
+# The outline is frozen at RTL freeze (52% of the free area at that synthesis),
+# so that a later RTL fix cannot move it. Its height is on the grid of rows and
+# M4 tracks (2.16 um), so that the query store is flush with the north edge
+# with its pins on track. The core stays one row inside the north and south
+# edges, where the outer rails get their vias.
+set width 75.438
+set height 131.760
 set row_height 0.27
-set core_area [expr {[standard_cell_area] / $utilization + [macro_area]}]
-set height [snap [expr {sqrt($core_area * $aspect)}] 2.16]
-set width [snap [expr {$core_area / ($height - 2 * $row_height)}] 0.054]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width [expr {$height - $row_height}]" -site $site_name
 
 # TRACKS

@@ -1,13 +1,10 @@
 # SIZE
-# A wide strip north of the lanes. The core stays one row inside the north and
-# south edges, where the outer rails get their vias.
-set utilization 0.50
-set aspect 5.9 ;# width over height, the plan's 166 by 28 um
+# A wide strip north of the lanes, its outline frozen at RTL freeze (50% of
+# the free area at that synthesis). The core stays one row inside the north
+# and south edges, where the outer rails get their vias.
+set width 165.078
+set height 28.620
 set row_height 0.27
-set core_area [expr {[standard_cell_area] / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set height [expr {$core_height + 2 * $row_height}]
-set width [snap [expr {$core_area / $core_height}] 0.054]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width [expr {$height - $row_height}]" -site $site_name
 
 # TRACKS
