@@ -54,7 +54,7 @@ $(BUILD)/%/6_cts.inputs.sha: $(BUILD)/%/5_place.odb flow/constraints/%.sdc flow/
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.inputs.sha
 	$(call backend_run,$*,cts,6_cts)
 
-$(BUILD)/vse/6_cts.inputs.sha: flow/scripts/cts_partitions.tcl \
+$(BUILD)/vse/6_cts.inputs.sha: flow/scripts/cts_partitions.tcl flow/scripts/cts_trunk.tcl \
   $(foreach p,$(PARTITIONS),$(foreach c,SS FF,$(BUILD)/$(p)/views/$(p)_$(c).latency))
 
 $(BUILD)/%/7_route.inputs.sha: $(BUILD)/%/6_cts.odb flow/constraints/%.sdc flow/scripts/route.tcl \

@@ -85,7 +85,25 @@ if {$level eq "vse"} {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable -repair_clock_nets
+# At the top the upper levels are built by script (flow/scripts/cts_trunk.tcl)
+# and the tree builder builds each tap's cluster, the clock gates' nets and
+# the register port's clock.
+if {$level eq "vse"} {
+  source [file join [file dirname [info script]] cts_trunk.tcl]
+  set trunk_step 60.0
+  set tap_nets [build_clock_trunk $clock_net $root_buffer $trunk_step]
+  set tree_nets [concat $tap_nets [gated_clock_nets] [list [[$block findBTerm reg_clk] getNet]]]
+  clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -buf_list $clock_buffers -root_buf $root_buffer \
+    -sink_clustering_enable -repair_clock_nets
+  # The trunk's wires run 40 to 90 um on M4 to M7: at twice the width and
+  # spacing they have half the resistance and less coupling.
+  create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -sink_clustering_enable -repair_clock_nets
+}
 
 # PARTITION CLOCK TREE
 # The partition pins get a branch of their own from one buffer at the clock port.
@@ -133,6 +151,33 @@ proc path_to_root {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return {}
+}
+
+proc registers_behind {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend pins $iterm
+    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pins {*}[registers_behind $next]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {iterms {side max}} {
+  set values [lmap iterm $iterms {get_property [get_pins [iterm_name $iterm]] arrival_${side}_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 proc nearest_register_leaf {iterm} {
@@ -250,6 +295,12 @@ foreach iterm $sram_clock_pins {
     [get_property [get_pins [iterm_name $iterm]] arrival_min_rise]]
 }
 
+# TAP BALANCE
+if {$level eq "vse"} {
+  set trunk_buffers [balance_clock_trunk $tap_nets $balance_buffer 10]
+  puts "clock trunk balanced with $trunk_buffers buffers"
+}
+
 # PARTITION BALANCE
 if {$level eq "vse"} {
   set balance_buffers [balance_partition_clocks $partition_pins $partition_latencies $balance_buffer 20]
@@ -277,33 +328,6 @@ set_propagated_clock [all_clocks]
 # gate's lateness, in rounds on a fresh placement estimate. A gate moved past
 # that point made its registers early, and hold repair then put delay cells
 # on the shared read path of a slice FIFO (setup -269 ps).
-proc registers_behind {net} {
-  set pins {}
-  if {$net eq "NULL"} {
-    return $pins
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^(SDF|DFF)} [$master getName]]} {
-      lappend pins $iterm
-    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-      set next [[[$iterm getInst] findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        lappend pins {*}[registers_behind $next]
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {iterms} {
-  set values [lmap iterm $iterms {get_property [get_pins [iterm_name $iterm]] arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # Clock gates below the port's tree.
 proc clock_gates {} {
   set gates {}
@@ -560,6 +584,37 @@ foreach inst [$block getInsts] {
 }
 puts $channel [format "clock buffers %d, hold buffers %d (%.1f um2, %.2f%% of %.1f um2 of cells)" \
   $clock_buffer_count $hold_buffer_count $hold_buffer_area [expr {100 * $hold_buffer_area / $cell_area}] $cell_area]
+close $channel
+
+# Clock slew at the registers and the longest clock nets, for the tree's
+# estimate against its routed figures.
+set channel [open $reports/cts_tree.rpt w]
+foreach side {max min} corner {SS FF} {
+  set slews [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin slew_$side}]]
+  puts $channel [format "register clock pin slew at %s: %d pins, mean %.1f max %.1f ps" $corner [llength $slews] \
+    [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] [lindex $slews end]]
+}
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1} {
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    lappend spans [list [$net getName] $span [expr {[llength $xs] - 1}]]
+  }
+}
+puts $channel "longest clock nets by half perimeter of their pins:"
+foreach entry [lrange [lsort -real -decreasing -index 1 $spans] 0 19] {
+  puts $channel [format "  %-50s %6.1f um, %d loads" {*}$entry]
+}
 close $channel
 
 report_clock_skew -scenes SS > $reports/cts_skew.rpt

@@ -1,0 +1,231 @@
+# CLOCK TRUNK AT THE TOP
+# The top's own registers sit in two bands, the channel strip under the lanes
+# and the north band around the merge, with the lanes between them, where no
+# clock buffer can stand. The tree builder's H-tree put its branch points over
+# the lanes; legalized into the channels, they drove wires of 100 to 250 um
+# (run 12: single-load clock wires of 250 to 320 ps at SS). So the upper levels
+# are built here from the floorplan, and the tree builder only builds each
+# cluster's tree below its tap:
+#
+# - a root buffer below the clock port drives the north band's branch
+#   buffers and a chain of repeaters down the channel between the middle
+#   lanes;
+# - the chain ends in the strip at a splitter that drives a branch buffer
+#   under each half of the lanes;
+# - each branch drives the taps of its clusters: one under each lane in the
+#   strip, and one for each sixth of the die's width in the north band.
+
+proc clock_tap_cluster {x y lanes width} {
+  lassign [lindex $lanes 0] lane_low lane_bottom
+  if {$y < $lane_bottom} {
+    set cluster strip_0
+    set index 0
+    foreach lane $lanes {
+      lassign $lane low bottom high
+      if {$x >= $low - 4.0} {
+        set cluster strip_$index
+      }
+      incr index
+    }
+    return $cluster
+  }
+  set bins 6
+  set bin [expr {min($bins - 1, max(0, int($x / ($width / $bins))))}]
+  return north_$bin
+}
+
+proc trunk_buffer {name cell x y input output_name} {
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  set px [expr {round($x * $::dbu) - [$master getWidth] / 2}]
+  set py [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $::block $output_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_nets $net
+  return $net
+}
+
+proc build_clock_trunk {clock_net cell step} {
+  set ::trunk_nets {}
+  set die [$::block getDieArea]
+  set width [expr {[$die dx] / double($::dbu)}]
+
+  # FLOORPLAN
+  set lanes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "vse_lane"} {
+      set box [$inst getBBox]
+      lappend lanes [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+    }
+  }
+  set lanes [lsort -real -index 0 $lanes]
+  set lane_bottom [lindex $lanes 0 1]
+  set lane_top [lindex $lanes 0 3]
+  set middle [expr {[llength $lanes] / 2}]
+  set channel_x [expr {([lindex $lanes [expr {$middle - 1}] 2] + [lindex $lanes $middle 0]) / 2}]
+
+  # CLUSTERS
+  set clusters [dict create]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    dict lappend clusters [clock_tap_cluster $x $y $lanes $width] [list $iterm $x $y]
+  }
+
+  # TAPS
+  set taps [dict create]
+  foreach name [lsort [dict keys $clusters]] {
+    set sinks [dict get $clusters $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    set tap_net [odb::dbNet_create $::block clock_tap_$name]
+    $tap_net setSigType CLOCK
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    dict set taps $name [list $tap_net $x $y [llength $sinks]]
+  }
+
+  # ROOT
+  set port [lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0]
+  set box [$port getBBox]
+  set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set root_y [expr {[$box yMin] / double($::dbu) - 2.0}]
+  set root_net [trunk_buffer clock_trunk_root $cell $root_x $root_y $clock_net clock_trunk]
+
+  # NORTH BAND
+  set north_y [expr {$lane_top + 3.0}]
+  set north_west [trunk_buffer clock_north_west $cell [expr {$width / 4}] $north_y $root_net clock_north_west]
+  set north_east [trunk_buffer clock_north_east $cell [expr {3 * $width / 4}] $north_y $root_net clock_north_east]
+
+  # CHANNEL REPEATERS
+  set south_y [expr {$lane_bottom / 2}]
+  set span [expr {$root_y - $south_y}]
+  set count [expr {int(ceil($span / $step))}]
+  set net $root_net
+  for {set index 1} {$index < $count} {incr index} {
+    set y [expr {$root_y - $index * $span / $count}]
+    set net [trunk_buffer clock_channel_$index $cell $channel_x $y $net clock_channel_$index]
+  }
+
+  # STRIP
+  set splitter [trunk_buffer clock_strip_split $cell $channel_x $south_y $net clock_strip_split]
+  set south_west [trunk_buffer clock_strip_west $cell [expr {$width / 4}] $south_y $splitter clock_strip_west]
+  set south_east [trunk_buffer clock_strip_east $cell [expr {3 * $width / 4}] $south_y $splitter clock_strip_east]
+
+  # TAP BUFFERS
+  set tap_nets {}
+  dict for {name tap} $taps {
+    lassign $tap tap_net x y sinks
+    if {[string match strip_* $name]} {
+      set branch [expr {$x < $width / 2 ? $south_west : $south_east}]
+    } else {
+      set branch [expr {$x < $width / 2 ? $north_west : $north_east}]
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $::block $master clock_tap_buffer_$name]
+    $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $branch
+    [$inst findITerm Y] connect $tap_net
+    lappend tap_nets $tap_net
+    puts [format "clock tap %s: %d sinks, buffer at %.1f %.1f" $name $sinks $x $y]
+  }
+  puts [format "clock trunk: root at %.1f %.1f, %d channel repeaters at x %.1f, %d taps" \
+    $root_x $root_y [expr {$count - 1}] $channel_x [llength $tap_nets]]
+  return $tap_nets
+}
+
+# Nets below clock gates, which the tree builder buffers only when listed.
+proc gated_clock_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# The strip's taps sit five buffers deeper than the north band's, behind
+# 180 um of channel wire. Delay buffers go first ahead of the taps, until no
+# tap has the mean of its registers, gated ones included, earlier than its
+# band's latest by more than the tolerance at the slow corner, then ahead of
+# the branch buffers in the same way across both bands.
+proc clocked_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      lappend pins $iterm
+    } elseif {[regexp {^(BUF|INV|ICG)} $name]} {
+      set output [expr {[string match ICG* $name] ? "GCLK" : "Y"}]
+      set next [[[$iterm getInst] findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend pins {*}[clocked_registers $next]
+      }
+    }
+  }
+  return $pins
+}
+
+proc delay_to_latest {nets buffer_cell tolerance prefix} {
+  set groups [dict create]
+  foreach net $nets {
+    set registers [clocked_registers $net]
+    if {[llength $registers] > 0} {
+      dict set groups $net $registers
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap registers [dict values $groups] {mean_arrival $registers}]]
+  set added 0
+  dict for {net registers} $groups {
+    set driver [driver_of $net]
+    set pin "[[$driver getInst] getName]/A"
+    lassign [centre_of $driver] x y
+    set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    while {$latest - [mean_arrival $registers] > $tolerance} {
+      incr ::trunk_delays
+      incr added
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -location $location \
+        -buffer_name ${prefix}_clock_delay_$::trunk_delays -net_name ${prefix}_clock_delay_$::trunk_delays
+    }
+    puts [format "%s: registers' mean %.1f ps, latest %.1f ps" [$net getName] [mean_arrival $registers] $latest]
+  }
+  return $added
+}
+
+proc balance_clock_trunk {tap_nets buffer_cell tolerance} {
+  set ::trunk_delays 0
+  set added 0
+  foreach band {north strip} {
+    set nets [lsearch -all -inline -glob [lmap net $tap_nets {$net getName}] clock_tap_${band}_*]
+    incr added [delay_to_latest [lmap name $nets {$::block findNet $name}] $buffer_cell $tolerance tap]
+  }
+  set branches [lmap name {clock_north_west clock_north_east clock_strip_west clock_strip_east} {$::block findNet $name}]
+  incr added [delay_to_latest $branches $buffer_cell $tolerance branch]
+  return $added
+}
