@@ -56,7 +56,13 @@ proc pc_port_registers {block skip} {
   set registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[lsearch -glob $skip $name] >= 0 || [$bterm getNet] eq "NULL"} {
+    set skipped [expr {[$bterm getNet] eq "NULL"}]
+    foreach pattern $skip {
+      if {[string match $pattern $name]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
       continue
     }
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
