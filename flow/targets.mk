@@ -24,17 +24,18 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),$(1))) $(MACRO_
 
 UTILIZATION_LEVELS := vse_lane vse_merge
 
-.PHONY: targets target-channels target-ir-share target-eco-size flat-timing flat-timing-placed \
-  $(foreach l,$(LEVELS),target-slvt-$(l) target-hold-buffers-$(l)) \
+.PHONY: targets target-channels target-ir-share target-ir-share-b target-eco-size flat-timing flat-timing-placed \
+  $(foreach l,$(LEVELS) $(addsuffix _b,$(LEVELS)),target-slvt-$(l) target-hold-buffers-$(l)) \
   $(foreach l,$(UTILIZATION_LEVELS),target-utilization-$(l)) \
-  $(foreach c,$(TARGET_CORNERS),flat-timing-$(c))
+  $(foreach c,$(TARGET_CORNERS),flat-timing-$(c) flat-timing-b-$(c))
 
 targets: $(foreach l,$(LEVELS),target-slvt-$(l) target-hold-buffers-$(l)) \
   $(foreach l,$(UTILIZATION_LEVELS),target-utilization-$(l)) \
   target-channels target-ir-share $(foreach c,$(TARGET_CORNERS),flat-timing-$(c))
 
 # SLVT SHARE AND HOLD BUFFERS
-# DATABASE=path judges another database of the level, such as an ECO's.
+# DATABASE=path judges another database of the level. The <level>_b targets
+# judge stepping B's ECO database.
 define level_target_rules
 target-slvt-$(1):
 	@$$(call target_log,DATABASE=$$(or $$(DATABASE),$$(call latest_database,$(1))) $$(call target_openroad,slvt_share),slvt_share_$(1))
@@ -42,13 +43,15 @@ target-slvt-$(1):
 target-hold-buffers-$(1):
 	@$$(call target_log,DATABASE=$$(or $$(DATABASE),$$(call latest_database,$(1))) $$(call target_openroad,hold_buffers),hold_buffers_$(1))
 endef
-$(foreach l,$(LEVELS),$(eval $(call level_target_rules,$(l))))
+$(foreach l,$(LEVELS) $(addsuffix _b,$(LEVELS)),$(eval $(call level_target_rules,$(l))))
 
 # STARTING UTILIZATION
+utilization_command = LEVEL=$(1) NETLIST=$(BUILD)/$(1)/1_synth.v FLOORPLAN=$(BUILD)/$(1)/2_floorplan.odb \
+  LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(call target_openroad,utilization)
+
 define utilization_rule
 target-utilization-$(1):
-	@$$(call target_log,LEVEL=$(1) NETLIST=$$(BUILD)/$(1)/1_synth.v FLOORPLAN=$$(BUILD)/$(1)/2_floorplan.odb \
-	  LEFS="$$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS)" $$(call target_openroad,utilization),utilization_$(1))
+	@$$(call target_log,$$(call utilization_command,$(1)),utilization_$(1))
 endef
 $(foreach l,$(UTILIZATION_LEVELS),$(eval $(call utilization_rule,$(l))))
 
@@ -78,9 +81,12 @@ endef
 $(foreach l,vse_lane vse,$(eval $(call density_rule,$(l))))
 
 # IR DROP SHARES
-# From the report of each level's last whole signoff run.
+# From the report of each level's last whole signoff run, of stepping A or B.
 target-ir-share:
 	@$(call target_log,$(PYTHON) $(TARGET_SCRIPTS)/ir_share.py $(BUILD)/signoff,ir_share)
+
+target-ir-share-b:
+	@$(call target_log,$(PYTHON) $(TARGET_SCRIPTS)/ir_share.py $(BUILD)/signoff --stepping B,ir_share_b)
 
 # ECO SIZE
 # make target-eco-size START=build/vse_lane/6_final.odb ECO=path/to/eco.odb
@@ -89,17 +95,23 @@ target-eco-size:
 
 # FLAT TIMING
 # Each level's final netlist and parasitics as signoff extracted them, one
-# corner a session.
-flat_netlists = $(foreach l,$(PARTITIONS) vse,$(BUILD)/signoff/$(l)/layout/final.v)
-flat_spefs = $(foreach l,$(PARTITIONS) vse,$(l) $(BUILD)/signoff/$(l)/parasitics/$(1).spef)
+# corner a session. flat-timing-b-<corner> reads the stepping B sign-off runs
+# and times with stepping B's SDC.
+flat_run = $(BUILD)/signoff/$(1)$(if $(filter B,$(2)),_b)
+flat_netlists = $(foreach l,$(PARTITIONS) vse,$(call flat_run,$(l),$(1))/layout/final.v)
+flat_spefs = $(foreach l,$(PARTITIONS) vse,$(l) $(call flat_run,$(l),$(2))/parasitics/$(1).spef)
+
+# $(1) corner, $(2) stepping, $(3) name
+flat_timing_command = STEPPING=$(2) CORNER=$(1) LIBS="$(call corner_libs,$(1))" NETLISTS="$(call flat_netlists,$(2))" \
+  SPEFS="$(call flat_spefs,$(1),$(2))" SDC=flow/constraints/vse.sdc REPORT=$(TARGET_BUILD)/$(3).rpt \
+  $(PIN) $(STA) -threads $(TARGET_THREADS) -no_init -no_splash -exit $(TARGET_SCRIPTS)/flat_timing.tcl
 
 define flat_timing_rule
-flat-timing-$(1):
-	@$$(call target_log,CORNER=$(1) LIBS="$$(call corner_libs,$(1))" NETLISTS="$$(flat_netlists)" \
-	  SPEFS="$$(call flat_spefs,$(1))" SDC=flow/constraints/vse.sdc REPORT=$$(TARGET_BUILD)/flat_timing_$(1).rpt \
-	  $$(PIN) $$(STA) -threads $$(TARGET_THREADS) -no_init -no_splash -exit $$(TARGET_SCRIPTS)/flat_timing.tcl,flat_timing_$(1))
+$(subst _,-,$(3)):
+	@$$(call target_log,$$(call flat_timing_command,$(1),$(2),$(3)),$(3))
 endef
-$(foreach c,$(TARGET_CORNERS),$(eval $(call flat_timing_rule,$(c))))
+$(foreach c,$(TARGET_CORNERS),$(eval $(call flat_timing_rule,$(c),A,flat_timing_$(c))))
+$(foreach c,$(TARGET_CORNERS),$(eval $(call flat_timing_rule,$(c),B,flat_timing_b_$(c))))
 
 flat-timing: flat-timing-$(CORNER)
 

@@ -39,7 +39,19 @@ def run(command, log, cwd=ROOT, env=None):
 
 
 # NETLISTS
-def level_database(level):
+# With a stepping, each level's final database of that stepping and nothing else: stepping
+# A's top is its closure ECO (vse_a), stepping B's levels are their ECOs (<level>_b).
+def final_database(level, stepping):
+    folder = level + "_b" if stepping == "B" else "vse_a" if level == "vse" else level
+    path = os.path.join(ROOT, "build", folder, "6_final.odb")
+    if not os.path.exists(path):
+        raise ScanError(f"{level} has no final database of stepping {stepping} (build/{folder}/6_final.odb)")
+    return path
+
+
+def level_database(level, stepping=None):
+    if stepping:
+        return final_database(level, stepping)
     for stage in ("6_final.odb", "5_place.odb"):
         path = os.path.join(ROOT, "build", level, stage)
         if os.path.exists(path):
@@ -47,8 +59,8 @@ def level_database(level):
     raise ScanError(f"{level} has no placed database (build/{level}/5_place.odb)")
 
 
-def write_netlist(level, out):
-    odb = level_database(level)
+def write_netlist(level, out, stepping=None):
+    odb = level_database(level, stepping)
     netlist = os.path.join(out, f"{level}.v")
     if not os.path.exists(netlist) or os.path.getmtime(netlist) < os.path.getmtime(odb):
         env = dict(os.environ, ODB=odb, NETLIST=netlist)
@@ -270,18 +282,21 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a level's stitched chains")
     parser.add_argument("level", choices=["vse_lane", "vse_merge", "vse"])
     parser.add_argument("--netlist", help="netlist of the level, in place of the one from its database")
-    parser.add_argument("--out", help="work folder (default build/scan/LEVEL)")
+    parser.add_argument("--stepping", choices=["A", "B"],
+                        help="shift the final netlists of this stepping (default the latest database of each level)")
+    parser.add_argument("--out", help="work folder (default build/scan/LEVEL, or LEVEL_a and LEVEL_b with a stepping)")
     parser.add_argument("--threads", type=int, default=2, help="compile threads")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     arguments = parser.parse_args()
 
     level = arguments.level
-    out = os.path.abspath(arguments.out or os.path.join(ROOT, "build", "scan", level))
+    folder = level + ("_" + arguments.stepping.lower() if arguments.stepping else "")
+    out = os.path.abspath(arguments.out or os.path.join(ROOT, "build", "scan", folder))
     os.makedirs(out, exist_ok=True)
     try:
         netlists = {}
         for name in PARTITIONS.get(level, []) + [level]:
-            netlists[name] = write_netlist(name, out)
+            netlists[name] = write_netlist(name, out, arguments.stepping)
         if arguments.netlist:
             netlists[level] = os.path.abspath(arguments.netlist)
         chains = level_chains(level, netlists)
@@ -325,7 +340,8 @@ def main():
         print(f"FAIL {level}: {error}")
         return 1
     verdict = "PASS" if passed else "FAIL"
-    print(f"SCAN SHIFT {verdict} {level}: {len(order)} chains, netlist {netlists[level]}")
+    stepping = f" stepping {arguments.stepping}" if arguments.stepping else ""
+    print(f"SCAN SHIFT {verdict} {level}{stepping}: {len(order)} chains, netlist {netlists[level]}")
     return 0 if passed else 1
 
 

@@ -1,5 +1,6 @@
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "A"}]
 set top vse
 set partition_cells {vse_lane vse_merge}
 set without_parasitics [expr {[info exists ::env(NO_PARASITICS)] && $::env(NO_PARASITICS) eq "1"}]
@@ -136,7 +137,7 @@ foreach instance $partitions {
 
 close [open $report w]
 set failed 0
-puts [format "flat_timing %s, mode %s: worst slack (ps) per partition edge" $corner $mode]
+puts [format "flat_timing %s, mode %s, stepping %s: worst slack (ps) per partition edge" $corner $mode $stepping]
 puts [format "  %-20s %10s %10s" "edge" "setup" "hold"]
 foreach from $owners {
   foreach to $owners {
@@ -176,5 +177,5 @@ foreach from $owners {
 
 set parasitics [expr {$without_parasitics ? "without parasitics, ideal clocks: NOT the flat timing check" : "with parasitics"}]
 set verdict [expr {$failed == 0 ? "PASS" : "FAIL"}]
-puts "flat_timing $corner $mode: $failed edges failing or without a path, $parasitics, $verdict (paths in $report)"
+puts "flat_timing $corner $mode $stepping: $failed edges failing or without a path, $parasitics, $verdict (paths in $report)"
 exit [expr {$verdict ne "PASS"}]
