@@ -116,6 +116,23 @@ signed off.
 | `make signoff-<level>`, `make eco-a-vse`, `make eco-b-<level>`, `make views-b`, `make signoff-<level>_b` | what a level's sign-off reads, then the sign-off run; the top's closure ECO; the stepping B ECO with its size; the partitions' stepping B timing views; a level's stepping B sign-off |
 | `make targets`, `make target-density-<level>` | the target scripts of `flow/targets.mk`, and the placement density of named windows |
 | `signoff run signoff/<level>.toml` | sign-off of a level (`--only design,bench` for the bench alone); `signoff/<level>_b.toml` for stepping B |
+| `make signoff` | the release run: every level to GDS with its ECOs, all six sign-off runs and our own checks of both steppings, with a summary table |
+
+`make signoff` builds every level from a clean checkout to GDS, the top's closure ECO and the
+three stepping B ECOs included, with each partition's timing views at SS, TT and FF. It then
+runs `signoff run signoff/<level>.toml --record` on `vse_lane`, `vse_merge`, `vse`,
+`vse_lane_b`, `vse_merge_b` and `vse_b`, one at a time and in this order, and our own checks of
+both steppings: flat timing at SS, TT and FF, the target scripts, the ECO sizes, the scan shift
+simulation of every level's final netlists and the four-state check. It takes hours and runs
+outside CI. The target starts its own make with `-j3`, so it is called without `-j`, and every
+step has a fixed thread count (the flow's stages their own, each sign-off run 4 cores, the
+target scripts 2). A failed item does not stop the run. At the end a table of every item with
+PASS, OPEN or FAIL and a key figure is printed and written to `build/signoff_summary.txt`, and
+the run fails unless every item passed. A sign-off run that ends OPEN, and an item that could
+not run, count as failed. The items' logs are in `build/release/`. The stepping B checks also run alone, as
+`make flat-timing-b-<corner>`, `make target-slvt-<level>_b`, `make target-hold-buffers-<level>_b`
+and `make target-ir-share-b`, and `make scan-sim-final-<level>` and
+`make scan-sim-final-<level>_b` shift the final netlists of each stepping.
 
 Build results go to `build/`, which may be a link to a cache folder. A synthesis stage is
 redone when the content of its inputs changes, not their dates.
