@@ -11,7 +11,8 @@ register port. The engine is built in ASAP7 and runs at 1.067 GHz, one eighth of
 data rate.
 
 The ports, formats and registers are given in the interface document (``doc/interface.rst``). The
-reference model is ``model/vse_model.py``.
+reference model is ``model/vse_model.py``. What chip integration needs is in
+``doc/integration.rst``, and the stepping B ECO in ``doc/eco_b.rst``.
 
 Parameters
 ----------
@@ -260,6 +261,88 @@ flops directly could change them at any moment of their clock, and with them the
 that the core side is carrying out. What each reset alone does at the ports is stated in the
 interface document.
 
+Clock trees
+-----------
+
+Each level builds its own tree at its clock tree stage (``flow/scripts/cts.tcl``). Clock wires are
+estimated with M5's resistance and capacitance, and clocks route on M4 to M6 (M4 to M7 at the
+top). The tree builder uses BUFx4, BUFx8 and BUFx12 of the RVT flavour with a BUFx12 root and
+clusters the sinks. The top's routed clock wires read nearer 25 than M5's 19 ohm/um (run 12), so
+its tree comes out later and with more slew than the estimate.
+
+Partitions
+  The register tree is built with the SRAM clock pins taken off the clock, because the tree
+  builder would put the SRAMs on a macro tree of their own, clocked apart from the registers.
+  Each of the lane's five SRAM clock pins (the query store's ``clk``, each beat FIFO half's
+  ``wclk`` and ``rclk``) is then hung on a BUFx8 of its own from the register leaf nearest it,
+  and moved up that branch until its inputs keep 10 ps of hold at FF under 10 ps of hold
+  uncertainty. The SRAM inputs need about 50 ps of hold, and this early clock meets it without
+  delay chains. In run 12 the query store hangs on the tree's first net and is clocked 132 ps
+  before the registers' mean at SS (placement estimate). The beat FIFO halves are 41 to 82 ps
+  early, and the SRAM inputs keep 29.6 to 42.0 ps of hold under 10 ps. BUFx8 and not BUFx4,
+  because with BUFx4 the beat FIFO's clock pins read up to 104.5 ps of slew at SS on the routed
+  lane (run 08), over the 100 ps clock limit that stepping B's frozen tree must also meet.
+
+Top
+  ``clk`` enters at the middle of the north edge on M5. The tree builder builds the register
+  tree of the top's own registers, with the five partition clock pins taken off the clock, since
+  it would otherwise put them on a macro tree and delay the top's registers by the views' clock
+  arcs (870 ps at SS in run 05). The partitions then get a branch of their own: a BUFx16f at the
+  clock port (``partition_clock_root``) drives the merge's clock pin and two BUFx12
+  (``partition_clock_pair_1`` and ``_2``), each in the channel between a pair of lanes, 2 um
+  above their pins (``flow/scripts/cts_partitions.tcl``).
+
+  The branch is balanced on flat arrivals. A partition's flat arrival is the arrival at its
+  clock pin plus the mean arrival at the registers behind that pin, taken from the partition's
+  routed database and SPEF (``views/<partition>_<corner>.latency``), not from the timing view's
+  clock arcs. BUFx4 stages, about 33 ps each at SS, go ahead of the top's register branch until
+  no partition is more than 20 ps late, and then ahead of each partition pin that is more than
+  20 ps early. The top's clock gates sit on the register tree. A gate whose registers' mean
+  arrival is more than 20 ps after the clock's mean is moved up its branch, and one still late
+  after that is hung through a BUFx2 of its own.
+
+  The top's closure ECO (stepping A only, ``flow/scripts/eco.tcl``) then works on the routed and
+  extracted tree. A clock net whose loads pass 90% of 150 ps gets a BUFx12f at its loads'
+  centre, or halfway from its driver when it has one load. The register port's access address
+  registers get a clock buffer of their own two nets up their branch, so that they launch
+  earlier into the register file across the die (useful skew, ``ECO_EARLY_LAUNCH`` in
+  ``flow/eco.mk``). A clock leaf whose port registers are more than 25 ps early gets BUFx4
+  stages ahead of its loads (``flow/scripts/port_clocks.tcl``). Stepping B changes none of this.
+
+The port budgets of every level count from the mean clock arrival at that clock's registers,
+at each corner. Clock gates, SRAMs and partitions are left out of the mean. The SDCs take it
+from ``at_mean_arrival`` of the sign-off command's SDC library, which names as reference pin the
+register whose arrival is nearest that mean at every corner. Before the tree the clocks are
+ideal and the reference is the clock edge itself. Sign-off holds every register on a port path
+to within 5% of the period of the mean at every corner (46.85 ps on ``clk``, 1 ns on
+``reg_clk``), so each port register sees its budget within that much. The port registers' own
+mean may differ from the reference. On run 12's top the 1,552 registers on ``clk`` port paths
+average 524.3 ps at SS, 17.7 ps before the mean of all 6,169 registers, and the 83 on
+``reg_clk`` 118.8 ps (a query of the closure ECO database with its SPEF at SS, outside sign-off,
+which counts 1,554 and 83).
+
+Clock figures at sign-off, run 12, extracted, from ``runs/signoff.csv`` and the sign-off reports.
+The top's figures will change with its next run.
+
+====================================  ================  ================  ===============  ============
+figure                                ``vse_lane``      ``vse_merge``     ``vse`` clk      ``vse``
+                                                                                           reg_clk
+====================================  ================  ================  ===============  ============
+mean register arrival, SS / TT / FF   337.4 / 238.2 /   251.6 / 175.5 /   542.0 / 393.9 /  118.9 / 83.2
+(ps)                                  182.5             132.0             309.1            / 62.8
+clock skew, sign-off (ps)             49.8              28.2              118.5            -
+port registers, worst off the mean    19.3 (651)        13.6 (352)        47.1 (1,554, 9   2.8 (83)
+at SS (ps), and their count                                               over 46.85)
+worst register clock slew at TT (ps)  19.4              26.8              85.4 (14 over    -
+                                                                          sign-off's 60)
+====================================  ================  ================  ===============  ============
+
+A partition's own figures include the BUFx4 that its SDC drives ``clk`` with. Seen from the
+top, behind its clock pin and without that driver, the lane's registers are at a mean of 321.5
+ps at SS and 158.6 ps at FF, the merge's at 235.2 and 110.9 ps. At the top's clock tree stage
+of run 12 (placement estimate, 17 balance buffers) the partitions' flat arrivals stood 8.4 ps
+early to 8.7 ps late against the top's registers at SS, and 15.4 ps early to 6.7 ps late at FF.
+
 Scan and clock gates
 --------------------
 
@@ -270,9 +353,10 @@ synchronizers' for an SDFH scan flop of the same drive at the floorplan
 (``flow/scripts/scan_swap.tcl``), and stitches the chains by location after global placement
 (``flow/scripts/scan_stitch.tcl``). Each chain takes the flops of one clock in nearest-neighbour
 order from its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin. The top splits
-its core flops at the median x into chain 5 (west) and chain 6 (east). SDFH has an inverted output
-only, so a chain inverts at every flop. The synchronizer flops (8 at the top, none in the
-partitions) stay plain.
+its core flops at the median x into chain 5 (west) and chain 6 (east), and chains each clock
+gate's flops together, since a hop between flops of two gates took a hold buffer wherever their
+arrivals differed (run 07). SDFH has an inverted output only, so a chain inverts at every flop.
+The synchronizer flops (8 at the top, none in the partitions) stay plain.
 
 Clock gates (``vse_clock_gate``, an ``ICGx1_ASAP7_75t_R`` behind a wrapper) take ``scan_en`` as
 their test enable. They gate the wide registers that load rarely or only on a transfer:
@@ -291,51 +375,63 @@ The engine is a rectangle near 2:1, long side east-west. The four lanes stand in
 south edge above a 17.28 um strip that holds the top's channel slices, and the merge partition is
 centred north of them. The query loader and sequencer belong west of the merge partition, beside
 the ``host_qry`` pins, and the register port with the predicate table and the result drain east
-of it. The top's floorplan holds each lane's channel slices in the strip under that lane. Fences
-for the regions beside the merge partition were tried and dropped, because global placement then
-diverged and legalization moved cells up to 76 um.
+of it. The top's floorplan holds each lane's channel slices in a region in the strip under that
+lane. Global placement keeps the top's logic out of the channel under the merge and, on every
+second row, out of the channels between the lanes, so that clock and repair buffers can still
+use them (run 09). Fences for the regions beside the merge partition were tried and dropped,
+because global placement then diverged and legalization moved cells up to 76 um.
 
-Each level's size comes from its synthesized cell area, before the scan swap:
+The partition outlines were frozen at RTL freeze and are set as figures in
+``flow/floorplan/vse_lane.tcl`` and ``vse_merge.tcl``, so that a later RTL fix cannot move them.
+They were derived from the synthesized cell area of that time, before the scan swap:
 
-- Lane: core area = cell area / 52% + macro area. The height is the square root of core area
-  times 1.73 (the plan's 114 by 66 um), on the 2.16 um grid of rows and M4 tracks so that the
-  query store is flush with the north edge with its pins on track. The width is core area over the
-  core height, on the 0.054 um site grid. The core stays one 0.27 um row inside the north and south
-  edges.
-- Merge: core area = cell area / 50%. The core height is the square root of core area over 5.9
-  (the plan's 166 by 28 um), in whole rows, and the width is core area over that height.
-- Top: the lane pitch is the lane width plus 8 um, rounded up to 0.432 um (the grid of M5 tracks
-  and sites). The die is three lane pitches and one lane wide, with 4.32 um at each edge, rounded
-  up to 0.432 um. The merge's origin stands a whole number of 2.88 um M6 strap pitches above the
-  lanes', with at least 8 um of channel between them, so that the top's M8 straps lie over both
-  partitions' M6 straps. The die height adds the merge and a 4.32 um north margin, rounded up to
-  0.54 um.
+- Lane: core area = 4,044.7 um2 / 52% + 2,117.9 um2 of SRAM = 9,896 um2. The height is the
+  square root of core area times 1.73 (the plan's 114 by 66 um), 130.85 um, rounded up to the
+  2.16 um grid of rows and M4 tracks, so that the query store is flush with the north edge with
+  its pins on track: 131.760 um. The width is core area over the core height (131.220 um), on
+  the 0.054 um site grid: 75.438 um. The core stays one 0.27 um row inside the north and south
+  edges, where the outer rails get their vias.
+- Merge: core area = 2,318.0 um2 / 50% = 4,636 um2. The core height is the square root of core
+  area over 5.9 (the plan's 166 by 28 um) in whole rows, 104 rows or 28.080 um, and the die
+  28.620 um. The width is core area over that height on the site grid: 165.078 um.
 
-Utilization is standard-cell area over core area less macro area, at the floorplan. The figures
-below come from the placement run of the current commit (``reports/place_summary.rpt``,
-``logs/2_floorplan.log`` and ``scan_chains.txt`` under ``build/<level>/``) and from
-``build/<level>/1_synth.stat``. They will change with each placement.
+The top's die follows from them (``flow/floorplan/vse.tcl``):
+
+- The lane pitch is the lane width plus an 8 um channel, rounded up to 0.432 um, the grid of M5
+  tracks and sites: 83.808 um, so the channels between lanes are 8.37 um. Lane n stands at x =
+  4.32 + 83.808n um and y = 17.28 um.
+- The die width is three lane pitches and one lane with 4.32 um at each edge, rounded up to
+  0.432 um: 335.664 um.
+- The merge stands a whole number of 2.88 um M6 strap pitches above the lanes with at least 8 um
+  between them, at y = 158.400 um (a 9.36 um channel), so that the top's M8 straps lie over
+  both partitions' M6 straps. It is centred at x = 85.104 um.
+- The die height adds the merge and a 4.32 um north margin, rounded up to 0.54 um: 191.700 um.
+
+The sign-off limits hold each outline as ``die_area_um2``: at most 9,940 um2 for the lane, 4,725
+um2 for the merge and 66,340 um2 for the top, the last being the frozen partitions with 12 um
+channels.
+
+Utilization is standard-cell area over core area less macro area. The figures below are those of
+run 12, which rebuilt every level from the repository. The top's will change with its next run.
 
 ==================================  ===================  ===================  ===================
-figure                              ``vse_lane``         ``vse_merge``        ``vse``
+figure (run 12)                     ``vse_lane``         ``vse_merge``        ``vse``
 ==================================  ===================  ===================  ===================
-cell area of the netlist (um2)      4,044.7              2,318.0              2,676.9
-macro area (um2)                    2,117.9              0                    44,483.4
-core area (um2)                     9,899.0              4,635.4              61,265.4
 die (um)                            75.438 x 131.760     165.078 x 28.620     335.664 x 191.700
-utilization, netlist                52.0%                50.0%                16.0%
-utilization, with scan flops        57.2%                55.3%                18.7%
-utilization, placed                 58.9%                56.3%                20.5%
-placed cells                        31,152               16,992               18,132
+core (um)                           75.438 x 131.220     165.078 x 28.080     335.664 x 191.160
+macro area (um2)                    2,117.9              0                    44,483.4, the
+                                                                              partitions
+cell area of the netlist (um2)      4,044.7              2,318.0              2,677.1
+utilization, netlist                52.0%                50.0%                13.6%
+utilization, with scan flops        57.2%                55.3%                15.9%
+utilization, placed                 58.9%                56.3%                17.7%
+placed cells                        31,153               16,993               18,416
+final cells, cell area (um2)        35,301, 5,093.9      19,913, 2,945.7      26,037, 4,407.9
 scan chain flops                    5,575                3,397                3,082, 3,083, 137
-channels (um)                                                                 8.37 between lanes,
-                                                                              9.36 below the merge
-regions beside the merge (um)                                                 83.8 x 41.3 west,
-                                                                              84.1 x 41.3 east
 ==================================  ===================  ===================  ===================
 
-The top's macro area is that of the four lanes and the merge partition. All three levels were
-placed from the netlists of the current RTL.
+Final figures are those of sign-off on each level's stepping A database, the top's being its
+closure ECO. The top's cells count each partition as one.
 
 Inside a lane the query store (33.25 x 46.8 um) stands at the north-west corner, flush with both
 edges and mirrored so that its pins face east. The two beat FIFO halves (8.36 x 33.6 um each)
@@ -350,19 +446,26 @@ soft blockage keeps global placement out of a strip sized for five buffers on ev
 
 Each lane's memory pins, 294 of them, are on the south edge between its beat FIFO halves, and at
 the top on the die's south edge inside that lane's x span. The lane's north ports leave its north
-edge east of the query store. The merge's candidate inputs lie on its south edge in a 24 um group
+edge east of the query store, ``qbus`` to the west and the threshold, candidate and done ports to
+the east, two tracks apart. The merge's candidate inputs lie on its south edge in a 24 um group
 centred under each lane, clamped to the ends for the outer lanes, and the top buffers those buses
-in the channel. The threshold leaves the middle of its south edge, and results go north. At the top
-``host_qry`` leaves the north edge west of the merge, ``host_res`` and the register port east of
-it, and ``clk`` enters at its middle.
+in the channel. The threshold leaves the middle of its south edge, and results go north at its
+east end. At the top ``host_qry`` leaves the north edge west of the merge, ``host_res`` and the
+register port east of it, reset and scan over the merge, and ``clk`` enters at its middle. Pins
+are on M5 on the north and south edges.
 
 Partitions route signals up to M6 and the top up to M7, with M8 and M9 for power. Every third M6
-track (0.064 um pitch) over both partitions is left open for the top's east-west buses, by track
-patterns on only two tracks of every three. Over a lane that leaves about 686 tracks, of which
-``qbus`` (265 bits) and ``thr_*`` (29) need fewer than half. The top crosses the partitions
+track over both partitions is left open for the top's east-west buses: the partition's M6 track
+grid has two patterns of three times the 0.064 um pitch, at 0.016 and 0.080 um, and the tracks at
+0.144 + 0.192k um (partition-local y) are the top's (``reserve_m6_tracks`` in
+``flow/scripts/floorplan.tcl``). Over a lane that leaves 686 tracks, of which ``qbus`` (265 bits)
+and ``thr_*`` (29) need fewer than half. The partition's abstract (``flow/scripts/views.tcl``)
+obstructs M1 to M5 whole and each of its own M6 tracks with a rectangle one track wide, and
+fails unless every own track stands in a rectangle or a supply pin's group and every reserved
+track is clear of its pins, obstructions and M6 shapes. The top crosses the partitions
 north-south on M7. Tap cells are placed by ``tapcell`` at 25 um, and the floorplan script adds
 taps to any row that it leaves without one in reach, such as the short rows of the channels. It
-added none in the first floorplans.
+added none.
 
 Power grid
 ----------
@@ -372,28 +475,53 @@ Partitions have M1 and M2 rails on every row and M5 straps 0.12 um wide, a VDD a
 group of three every 2.88 um, and they are the partition's supply pins. The script draws these
 straps and their V5 cuts itself, because the grid generator cannot fit a cut into a strap of
 minimum width. That gives 45 VDD and 46 VSS straps over a lane and 9 and 10 over the merge
-partition (``logs/3_pdn.log``). The lane's M5 straps cross the SRAMs' M4 supply pins.
+partition. The lane's M5 straps cross the SRAMs' M4 supply pins.
 
 The top has M1 and M2 rails and M5 straps of the same kind for its own cells, and M8 and M9 straps
 1.6 um wide over the whole die, each net every 5.76 um on M8 and every 11.52 um on M9. Its supply
-pins are on M9. The M8 straps lie on the partitions' M6 supply straps and join them through short
-M7 landing pads on M7 tracks, one V6 and one V7 cut each, every 2.88 um along each covered pin
-(2,620 on VDD and 2,677 on VSS). The M5-to-M8 stacks have at most two rows of cuts, which keeps
-their M6 pads within the 640 nm height limit of M6 (M6.W.2).
-A single M7 bar the length of a partition would cross the M7 tracks of the top's north-south buses.
+pins are on M9. The M8 straps lie on the partitions' M6 supply pins and join them through short
+M7 landing pads on M7 tracks, every 0.96 um along each covered pin, each with one V6 cut and a
+column of 8 V7 cuts (7,764 pads on VDD and 7,934 on VSS). A single M7 bar the length of a
+partition would cross the M7 tracks of the top's north-south buses. The top's M8 straps cover 23
+VDD and 23 VSS pins of each lane and 4 VDD and 5 VSS pins of the merge. The M5-to-M8 stacks have
+at most two rows of cuts, which keeps their M6 pads within the 640 nm height limit of M6
+(M6.W.2). Each top M5 strap that ends at a partition's edge is cut back by 1.0 um, so that the
+routes into the partitions' M5 pins leave them on M4 before they meet a strap (run 10).
 
-Static IR drop is limited to 3% per rail, shared as 1.0% inside each partition and 2.0% in the top,
-because the drops add. Each ``fakeram7_64x256`` draws 3 mW and each ``fakeregfile_128x64`` 2 mW
-(``signoff/vse_lane.limits.toml``). At the top, sign-off takes each hardened partition's power
-from that partition's own run by default, so the top's drop carries the current of the lanes and
-the merge partition and ``signoff/vse.toml`` needs no macro power of its own. No drop has been
-computed yet, since there is no routed database.
+Static IR drop is limited to 3% per rail, shared as 1.0% inside each partition and 2.0% in the
+top, because the drops of a partition and of the top add on the same rail. Each
+``fakeram7_64x256`` draws 3 mW and each ``fakeregfile_128x64`` 2 mW (``power.macro_mw`` in
+``signoff/vse_lane.limits.toml``). Sign-off computes each level's drop from its own sources:
+
+- A partition is fed at the top's landing pads on it, generated from the top's grid by
+  ``signoff/sources/landing_pads.tcl`` and ``partition_sources.py``.
+- The top is fed from the M9 straps under an assumed bump map, generated by
+  ``signoff/sources/top_bumps.py`` (see the integration notes). It takes each partition's
+  current from that partition's own sign-off run, so the top's drop carries the current of the
+  lanes and the merge.
+
+``make target-ir-share`` (``tests/targets/ir_share.py``) reads the three sign-off reports, holds
+each level's worst rail to its share and each partition plus the top to 3%. It fails when a
+report or its figure is missing.
+
+===============================  ==========  ==========  ==========  ==============================
+static IR drop (run 12)          VDD         VSS         share       with the top, worst rails
+===============================  ==========  ==========  ==========  ==============================
+``vse_lane``                     0.80%       0.63%       1.0%        2.16%
+``vse_merge``                    0.33%       0.25%       1.0%        1.70%
+``vse`` (the top's own drop)     1.36%       1.19%       2.0%        -
+===============================  ==========  ==========  ==========  ==============================
+
+These drops rest on the SRAMs' specified power, not on a model of them, and are estimates in
+that part. The engine draws 84.1 mW in the bench's workload run at TT, 78.6 mW of it in the
+partitions (sign-off's power figure, run 12).
 
 Timing
 ------
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 28 ps setup
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF, with 5% OCV, 28 ps setup
 uncertainty and 5 ps hold uncertainty. The transition limit is 150 ps on data and 100 ps on clocks.
+The SRAMs have a typical view only, which is read at every corner with 10% derates.
 
 ==================  ========  ========  ==============================================
 path                outside   inside    note
@@ -406,41 +534,134 @@ top wire            375 ps    none      40% left between two partitions, no top 
 ==================  ========  ========  ==============================================
 
 At the top ports the inside budget is the period less the outside delay and the 28 ps setup
-uncertainty. Budgets count from the mean clock arrival at the port registers. For hold, each
-partition's SDC credits the outside with 25 ps at its inputs and gives it 25 ps at its outputs,
-and the partition repairs the rest inside. These paths are short, and the top's view of a
-partition is 20 to 40 ps off flat timing. Flat timing of the whole hierarchy, in all corners, is
-the reference for paths that cross a partition edge. Partition views are written one corner per
-session, from an SDC without a driving cell on the clock, and the top's clock tree is balanced
-against flat arrivals.
+uncertainty. All budgets count from the mean clock arrival at the registers (Clock trees). For
+hold, each partition's SDC credits the outside with 25 ps at its inputs and gives it 25 ps at its
+outputs, and the partition repairs the rest inside. These paths are short, and the top's view of
+a partition is 20 to 40 ps off flat timing. Flat timing of the whole hierarchy (``make
+flat-timing-<corner>``, each level's netlist and sign-off parasitics) is the reference for paths
+that cross a partition edge. Partition views are written one corner per session, from an SDC
+without a driving cell on the clock, and the top's clock tree is balanced against flat arrivals.
 
-Each SDC takes its mode from ``SIGNOFF_MODE``, else ``SDC_MODE``, else the flow's own mode. In
-the ``func`` and ``shift`` modes ``scan_en`` is held by case analysis, so its budget is never
-timed. The flow's mode leaves it free and times its tree from a zero input delay, only so that
-repair buffers it. The crossings between ``clk`` and ``reg_clk`` are the register port's request
-and acknowledge, which enter two-flop synchronizers, and operation and read data held stable until
-the synchronized strobe captures them. The clocks form asynchronous groups with ``-allow_paths``,
-and every path between them is bounded by ``set_max_delay -ignore_clock_latency`` to one core
-cycle, with hold cut by ``set_false_path -hold``. The reset inputs are bounded the same way into
-their synchronizers.
+Each SDC takes its mode from ``SIGNOFF_MODE``, else ``SDC_MODE``, else the flow's own mode, and
+its stepping from ``STEPPING``. In the ``func`` and ``shift`` modes ``scan_en`` is held by case
+analysis, so its budget is never timed. The flow's mode leaves it free and times its tree from a
+zero input delay, only so that repair buffers it. The crossings between ``clk`` and ``reg_clk``
+are the register port's request and acknowledge, which enter two-flop synchronizers, and
+operation and read data held stable until the synchronized strobe captures them. The clocks form
+asynchronous groups with ``-allow_paths``, and every path between them is bounded by
+``set_max_delay -ignore_clock_latency`` to one core cycle, with hold cut by ``set_false_path
+-hold``. The reset inputs are bounded the same way into their synchronizers.
 
-Each SRAM clock pin (25 fF) is driven by a separate clock buffer. The SRAM inputs need about 50 ps
-of hold, which we meet by clocking each SRAM early from the register tree, not with delay chains.
-Synthesis maps to RVT, with LVT and SLVT for repair, and the flow keeps SLVT at or below 28% of
-cells on each level. Hold repair may use the kit's delay cells (HB1 to HB4) from the clock tree
-on. The partitions' routed databases, their whole sign-off runs and the top's clock tree are in
-``runs/05_first_full_pass.rst``; the top's routed database and flat timing of the hierarchy are
-not there yet.
+Each SRAM clock pin (25 fF) is driven by a separate clock buffer. Synthesis maps to RVT, with LVT
+and SLVT for repair, and the flow keeps SLVT at or below 28% of cells on each level. Hold repair
+may use the kit's delay cells (HB1 to HB4) from the clock tree on. Its buffers are capped at 8%
+of the instances in a partition and at 25% at the top's clock tree stage, where every memory and
+host port register needs hold delay behind a 600 ps tree. The specification's limit, under 8% of
+cell area in hold buffers after the ECOs, is checked by ``make target-hold-buffers-<level>``.
 
-Stepping B
-----------
+Stepping B and the margins that stepping A carries
+--------------------------------------------------
 
-Stepping B raises hold uncertainty to 10 ps and lowers the data transition limit to 100 ps. It is an
-ECO script on each level's routed stepping A database, with RTL, outline, pins, macros, power grid
-and clock tree frozen. It may add or resize 4% of instances and move 5% per level, and setup stays
-closed. Since the clock tree is frozen, the SRAMs' early clock is sized in A for 10 ps of hold
-uncertainty. A trial B ECO on the first full pass measures the ECO against 4% and 5% and sets the
-hold and slew margins of A's repair.
+Stepping B raises hold uncertainty to 10 ps and lowers the data transition limit to 100 ps. It is
+an ECO script on each level's routed stepping A database, with RTL, outline, pins, macros, power
+grid and clock tree frozen. It may add or resize 4% of instances and move 5% per level, and setup
+stays closed. The ECO, its size and its sign-off are described in ``doc/eco_b.rst``.
+
+The clock tree is frozen in B, and the ECO may change only a few cells, so stepping A is built
+with margins for B. Each was set from a trial B ECO:
+
+- Data slew is repaired to 90 ps, 40% under A's 150 ps, at the clock tree stage (``REPAIR`` in
+  ``flow/scripts/cts.tcl``) and again on the global route's wires: in the partitions' route
+  stage, and in the top's own stage ``7_slew`` before its detailed route (run 12). At 35% (97.5
+  ps) the trial B ECO of run 06 found 215 of the lane's data pins over 100 ps. The B ECO itself
+  repairs to 90 ps as well, 10% under its 100 ps.
+- Hold is repaired with 10 ps of margin at the clock tree stage: 5 ps for B's uncertainty and 5
+  ps that flat timing reads worse than a block alone. The partitions keep 5 ps at their global
+  route, since with none the lane's final hold at FF of +4.1 ps read -0.9 ps under B's figure
+  (run 06). The B ECO repairs hold with 5 ps of margin, and at the top both ECOs see the
+  partitions' clock pins with 20 ps more hold uncertainty.
+- Each SRAM is clocked early enough that its inputs keep 10 ps of hold at FF under 10 ps of
+  uncertainty, and its clock buffer is a BUFx8, so that B's frozen tree meets the 100 ps clock
+  limit.
+
+What the margins cost, as far as the runs separate it:
+
+==========================================  ==========================  =========================
+level, before and after                     stepping A                  stepping B ECO
+==========================================  ==========================  =========================
+``vse_lane``, runs 07 and 09 (1)            34,611 to 35,301 cells      1.69% to 0.42% added or
+                                            (+2.0%), 5,022.1 to         resized
+                                            5,093.9 um2 (+1.4%), setup
+                                            +6.9 to +10.0 ps
+``vse_merge``, runs 07 and 09 (1)           19,113 to 19,913 cells      2.05% to 0.96%
+                                            (+4.2%), 2,868.2 to
+                                            2,945.7 um2 (+2.7%), setup
+                                            +7.8 to +11.6 ps
+``vse``, runs 11c and 12 (2)                25,427 to 26,037 cells,     5.42% (on 10a) to 2.07%
+                                            4,313.9 to 4,407.9 um2
+                                            (+2.2%), setup -45.6 to
+                                            -39.6 ps
+==========================================  ==========================  =========================
+
+(1) The rebuild of run 09 also moved the SRAM clocks to BUFx8. The B sizes before are those of
+run 08's ECO, whose stepping A databases were run 07's. (2) ``7_slew`` added 926 buffers and
+resized 165 cells in its trial on run 12's clock tree database, and the top's closure ECO then
+added 292 cells, against 608 without it. Hold buffers stand at 2.40% (lane), 1.94% (merge) and
+4.57% (top) of cell area on the stepping A databases of run 12, under the 8% limit. Setup did
+not get worse in any of these steps.
+
+Derivation of the main sizes and margins
+----------------------------------------
+
+=============================  ===============  =================================================
+size or margin                 value            derivation
+=============================  ===============  =================================================
+K                              16               the first synthesis put a lane at 34,921 cells
+                                                with K = 24, and 16 is the accepted end
+                                                nearest the plan's 22,000
+score width                    24 bits          a product is at most 2^14, 128 of them fit in 23
+                                                bits, and the header's bound has 24
+ID queue                       16 lines         100 cycles of memory latency at 8 cycles a line
+                                                need 13 lines in flight
+beat FIFO                      128 beats        16 lines of 8 beats, reserved at request
+PORT_SKID                      4                ready is registered at both ends, so a sender
+                                                keeps sending for up to 3 cycles after ready
+                                                falls
+top port FIFOs                 6 and 7 entries  PORT_SKID + 2, since room looks at the next
+                                                count and one transfer can be at the pin
+                                                unseen, and the result FIFO has one more to keep
+                                                ready high at one record a cycle
+threshold latency              5 of 6 cycles    the stages in Threshold latency
+inside budget at a top port    534, 394 ps,     937 ps less the outside delay and 28 ps of
+                               11 ns            setup uncertainty (20 ns on the register port)
+partition pin to flop          281 ps           30% of the period, so 40% (375 ps) is left to
+                                                a top wire between two partitions
+hold credit at partition       25 ps            the top's view of a partition is 20 to 40 ps
+pins                                            off flat timing, so the partition repairs the
+                                                rest inside
+port register skew             46.85 ps         sign-off's 5% of the period for ASAP7
+clock balance tolerance        20 ps            above half a BUFx4 stage (about 33 ps at SS), so
+                                                that the balance settles
+data slew in stepping A        90 ps            150 ps less 40%, from the trial B ECO
+hold margin at the clock       10 ps            B's 5 ps more uncertainty and 5 ps of flat
+tree stage                                      timing below a block's own
+SRAM early clock               10 ps of hold    under B's 10 ps of uncertainty, for inputs that
+                               at FF            need about 50 ps
+SRAM buffer reserve            3.46, 2.65 um    five BUFx2 per SRAM input at 60% fill along the
+                                                pin edge
+strip under the lanes          17.28 um         two 8.64 um steps, since at one step the first
+                                                global route overflowed 17,632 times (run 05)
+channels                       8.37, 9.36 um    8 um rounded up to the grids above, under the
+                                                12 um limit
+partition M6 straps            every 2.88 um    one group of three tracks in fifteen, one track
+                                                wide between reserved tracks
+top M8 straps                  5.76 um a net    at 11.52 um the lane's drop was 4.4 to 4.8% from
+                                                its pads (run 05)
+landing pads                   0.96 um, 8 V7    with one pad every 2.88 um and one V7 cut the top
+                               cuts             read 3.23% (runs 07 and 08)
+IR drop shares                 1.0% and 2.0%    a partition's and the top's drops add on one rail,
+                                                3% in all
+=============================  ===============  =================================================
 
 Cell counts and K
 -----------------
@@ -453,15 +674,16 @@ K = 16, the end of the accepted range nearest the plan (commit dbef0a5), and cut
 and beat slices to one register stage with clock-gated FIFO and table words (commit ba2ba7c).
 
 The counts below are all standard cells before the scan swap, from ``build/<level>/1_synth.stat``
-of the current RTL (commit d948d78). The ceilings are those of ``signoff/<level>.limits.toml``.
+of the frozen RTL (synthesized again in run 12, byte for byte the same netlists). The ceilings are
+those of ``signoff/<level>.limits.toml``.
 
 =====================================  ==========  ============  ========
 figure                                 estimate    K = 16 now    ceiling
 =====================================  ==========  ============  ========
 ``vse_lane`` cells, each               22,000      30,157        44,000
 ``vse_merge`` cells                    19,000      17,072        38,000
-``vse`` cells of its own               10,000      15,581        20,000
-engine cells                           117,000     153,281
+``vse`` cells of its own               10,000      15,586        20,000
+engine cells                           117,000     153,286
 lane list flops (16 x 57)                          912
 global list flops (16 x 57)                        912
 lane cell area (um2)                   2,811       4,044.7
@@ -478,9 +700,9 @@ RTL freeze
 
 The RTL is frozen at commit d07daa2. The first full pass (``runs/05_first_full_pass.rst``) called
 for no RTL change: its one RTL-side finding, assertions firing before the internal resets existed
-in gate-level runs from random states, was in the bench and was fixed there. The top's routed
-run is still to come: after its clock tree the worst setup path, -193.6 ps at SS, runs from the
-core reset's last flop (``core_rst_n_reg``) across the die to a lane slice, and may call for a
-reset flop in each slice, which would move the reset edges of the interface. From freeze on, an
-RTL change needs a reason from a report, a review or a failing test, named in its commit, and
-coverage of every level runs in CI.
+in gate-level runs from random states, was in the bench and was fixed there. The top's routed runs
+07 to 12 called for none either. The core reset's fan-out from one flop across the die, -193.6 ps
+after the top's first clock tree (run 05), did not need a reset flop in each slice: run 12's
+failing setup paths start at ``host_res_ready``. The reset edges of the interface therefore
+stand. From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit, and coverage of every level runs in CI.
