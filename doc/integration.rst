@@ -4,7 +4,8 @@ Integration of lindau-vse
 The accelerator carries eight engines, one per pair of LPDDR5X-8533 x32 channels. Each engine sits
 next to its memory controller, with the four lanes' memory channels on its south edge, and reaches
 the host fabric and the register bus from its north edge. The engine relies on its neighbours for
-the rules below. Port timing and formats are in the interface document.
+the rules below. Port formats and the outcome of every request are in the interface document
+(``doc/interface.rst``), and the design's own figures in the specification (``doc/spec.rst``).
 
 Memory controller
 -----------------
@@ -25,8 +26,8 @@ Memory controller
   issued before a core reset are not tracked after it, and beats for them would be taken as beats
   of new requests.
 
-Host fabric
------------
+Host fabric and register bus
+----------------------------
 
 - The query and result channels of this engine must be reset with ``rst_n``. A core reset drops
   every query in the engine and truncates a result stream in progress, and the engine drops query
@@ -37,9 +38,15 @@ Host fabric
   query it sent with that entry, including queries that the engine has not yet accepted. Queries
   dropped by a core reset are exempt. A zero ``IN_USE`` count does not make a rewrite safe, because
   a query that selects the entry may still be in the fabric.
+- A core reset clears the predicate table, so the host writes it again after every core reset.
 - The engine holds ``host_qry_ready`` low while all 16 slots are in use, and at times while one is
   free (see the interface document). The fabric must not depend on a query being taken while
   results of earlier queries wait on ``host_res``.
+- The register port is a four-phase request and acknowledge on ``reg_clk``. The bus keeps
+  ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high, and raises a new
+  request only after it has seen ``reg_ack`` low. With both domains out of reset ``reg_ack``
+  follows ``reg_req`` within 6 ``reg_clk`` cycles. A request that meets a reset of either domain
+  is held or abandoned as the interface document states, never half done.
 
 Clocks and resets
 -----------------
@@ -53,8 +60,36 @@ port           func        shift    requirement
 ``reg_rst_n``  active low           at least 4 ``reg_clk`` edges low with ``reg_clk`` running
 =============  ==========  =======  =============================================================
 
-Both resets may be asserted at any time. The engine synchronizes their release. Either may be
-pulsed alone, with the outcome given in the interface document.
+Both resets may be asserted at any time, asynchronously. The engine synchronizes their release,
+and every unit makes its first normal update at the 7th clock edge that samples the reset high
+(the 8th when the synchronizer resolves late). Either may be pulsed alone, with the outcome given
+in the interface document.
+
+The port budgets count from the mean clock arrival at the engine's registers of that clock, at
+each corner, not from the clock pin. The parent must therefore treat ``clk`` and ``reg_clk`` as
+clock sinks with that insertion delay, and balance its own registers that talk to the engine
+against it. The delays of the current database, per corner, are in the specification's clock
+figures table (section Clock trees), with a BUFx4_ASAP7_75t_R driving each clock pin as the SDC
+assumes. The same section gives the port registers' own mean, which on the top stands a little
+before the mean of all registers. Each of the engine's port registers stands within 46.85 ps of that mean on ``clk``
+(1 ns on ``reg_clk``) at every corner, which is where sign-off holds it.
+
+=====================  ===========  ==============  ============  =================================
+interface              ports        outside, max    outside, min  drive and load assumed
+=====================  ===========  ==============  ============  =================================
+memory controller      ``mem_*``    375 ps          0 ps          BUFx4 drives inputs, 3 fF loads
+host fabric            ``host_*``   515 ps          0 ps          BUFx4, 5 fF
+register bus           ``reg_*``    9 ns            0 ns          BUFx4, 3 fF, against ``reg_clk``
+reset and scan         ``rst_n``,   50% of the      0             BUFx4, 3 fF
+                       ``scan_*``   period
+=====================  ===========  ==============  ============  =================================
+
+The figures are those of the ``func`` mode. In ``shift`` every port has 30% of the 10 ns
+period. An input delay is the time from the parent's clock edge to the input pin, and an output
+delay the time that the parent needs from the output pin to its capture edge. A minimum of 0 means that
+the engine meets hold for inputs that change right at the reference edge, and that its outputs
+do not change before it. ``rst_n`` and ``reg_rst_n`` are asynchronous. Their bound only keeps the
+assertion within one cycle of their synchronizers.
 
 Test
 ----
@@ -63,30 +98,109 @@ Test
 inside the engine without a register, so the tester drives it directly, and a capture cycle is a
 cycle with ``scan_en`` low. The 8 chains are chain 0 to 3 in lanes 0 to 3, chain 4 in the merge
 partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain. Chain 7
-shifts on ``reg_clk`` and the others on ``clk``. The scan flops have an inverted output only, so
-every chain inverts its data at each flop. Chain lengths follow each placement and are listed in
-the specification's floorplan table. The shift simulation passes on both partitions' final
-netlists (``runs/05_first_full_pass.rst``); the top's final netlist does not exist yet.
+shifts on ``reg_clk`` and the others on ``clk``, both at 100 MHz. The scan flops have an inverted
+output only, so every chain inverts its data at each flop. Chain lengths are 5,575 (each lane),
+3,397 (merge), and for the top those of its placement (run 12: 3,082, 3,083 and 137). The shift
+simulation through every chain passes on both partitions' final netlists and on the top's
+closure ECO netlist of run 12 (the partitions' of runs 09 and 12 are the same netlists).
 
 Physical
 --------
 
-- The engine is a rectangle near 2:1, long side east-west. Its size at the latest placement is in
-  the specification's floorplan table, and the outline is frozen with the routed stepping A
-  database.
-- Every memory channel of lane n leaves the south edge inside lane n's x span, lane 0 at the west
-  end. The host streams leave the north edge, ``host_qry`` over its west quarter and ``host_res``
-  and the register port over its east quarter, and ``clk`` enters at the middle of that edge on
-  M5.
-- The engine routes signals up to M7 and carries its own M8 and M9 power straps, 1.6 um wide, each
-  net every 5.76 um on M8 and every 11.52 um on M9. Its supply pins are on M9, where the parent
-  connects.
-- Static IR drop inside the engine is limited to 3% per rail, and the parent's own drop adds to
-  it. The engine's figures assume that the parent lands 16 um bumps on the M9 straps, VDD and VSS
-  alternating every 25 um along rows 50 um apart and centred on the die, so that each rail's
-  bumps stand 50 um apart (``signoff/sources/top_bumps.py``). A parent with another bump map
-  must give it, and the drop must be computed again. The partitions' drops are in the run record
-  ``runs/05_first_full_pass.rst``; the top's is not computed yet.
-- Input and output delays at the ports are taken from the memory controller (375 ps), the host
-  fabric (515 ps) and the register bus (9 ns), counted from the mean clock arrival at the port
-  registers. Port drivers are assumed no weaker than ``BUFx4_ASAP7_75t_R``.
+The engine is a rectangle of 335.664 x 191.700 um, long side east-west, frozen with the
+partition outlines (specification, Floorplan). Signal pins are on M5, at least two tracks apart,
+buses in bit order:
+
+=================================================  =======  ===================================
+pins                                               edge     x span (um)
+=================================================  =======  ===================================
+``mem_l0_*``                                       south    5.40 to 78.68
+``mem_l1_*``                                       south    89.21 to 162.49
+``mem_l2_*``                                       south    173.02 to 246.29
+``mem_l3_*``                                       south    256.82 to 330.10
+``host_qry_*``                                     north    0 to 85.10
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``  north    85.10 to 250.18
+``clk``                                            north    167.82, a 0.024 x 0.192 um pin
+``host_res_*``, ``reg_*``                          north    250.18 to 335.66
+=================================================  =======  ===================================
+
+The engine routes its signals on M1 to M7 over the whole die and carries M8 and M9 power straps
+1.6 um wide over the whole die, each net every 5.76 um on M8 and every 11.52 um on M9 (M9
+vertical). Its supply pins are the M9 straps, where the parent connects. The parent routes no
+wire of its own over the engine.
+
+Inside the engine the top's own east-west buses run on M6 over the partitions, on every third
+M6 track, which the partitions leave to it. Anyone who places ``vse_lane`` or ``vse_merge`` from
+their own views has the same rule: over a partition, the parent may use only the M6 tracks at
+partition-local y = 0.144 + 0.192k um, and crosses north-south on M7. The partition's abstract
+obstructs M1 to M5 whole and its own two M6 tracks of every three one track wide
+(``reserve_m6_tracks`` in ``flow/scripts/floorplan.tcl``, ``flow/scripts/views.tcl``). A
+partition's supply pins are its M6 straps, one track wide, a VDD and VSS pair every 2.88 um.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail, shared as 1.0% in a partition and 2.0% in the top, and
+the parent's own drop adds to it. The engine's figures assume that the parent lands 16 um bumps on
+the M9 straps, VDD and VSS alternating every 25 um along rows 50 um apart, centred on the die:
+rows at y = 20.85, 70.85, 120.85 and 170.85 um, 13 bumps a row from x = 17.83 to 317.83 um, the
+first row starting with VDD and each next row with the other rail, so that each rail's bumps
+stand 50 um apart in a row. Sign-off feeds each bump's rail at points 4 um apart on the M9
+straps under the bump (``[power]`` in ``signoff/vse.common.toml``, generated by
+``signoff/sources/top_bumps.py``). A parent with another bump map must give it, and the drop
+must be computed again.
+
+The drops of the current databases, and the engine's power in the bench's workload run, are in
+the specification (section Power grid). The power rests on the SRAMs' specified figures (3 mW per
+``fakeram7_64x256``, 2 mW per ``fakeregfile_128x64``), so it is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level and stepping,
+``build/handoff/<level>_<A|B>/``, from the level's final database of that stepping (the top's
+stepping A database is its closure ECO), with a ``MANIFEST.txt`` that lists the files. Stepping
+B's outline and pins are stepping A's, so its LEF is the same.
+
+===================================  ==========================================================
+step at the parent                   view
+===================================  ==========================================================
+floorplan, placement, power plan     LEF (outline, pins, obstructions, supply pins), with the
+                                     bump map above
+routing to the pins                  LEF
+block timing in the parent's STA     Liberty at the corner (SS for setup, FF and SS for hold,
+                                     TT for power), with the SDC of the mode
+flat timing across the boundary      netlist without power pins, SPEF of the corner, SDC
+scan shift timing                    the same, with the ``shift`` SDC
+gate-level simulation                netlist without power pins
+LVS of the chip                      netlist with power pins, GDS
+DRC and the chip's GDS               GDS
+===================================  ==========================================================
+
+The SDCs of each mode give the port budgets against the reference register at the mean clock
+arrival (Clocks and resets). A Liberty view is no substitute for flat timing across the
+boundary: the partitions' views read 20 to 40 ps off flat timing for hold (specification,
+Timing). ASAP7 has one set of extraction rules, so the SPEF of every corner carries the same
+parasitics.
+
+What was not checked
+--------------------
+
+- The top is not signed off in either stepping (run 12: SIGNOFF OPEN, with setup, port register
+  clocks, slew, one DRC marker and six shorts open, each in ``signoff/pending``). The partitions
+  are.
+- The top has not yet been built on the partition abstracts of commit 7368def, which should
+  remove the shorts and the marker.
+- Sign-off reads the databases, not the hand-off views. The views were not compared with the
+  databases, and the top's Liberty was not compared with flat timing. The project's SDCs source
+  the sign-off command's SDC library for the reference register. Whether the hand-off SDCs read
+  without it was not checked.
+- IR drop is static only, under the assumed bump map. Dynamic drop, electromigration and
+  crosstalk were not analysed.
+- The SRAMs are the kit's placeholder macros with behavioural models written by the project and
+  a typical timing view only, timed at every corner with 10% derates. Their timing and power are
+  estimates.
+- Flat timing of the hierarchy fails one partition edge at FF by 1.3 ps (run 12) and was not run
+  on the stepping B databases.
+- No parent wire over the engine, no bump map but the one above, and no merge of the engine's
+  GDS into a chip were tried.
