@@ -119,14 +119,15 @@ not yet seen as a possible beat 0, so ready is also low at these times:
 The loader frames queries as follows:
 
 - After a core reset it drops beats until one with first set.
-- A beat with first set in the middle of a query abandons the partial query, frees its slot and
-  starts a new query.
+- A beat with first set in the middle of a query abandons the partial query and starts a new
+  query in its slot.
 - After beat 8 the query is loaded, and beats without first set are dropped until the next first.
 
 A 10-beat query therefore loads its first 9 beats, and a 7-beat query followed by a first is
 dropped. Queries start and return results in load order. A query's K records leave on ``host_res``
-as one unbroken group, best first, with last set on the K-th. Tags need not be unique. With the host
-always ready, the K records of a query leave in K consecutive cycles.
+best first, with no record of another query between them, and with last set on the K-th. Tags
+need not be unique. With the host always ready, the K records of a query leave in K consecutive
+cycles.
 
 Registers
 ---------
@@ -187,19 +188,24 @@ Both resets are asserted asynchronously and released through a synchronizer. ``r
 running. After its two-flop synchronizer the core reset passes through four more register stages
 before it reaches the logic of any unit, so every unit enters and leaves reset in the same cycle.
 The register port reset takes a pipeline of the same depth on ``reg_clk``. Below, edge 1 is the
-first rising edge of the domain's clock that samples the reset input at its new level.
+first rising edge of the domain's clock that samples the reset input at its new level, and
+"after edge n" is the value that the edge drives.
 
 ======================  ========================================================================
 event                   behaviour at the ports
 ======================  ========================================================================
-``rst_n`` falls         every core ready output, ``host_res_valid`` and every
-                        ``mem_l{n}_vreq_valid`` are low from edge 5 on. Transfers taken before
-                        then are discarded.
+``rst_n`` falls         every core ready output is low after edge 2, and a transfer into the
+                        engine up to edge 2 is discarded. ``host_res_valid`` and every
+                        ``mem_l{n}_vreq_valid`` are low after edge 5, and may still transfer
+                        up to edge 5.
 ``rst_n`` held low      no core channel takes or offers a transfer
-``rst_n`` rises         every unit makes its first normal update at edge 7, or at edge 8 when the
-                        synchronizer resolves late. No ready is high before that edge.
-``reg_rst_n`` falls     ``reg_ack`` is low from edge 5 on
-``reg_rst_n`` rises     the register side samples requests again from edge 7, or 8 when late
+``rst_n`` rises         every unit makes its first normal update at edge 7, or at edge 8 when
+                        the synchronizer resolves late. Each ready output is high after that
+                        edge, so the first transfer is at edge 8 (9).
+``reg_rst_n`` falls     ``reg_ack`` is low after edge 2
+``reg_rst_n`` held low  no request is sampled and ``reg_ack`` stays low
+``reg_rst_n`` rises     the register side samples ``reg_req`` again at edge 7, or at edge 8 when
+                        late
 ======================  ========================================================================
 
 A core reset alone, in mid-traffic, has this outcome:
@@ -208,32 +214,77 @@ A core reset alone, in mid-traffic, has this outcome:
   stays truncated (fewer than K records and no last), since ``host_res_valid`` falls without a
   transfer.
 - The predicate table, the in-use counts and all thresholds return to their reset values, and all
-  16 slots are free.
+  16 slots are free. A write whose ``reg_ack`` reaches the host while the core reset is under way
+  may stand or be cleared, so the host writes the table again after a core reset.
 - Vector requests issued before the reset are forgotten. The memory controller's queues for this
   engine and the host fabric's query and result channels must be reset with ``rst_n``.
 - A register access that is pending is held without ``reg_ack`` until the core leaves reset, and
-  then carried out on the reset state. A write in that case is not lost.
+  then carried out on the reset state. An access that the core had begun, and whose ack the
+  register side had not yet seen, is carried out again from the start. A write in either case is
+  not lost.
 - The register domain keeps running and no handshake is broken.
 
 A register port reset alone has this outcome:
 
-- The register side abandons any handshake at once and ``reg_ack`` is low.
+- The register side abandons any handshake and ``reg_ack`` is low after edge 2.
 - An access that the core side had already seen is completed there, and its ack is discarded. A
   write pending at the reset has therefore taken effect entirely or not at all. The host cannot
   tell which and must write the register again.
+- A request that the register side samples at edge 3 or earlier can still reach the core side
+  and be carried out there, since the register side clears its request only at edge 5.
 - Scanning, loading and draining go on unchanged.
 
-An access in the first cycle after either reset ends behaves like any other. After a register port
-reset the register side holds a new request until the core side has dropped the ack of an abandoned
-access, then carries it out. After a core reset, a header, vector beat or query beat 0 offered in
-the first cycle in which its ready is high is taken and processed normally, and a register request
-raised in that cycle is carried out on the reset state.
+When both resets are asserted together, the core side comes out of its reset while the register
+side may still hold the request of an abandoned access, so a pending write may take effect after
+the core reset or not at all. The order is free, and the host writes the table again after the
+core reset in any case.
+
+An access in the first cycle after either reset ends behaves like any other:
+
+- After a core reset, a header, vector beat or query beat 0 offered at the first edge at which
+  its ready is high (edge 8) is taken and processed normally. A query beat 0 there starts a query
+  of exact results. A register request raised in that cycle is carried out on the reset state.
+- After a register port reset, a request that is high at edge 7 is sampled there. The register
+  side holds it until the core side has dropped the ack of any abandoned access, then carries it
+  out. A request that the host raised while the port was in reset and keeps high is taken the
+  same way.
 
 Where requests meet
 -------------------
 
 The cases below are the ones in which two requests can reach one address or resource. Each states
 the outcome, or that the order is free.
+
+Register write during a query load
+  The loader keeps only the entry number of a query, from beat 0. The entry's words are read when
+  the query starts, which is after its load and cannot be seen by the host. A write to the
+  selected entry during the load, or at any time before the start, is therefore a rewrite under
+  the rule below. A write to another entry, a read, or a write to a read-only address has no
+  effect on the load. ``STATUS`` and ``IN_USE`` count a query a few cycles after the loader has
+  taken its beat 8.
+
+Register read during a predicate send
+  A register read of the table and the sequencer's sending of an entry share the table's
+  selector. The read goes first, and the part waits one cycle. Neither result changes.
+
+Predicate rewrite
+  A query uses its entry as the entry stands when the query starts, when each lane takes a copy
+  of it. A query that has started, running or draining, is not affected by any later write. The
+  host must rewrite an entry only after it has received the result record with last set of every
+  query that it has sent with that entry, including queries that the engine has not yet
+  accepted. Queries dropped by a core reset are exempt. A zero ``IN_USE`` count alone is not
+  enough, since a query that selects the entry may still be in the host fabric. If the host
+  writes at another time, a query that has not started may use the old words, the new words or a
+  mix. Each 32-bit register word is then old or new independently, all four lanes use the same
+  words for one query, and the results are K ranked records of lines that pass the words used.
+  ``result_well_formed`` in the model checks such a result without the predicate.
+
+Results of two queries
+  Queries return their records in load order. The K records of a query leave best first, with
+  last on the K-th, and no record of another query comes between them. The next query's first
+  record may follow the last one in the next cycle, so the host separates queries by last, since
+  tags need not differ. A record's tag is attached when it enters the result drain's FIFO, so a
+  slot loaded again before its records leave does not change them.
 
 Slot reuse
   A slot is free again when its drain has ended, and the next query may load into it at once. Its
@@ -245,17 +296,6 @@ Threshold updates of another slot
   A lane ignores a threshold update whose slot is not its current slot. This happens in normal
   operation, when the merge partition is still inserting the candidates of a query that the lanes
   have finished. It has no effect on results.
-
-Predicate rewrite
-  A query uses its entry as the entry stands when the query starts. The host must rewrite an entry
-  only after it has received the result record with last set of every query that it has sent with
-  that entry, including queries that the engine has not yet accepted. Queries dropped by a core
-  reset are exempt. A zero ``IN_USE`` count alone is not enough, since a query that selects the
-  entry may still be in the host fabric. If the host writes at another time, a query may use the
-  old words, the new words or a mix. Each 32-bit register word is then old or new independently,
-  all four lanes use the same words for one query, and the results are K ranked records of lines
-  that pass the words used. ``result_well_formed`` in the model checks such a result without the
-  predicate.
 
 Equal scores and equal line IDs
   Equal scores are ranked by line ID, lower first, wherever the lines come from, so the result does
@@ -278,6 +318,10 @@ Query store
 Status reads
   A read of ``STATUS`` or ``IN_USE`` in the cycle in which a query loads or a drain ends returns the
   value before or after the event. The order is free.
+
+Resets of one domain
+  The outcomes of a core reset alone, of a register port reset alone, of both together and of an
+  access in the first cycle after each are given under Resets.
 
 Partition ports
 ---------------
