@@ -1,0 +1,167 @@
+Stepping B ECO of lindau-vse
+============================
+
+Stepping B is the same engine as stepping A, with two figures changed by the next stepping's
+reliability review: hold uncertainty goes from 5 to 10 ps, and the transition limit on data nets
+from 150 to 100 ps. The clock transition limit stays at 100 ps. Every other target is
+stepping A's, and setup must stay closed in every mode.
+
+Stepping B is made by a script on each level's routed stepping A database. RTL, outline, pins,
+macros, power grid and clock tree are frozen. Per level, at most 4% of the instances may be
+added or resized and at most 5% moved. Stepping B changes no RTL and no test, so there is no
+patch under ``eco/``, and the synthesized netlist of stepping A stays the reference for
+equivalence.
+
+What stepping B changes
+-----------------------
+
+==========================  ===========  ===========  ==========================================
+figure                      stepping A   stepping B   where it is set
+==========================  ===========  ===========  ==========================================
+hold uncertainty            5 ps         10 ps        ``flow/constraints/<level>.sdc``, on both
+                                                      clocks at the top
+data transition limit       150 ps       100 ps       the same SDCs, ``set_max_transition``
+clock transition limit      100 ps       100 ps       unchanged, ``-clock_path``
+==========================  ===========  ===========  ==========================================
+
+Each SDC takes the stepping from the ``STEPPING`` variable, ``A`` unless set. The flow and the
+sign-off configurations of stepping B set it to ``B``.
+
+Because the clock tree is frozen in B, stepping A is built with margins for B (specification,
+section Stepping B and the margins that stepping A carries). Stepping A repairs data slew to 90 ps and hold with 10 ps of
+margin at its clock tree stage, and clocks each SRAM early enough for 10 ps of hold uncertainty.
+Stepping B then repairs what its figures still find, and that is small.
+
+How the ECO works
+-----------------
+
+``make eco-b-<level>`` runs ``flow/scripts/eco.tcl`` with ``STEPPING=B`` (``flow/eco.mk``). It
+starts from the level's stepping A database: ``build/vse_lane`` and ``build/vse_merge`` for the
+partitions, and ``build/vse_a`` for the top, whose stepping A database is its own closure ECO.
+It writes ``build/<level>_b`` with a final database, netlist, DEF, SPEF, GDS and
+``reports/eco_summary.rpt``, and then runs the size check. The top's B ECO reads the partitions'
+stepping B GDS and their stepping B timing views (``make views-b``, one corner a session, as for
+A). The partitions' abstracts stay stepping A's, since their outlines and pins are frozen.
+
+The script, in order:
+
+1. It loads the SS and FF Liberty in one session, the routed database and its extracted SPEF,
+   and the SDC with ``STEPPING=B``. The SPEF is read again after the SDC, because the port
+   budgets take the registers' clock arrival and a load set after that query does not reach the
+   reduced nets.
+2. It writes the starting figures: setup at SS, hold at FF and SS, and the slew violations,
+   counted apart on data and clock nets.
+3. It removes the fill and starts an incremental global route. Nets that repair changes are
+   estimated from placement, and every other net keeps its extracted parasitics.
+4. It repairs data slew with a 10% margin, to 90 ps.
+5. At the top it gives the partitions' clock pins 20 ps more hold uncertainty in this session,
+   since flat timing reads hold at the partition edges worse than the top's view of them
+   (runs 09 and 10). The SDC is not changed.
+6. Where setup is under 20 ps at SS, it resizes and swaps Vt only. Stepping B adds no setup
+   buffers (``ECO_SETUP_BUFFERING=0``).
+7. It repairs hold with 5 ps of margin, with at most 4% of the instances as hold buffers. It
+   then repairs slew again, since a small hold buffer can drive a whole fan-out, and hold once
+   more.
+8. It legalizes only the added and resized cells, with every other placed cell locked.
+9. It counts added, resized, moved and removed cells, removes the wires of every net whose pins
+   or cells changed, ends the incremental global route and routes in detail. The clock nets'
+   non-default rules are taken off for the route and put back after it, and a net that stops
+   the router with no access point (DRT-1231) is routed again, up to three times.
+10. It inserts fill, checks placement, antennas and the grid, writes the database, netlist, DEF
+    and GDS, extracts the SPEF and writes the final figures.
+
+Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``. Only that use
+buffers setup, repairs clock net slew, launches the register port's address registers early and
+balances the port registers' clocks. The last three change the clock tree, which B freezes.
+
+Size against the limits
+-----------------------
+
+``make eco-b-<level>`` ends with ``tests/targets/eco_size.tcl`` (``make target-eco-size``), which
+compares the ECO database with the stepping A database by instance name. It counts every
+instance but taps and fill, since the ECO removes the fill and inserts it again. A new name is
+added, a changed master is resized and a changed place or orientation is moved. A resized cell
+that also moved counts in both. The check fails above 4% added or resized, above 5% moved, or
+when a database is missing.
+
+Run 12 (``runs/12_rebuild_top_slew_stage.rst``):
+
+===========  ===============  ============================  ==============  ======================
+level        start cells      added + resized               moved           sign-off
+===========  ===============  ============================  ==============  ======================
+vse_lane     35,304           139 (49 hold) + 9, 0.42%      3, 0.01%        ``vse_lane_b`` PASS
+vse_merge    19,913           153 (105 hold) + 39, 0.96%    3, 0.02%        ``vse_merge_b`` PASS
+vse          26,042           447 (153 hold) + 93, 2.07%    40, 0.15%       ``vse_b`` OPEN
+===========  ===============  ============================  ==============  ======================
+
+The partitions' databases of run 12 rebuild those of run 09 and gave the same figures. The
+partitions start with 73 (lane) and 20 (merge) data pins over 100 ps, and end with none. The
+top starts with 205 and, estimated, ends with 6. Routed and extracted, 75 were over, since the
+ECO's rerouted long nets came back longer than placed. Sign-off read 96 at SS.
+
+The margins in stepping A set these sizes:
+
+===============================================  ============  ============  ==========
+stepping B ECO, added and resized                vse_lane      vse_merge     vse
+===============================================  ============  ============  ==========
+no ECO margins, A's slew at 97.5 ps (run 06)     0.15%         0.14%         -
+ECO margins, A's slew at 97.5 ps (run 08)        1.69%         2.05%         -
+ECO margins, A's margins (runs 09 and 12)        0.42%         0.96%         -
+A's 90 ps on the placement estimate only (10a)   -             -             5.42%
+A's 90 ps also on the global route (run 12)      -             -             2.07%
+===============================================  ============  ============  ==========
+
+The trials of runs 06 and 07 passed on size, but left data pins up to 3.4 ps over 100 ps once
+routed, so the ECO itself repairs with margins since run 08.
+
+Sign-off configuration
+----------------------
+
+Each level has its own stepping B configuration beside stepping A's: ``signoff/vse_lane_b.toml``,
+``signoff/vse_merge_b.toml`` and ``signoff/vse_b.toml`` (``make signoff-<level>_b``). Each
+includes the same locked limits file and the same shared part as stepping A
+(``<level>.limits.toml`` and ``<level>.common.toml``: port budgets, power sources, macros, scan,
+crossings and coverage). Each names:
+
+- ``[files]``: stepping A's synthesized netlist as the reference, and the ECO's database and GDS.
+- ``[[mode]]``: ``func`` and ``shift`` with the level's SDC and ``vars = { STEPPING = "B" }``.
+- At the top, ``[[macro]]`` entries with the partitions' stepping B GDS and timing views, and
+  stepping A's abstracts.
+- ``[frozen]``:
+
+  =========  ==================================================================================
+  key        value
+  =========  ==================================================================================
+  start      the stepping A database (``build/vse_lane/6_final.odb``,
+             ``build/vse_merge/6_final.odb``, ``build/vse_a/6_final.odb``)
+  keep       ``ports``, ``pins``, ``outline``, ``clock_tree``, ``logic``
+  reason     the ECO may move 5% of the cells, so placement is not kept
+  =========  ==================================================================================
+
+A configuration cannot tighten a locked limit: a tighter ``max_slew_ns`` is refused, and a
+tighter clock entry binds nothing, since the locked entry matches first (run 08). B's figures
+therefore reach sign-off through the SDC alone. The ``slack`` and ``electrical`` checks judge
+against the SDC's 10 ps and 100 ps, and the ``sdc`` check holds the B SDC only to stepping A's
+figures.
+
+Results of run 12:
+
+- ``vse_lane_b`` SIGNOFF PASS, 28 checks, ``frozen`` among them (0 changes to ports, pins,
+  outline, clock tree and logic). Setup +23.9 ps, hold +5.0 ps at FF under 10 ps, IR drop
+  0.80%.
+- ``vse_merge_b`` SIGNOFF PASS, 27 checks. Setup +15.8 ps, hold +4.1 ps.
+- ``vse_b`` SIGNOFF OPEN, 26 checks passing, ``frozen``, ``ir`` (1.36%), ``drc`` and
+  ``routing`` among them. Open, each in ``signoff/pending``: setup -33.3 ps at SS and hold -8.3 ps
+  at FF (11 endpoints into the result drain's FIFO), 72 of 1,554 port registers over 46.85 ps,
+  96 pins over 100 ps at SS, and the 6 shorts of the top's stepping A database. Hold buffers are
+  4.85% of cell area (``make target-hold-buffers-vse`` on the B database).
+
+Not checked
+-----------
+
+- The top's stepping B ECO has not run on the mended partition abstracts (commit 7368def).
+- Flat timing of the hierarchy, the scan shift simulation and the four-state check were not run
+  on the stepping B netlists.
+- For the merge, the ECO summary of run 12 counts 488 violations left by its last detailed route,
+  while sign-off's ``routing`` check reads 0 rule violations on the same database and the run
+  table records 0. The difference has not been looked into.
