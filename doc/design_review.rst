@@ -6,11 +6,12 @@ requirements and the plan. They worked concrete cases through it, recomputed its
 only faults they could show with a failing case. Cases R1 to R9 and L1 to L9 come from that
 review, and C1 to C5 from a later reading of the fixed plan. The fixes are in the specification.
 
-A bench result below is that of ``signoff run signoff/vse.toml --only design,bench`` at commit
-d948d78, in which all 16 bench items passed (12 runs, the clocks, the reset and the single
-``dut``). The runs check every result record against the reference model's results in the case
-files (``tests/cases``), and the RTL assertions run in the same build. "Not run yet" means that
-the covering run has not been made.
+A bench result below is that of the top's sign-off in run 12 (``signoff run signoff/vse.toml``,
+bench of commit 31f136e), in which all 16 bench items passed: the 12 runs of
+``designs/vse.json``, the clocks, the reset and the single ``dut``. The runs check every result
+record against the reference model's results in the case files (``tests/cases``), and the RTL
+assertions run in the same build. Other results name their run, and one that names none is
+that of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +56,10 @@ the covering run has not been made.
      - ``scan_en`` is a static buffered net, never registered at a partition port.
      - scan shift simulation of every chain (``make scan-sim-<level>``), and the floorplan check's
        trace of ``scan_en`` from its port through buffers to every SE and partition pin
-     - pass on the placed netlists of every level, and on the final netlists of ``vse_lane`` and
-       ``vse_merge`` (run 06), and on the top's final netlist with the partitions' final
-       netlists, all 8 chains (run 07)
+     - pass, all 8 chains, on the placed netlists of every level, the partitions' final netlists
+       (runs 06 and 09) and the top's closure ECO netlists of runs 10b, 11c and 12. The trace
+       runs in CI on the lane (``make check-floorplan-vse_lane``). Not run on the stepping B
+       netlists
    * - R5
      - Top slices leave reset 2 cycles before the partitions and raise ready over logic still in
        reset.
@@ -73,51 +75,27 @@ the covering run has not been made.
      - Partition SDC leaves at least 25 ps outside, views one corner per session, top tree balanced
        against flat arrivals.
      - flat timing script at FF, hold buffer area script on every level
-     - run on the first routed top (run 07), missed: hold buffers are 2.52% (lane), 2.00% (merge)
-       and 8.20% (top, over the limit) of cell area on the final databases. Flat timing at SS,
-       TT and FF fails on 5 of 18 partition edges, with hold -131.6 ps at FF from the top into
-       lane 1 and setup -165.8 ps at SS into lane 3, since the routed clock branch of lanes 0
-       and 1 arrives about 190 ps later than the clock tree stage estimated. In run 08 the
-       top's scan chains take each clock gate's flops together, and its clock tree stage adds
-       5.32% of hold buffers (not routed yet). In run 09 the top's tree meets the partitions'
-       flat arrivals within 15.4 ps at the clock tree stage, the top's hold buffers are 4.60% on
-       its closure ECO database (pass), and flat timing passes all 18 edges at SS but fails
-       hold from the top into the lanes at TT (-8.7 ps) and FF (-21.1 ps, into lane 2, where
-       the top's timing on the view read -8.4 ps). From run 10 the top's ECO repairs hold with
-       20 ps more uncertainty on the partitions' clock pins; on run 10b the top's hold at FF is -8.4 ps, on the loader's host inputs, not at a partition edge.
-       Flat timing on run 10b's databases fails 1 edge at SS (-6.5 ps) and 2 at FF (-6.7 ps), on
-       run 11c's 2 at FF (-12.7 ps). On run 12's it passes all 18 edges at SS and TT and fails
-       one at FF, hold from the merge into the top (-1.3 ps, into a top register clocked 66 ps
-       after the merge's); the top's hold buffers are 4.57% and sign-off's hold passes
+     - open. Hold buffers are 2.40% (lane), 1.94% (merge) and 4.57% (top) of cell area on the
+       stepping A databases (pass). The top's tree meets the partitions' flat arrivals within
+       8.7 ps at SS at its clock tree stage, and its ECOs repair hold with 20 ps more
+       uncertainty on the partitions' clock pins. Flat timing passes all 18 partition edges at
+       SS and TT and fails one at FF by 1.3 ps (the merge's ``thr_slot`` into the top's relay
+       register, clocked 66 ps later), a row of ``signoff/pending``. Runs 07 to 11 missed by up
+       to 131.6 ps
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
      - serious
      - Early clock sized in A for 10 ps. A's repair margins set by a trial B ECO.
-     - trial B ECO on the first full pass, ECO size script on the B databases
-     - partly run (run 06): the lane's SRAM inputs kept +23.5 to +44.3 ps of hold at FF under
-       10 ps while the tap was chosen; the trial B ECO of the lane added 52 cells and resized 1
-       (0.15%), of the merge 21 and 5 (0.14%), both PASS on size, but the lane's ECO route left
-       497 violations, which route clean in run 07 with the clock rules taken off for the ECO's
-       route (+1.1 ps of hold at FF). The margins decided from it (slew repair at 40%, 5 ps of
-       hold margin at routing) are not applied to stepping A yet. In run 08 the ECO itself
-       repairs with margins (10% slew, 5 ps hold): lane 1.69% and merge 2.05% added or resized,
-       both within 4%, hold +4.1 ps at FF under 10 ps on both; ``vse_merge_b`` is SIGNOFF PASS
-       and ``vse_lane_b`` open on five frozen SRAM clock buffer outputs over 100 ps. In run 09,
-       with the margins applied to stepping A, both partitions' B ECOs shrink to 0.42% and
-       0.96% and both B sign-offs pass. The top's trial B ECO (run 10, on a database whose
-       grid was later mended) found 1,047 data pins between 100 and 150 ps, added 1,164 cells
-       and resized 210 (5.42%, over 4%), and its rerouted long nets read up to 1.3 ns of slew:
-       the top's stepping A repairs data slew only to 135 ps, and must repair to 90 ps as the
-       partitions do. Applied in the top's closure ECO (run 11a) that margin rerouted 5,116
-       nets, and the top's long nets came back with up to 1.19 ns of slew and -472 ps of setup;
-       the closure ECO keeps 10%, and the top's 90 ps has to be met before its detailed route.
-       Run 12 does so in a stage of its own, ``7_slew``: data slew repaired to 90 ps on the top's
-       global route (761 data pins over 100 ps there, 16 after). The top's B ECO then started
-       from 205 data pins over 100 ps (1,103 on run 11c's database), added 447 cells and resized
-       93 (2.07%, within 4%) and moved 40 (0.15%), with 0 route violations; its rerouted nets
-       still left 96 pins over 100 ps at SS at sign-off (worst 320 ps, a single-load wire of the
-       clock tree), so the top's stepping B sign-off stays open
+     - trial B ECO on the first full pass (run 06), ``make eco-b-<level>`` with
+       ``tests/targets/eco_size.tcl`` on the B databases, sign-off of the B configurations
+     - size passes: 0.42% (lane), 0.96% (merge) and 2.07% (top) added or resized, at most
+       0.15% moved. The SRAM inputs keep 29.6 to 42.0 ps of hold at FF under 10 ps at the
+       clock tree stage. A's margins came from the trial of run 06 (slew to 90 ps, 10 ps of
+       hold margin at the clock tree stage), and the top's slew is met before its detailed
+       route (``7_slew``, run 12), which took its B ECO from 5.42% (on 10a) to 2.07%.
+       ``vse_lane_b`` and ``vse_merge_b`` SIGNOFF PASS. ``vse_b`` is open: its rerouted nets
+       left 96 pins over 100 ps at SS and hold at -8.3 ps at FF (``doc/eco_b.rst``)
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.
@@ -125,7 +103,7 @@ the covering run has not been made.
      - Lane list moved to the middle band. The corner keeps the port registers, the write buffer
        and the hold register.
      - density map of the first placed lane, ``make target-density-vse_lane``
-     - on ``build/vse_lane/5_place.odb``, the north-east corner is at 64.9% and the middle band
+     - on the lane's placement of run 06, the north-east corner is at 64.9% and the middle band
        at 61.5%, against 60.6% for the whole lane, so the corner is no longer overcrowded. Its
        densest grid window (19 x 22 um, at the query store's pin edge) is at 72%. The corner
        still holds a quarter of the lane list (339 of 1,235 um2) and almost all of the
@@ -134,12 +112,12 @@ the covering run has not been made.
      - The east region (50 x 35 um) had to hold the 2,064-flop predicate table, the drain and the
        handshake at 72%, and the 516-bit entry crossed 180 um of channel.
      - moderate
-     - Merge narrowed to a strip with a top region on each side (about 84 x 41 um each at the
-       latest floorplan), entry sent west in three parts.
+     - Merge narrowed to a strip with a top region on each side (85.1 um wide each at the frozen
+       outline), entry sent west in three parts.
      - region utilization and congestion of the top's first placement,
        ``make target-density-vse`` and the flow's global route estimate
        (``congestion_png.tcl``) on a copy of the placed top
-     - on ``build/vse/5_place.odb``, the area west of the merge is at 34.7% and the east area
+     - on the top's placement of run 06, the area west of the merge is at 34.7% and the east area
        at 11.2%. The predicate table went west, not east. Two thirds of ``u_reg_file`` (792 of
        1,208 um2) sits west beside ``u_qbus_driver`` and ``u_loader``, and most of the rest in
        the channel under the merge. The east area holds ``u_result_drain`` and ``u_reg_port``.
@@ -172,7 +150,8 @@ the covering run has not been made.
      - The synchronizer output passes two plain flops before fanning out (``rtl/vse.sv``), so
        assertion is synchronous. The reset never clears the fields.
      - by design, bench run ``test=reg_reset``, clock-domain crossing check of sign-off
-     - bench pass, crossing check not run yet
+     - pass, and sign-off's ``crossings`` check passes on the top: the two synchronizers and
+       the qualified operation and read data, 87 crossings
    * - C4
      - With ready registered at both ends, a sender keeps sending for up to 3 cycles after ready
        falls, and a one-deep valid/ready buffer overflows.
@@ -188,8 +167,9 @@ the covering run has not been made.
      - moderate
      - Sign-off gives each hardened partition at the top its own run's power by default, so
        ``signoff/vse.toml`` needs no macro power entry.
-     - IR drop of the ``vse`` sign-off run
-     - not run yet
+     - IR drop of the ``vse`` sign-off run, ``make target-ir-share``
+     - pass: the top's drop with the partitions' current is 1.36% (VDD) against 2.0%, and a
+       partition with the top 2.16% (lane) and 1.70% (merge) against 3%
 
 The lesser points of the review, all minor, are below.
 
@@ -214,8 +194,8 @@ The lesser points of the review, all minor, are below.
    * - L3
      - A path between two partitions without a top flop gets 30% of the period inside each
        partition and 40% for the top wire.
-     - flat timing script at SS
-     - not run yet
+     - flat timing script at SS (``make flat-timing-SS``)
+     - pass on all 18 partition edges
    * - L4
      - Mixed traffic cannot reach both lane rates over 16 bytes a cycle. None needed, since each
        rate is a lane's capacity.
@@ -227,12 +207,16 @@ The lesser points of the review, all minor, are below.
      - no row left without a tap
    * - L6
      - Partition M6 straps fit between reserved tracks, one track wide.
-     - abstract track check, top routing
-     - not run yet
+     - the abstract's own checks in ``flow/scripts/views.tcl``, the top's routing and LVS
+     - open. The top routes with 0 rule violations (runs 10 to 12), but the lane's last free
+       M6 track stood in no obstruction and both routers used it (6 shorts and a V5 marker in
+       run 12). Since commit 7368def the abstract fails unless every own M6 track is
+       obstructed; the top has not been rebuilt on it
    * - L7
      - One clock buffer per SRAM clock pin (25 fF), for the 100 ps clock slew.
      - slew check of sign-off on each lane
-     - not run yet
+     - pass since run 09 with BUFx8 (worst register clock slew 19.4 ps at TT). With BUFx4 the
+       beat FIFO's clock pins read up to 104.5 ps at SS (run 08)
    * - L8
      - Lane and merge areas were too small for their flop counts. Both are now derived from the
        synthesized area.
@@ -241,5 +225,5 @@ The lesser points of the review, all minor, are below.
    * - L9
      - The merge input for an outer lane lies far east or west of its lane, and the top buffers it
        in the channel within the 40% top wire budget.
-     - flat timing script at SS
-     - not run yet
+     - flat timing script at SS (``make flat-timing-SS``)
+     - pass, the merge's candidate inputs among the 18 edges
