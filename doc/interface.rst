@@ -11,7 +11,9 @@ ports of the two partitions, ``vse_lane`` and ``vse_merge``.
 Top ports
 ---------
 
-Lane n is 0 to 3. Outputs are driven by flops. ``dir`` is seen from the engine.
+Lane n is 0 to 3. In the RTL every output comes from a flop, through at most an inverter or, for
+``host_res_data[63]``, an AND with ``host_res_valid``, and the flow adds a buffer at each port.
+``dir`` is seen from the engine.
 
 ==========================  ===  =====  ========================================================
 port                        dir  width  meaning
