@@ -111,6 +111,18 @@ $(BUILD)/%/reports/place_congestion.rpt: $(BUILD)/%/5_place.odb flow/scripts/con
 
 $(BUILD)/%/congestion.png: $(BUILD)/%/reports/place_congestion.rpt ;
 
+# The top's clock pictures: routed clock nets off screen, and the tree by arrival
+# at SS in the GUI mode, which its tree viewer needs.
+$(BUILD)/vse_a/clock_tree.png: $(BUILD)/vse_a/6_final.odb flow/scripts/clock_png.tcl
+	@echo "openroad clock_png vse_a > $(BUILD)/vse_a/logs/clock_png.log"
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/vse_a SDC=flow/constraints/vse.sdc SLOW_LIBS="$(call pnr_libs,vse,SS)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/clock_png.tcl > $(BUILD)/vse_a/logs/clock_png.log 2>&1 \
+	  || { tail -20 $(BUILD)/vse_a/logs/clock_png.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD)/vse_a SDC=flow/constraints/vse.sdc SLOW_LIBS="$(call pnr_libs,vse,SS)" \
+	  $(OPENROAD) -gui -no_init -no_splash -exit flow/scripts/clock_png.tcl >> $(BUILD)/vse_a/logs/clock_png.log 2>&1 \
+	  || { tail -20 $(BUILD)/vse_a/logs/clock_png.log; exit 1; }
+	@test -s $(BUILD)/vse_a/clock_nets.png && test -s $@
+
 # VIEWS
 # The abstract in one session, then each corner's Liberty in a session of its own.
 define pnr_view_rules
@@ -141,7 +153,7 @@ $(foreach l,$(LEVELS),$(eval pdn-$(l): $(BUILD)/$(l)/3_pdn.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/5_place.odb $(BUILD)/$(l)/reports/place_summary.rpt))
 $(foreach l,$(LEVELS),$(eval layout-$(l): $(BUILD)/$(l)/layout.png $(BUILD)/$(l)/congestion.png))
 $(foreach l,$(PARTITIONS),$(eval layout-final-$(l): $(BUILD)/$(l)/layout_6_final.png))
-layout-final-vse: $(BUILD)/vse_a/layout_6_final.png
+layout-final-vse: $(BUILD)/vse_a/layout_6_final.png $(BUILD)/vse_a/clock_tree.png
 $(foreach p,$(PARTITIONS),$(eval views-$(p): $(BUILD)/$(p)/views/$(p).lef \
   $(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)/views/$(p)_$(c).lib)))
 
