@@ -33,6 +33,7 @@ include flow/checks.mk
 include flow/backend.mk
 include flow/eco.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which flow/scripts/stamp.sh rewrites only when

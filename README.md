@@ -114,6 +114,7 @@ signed off.
 | `make layout-<level>`, `make layout-final-<level>` | the layout picture of a placed or a final level |
 | `make final-<level>`, `make views-<partition>` | clock tree, routing, fill, GDS and SPEF of a level; a partition's abstract and timing views |
 | `make signoff-<level>`, `make eco-a-vse`, `make eco-b-<level>`, `make views-b`, `make signoff-<level>_b` | what a level's sign-off reads, then the sign-off run; the top's closure ECO; the stepping B ECO with its size; the partitions' stepping B timing views; a level's stepping B sign-off |
+| `make handoff` | the hand-off views of every level in both steppings from its final database (GDS, abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode) into `build/handoff/<level>_<stepping>/` with a `MANIFEST.txt`, and the checks of the abstract, views and netlists (`tests/handoff/`) |
 | `make targets`, `make target-density-<level>` | the target scripts of `flow/targets.mk`, and the placement density of named windows |
 | `signoff run signoff/<level>.toml` | sign-off of a level (`--only design,bench` for the bench alone); `signoff/<level>_b.toml` for stepping B |
 
