@@ -90,3 +90,48 @@ Physical
 - Input and output delays at the ports are taken from the memory controller (375 ps), the host
   fabric (515 ps) and the register bus (9 ns), counted from the mean clock arrival at the port
   registers. Port drivers are assumed no weaker than ``BUFx4_ASAP7_75t_R``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level in both steppings from its final database, the
+top's from its closure ECO (``build/vse_a``) and its stepping B ECO (``build/vse_b``). Each goes to
+``build/handoff/<level>_<stepping>/``, for example ``build/handoff/vse_A/``, with a
+``MANIFEST.txt`` that names the database, its SHA-256 and the commit whose flow made it.
+
+========================  ==========================================================================
+file                      contents
+========================  ==========================================================================
+``<level>.gds``           the level's final layout
+``<level>.lef``           pins, and obstructions over every layer that the level occupies; a
+                          partition leaves every third M6 track open for the top's buses
+``<level>_<corner>.lib``  timing view at SS, TT or FF, each written with that corner alone
+``<level>.v``             final netlist, and ``<level>.pg.v`` with VDD and VSS connections
+``<level>.spef``          parasitics of the final database, for every corner
+``<level>_<mode>.sdc``    constraints of the functional (``func``) or scan shift (``shift``) mode,
+                          with the stepping's hold uncertainty (5 ps in A, 10 ps in B) and
+                          transition limit
+========================  ==========================================================================
+
+The kit has one set of extraction rules, so one SPEF serves all three corners. The SDC files are
+the project's constraints as sign-off reads them, written out as plain commands at SS. Port delays
+count from a reference pin, the port register whose clock arrival is nearest the mean.
+
+The timing views need care in three places:
+
+- Their arcs carry no OCV derate, so the parent applies its own. With the specification's 5%
+  derates, flat timing of run 12's databases reads input setup and hold up to 49.3 ps and
+  clock-to-output delays up to 41.4 ps beyond the top's view at SS (45.2 and 22.8 ps for the lane).
+- An output's table already holds the wire and pins of the port's net inside the block. A parent
+  that reads it at its own load alone is early by that share, up to 23.2 ps on the merge
+  partition's result outputs and 20.9 ps on the top's at SS, for a 3 fF load.
+- Each output is timed with no load on the other outputs. In the top one buffer drives
+  ``host_res_valid`` and the gating of ``host_res_data``, so those outputs grow later with the
+  load on ``host_res_valid``: at 5 fF there, ``host_res_data[63]`` is 7.9 ps later at FF than the
+  view gives.
+
+``make handoff`` checks each folder and fails when a check fails. The abstract's pin names,
+directions, shapes and obstruction layers must match the database, both netlists must hold every
+instance of the database, and a sample of about 20 inputs and 13 outputs of each view must match
+sta on the hand-off netlist and SPEF with the same SDC and no derates. On run 12's databases every
+folder passed, and every sampled arc matched to 0.00 ps.
