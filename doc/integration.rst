@@ -131,7 +131,8 @@ The timing views need care in three places:
   view gives.
 
 ``make handoff`` checks each folder and fails when a check fails. The abstract's pin names,
-directions, shapes and obstruction layers must match the database, both netlists must hold every
-instance of the database, and a sample of about 20 inputs and 13 outputs of each view must match
-sta on the hand-off netlist and SPEF with the same SDC and no derates. On run 12's databases every
-folder passed, and every sampled arc matched to 0.00 ps.
+directions, shapes and obstruction layers must match the database, and both netlists must hold
+every instance of the database. A sample of about 20 inputs and 13 outputs of each view must match
+sta on the hand-off netlist and SPEF with the same SDC and no derates. Each written SDC must give
+the setup and hold slack at SS that the project's SDC gave on the database. On run 12's databases
+every folder passed, and every sampled arc matched to 0.00 ps.

@@ -4,8 +4,8 @@
 # Like the target scripts, these rules do not build the databases that they
 # read: a missing database fails, and make handoff runs after the flow. A
 # level's views are redone when the content of its database, SPEF or GDS
-# changes. Checks of the abstract, the timing views and the netlist run on
-# every level, and make handoff fails with them.
+# changes. Checks of the abstract, the timing views, the netlist and the SDC
+# run on every level, and make handoff fails with them.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -90,7 +90,7 @@ endif
 # SDC
 $(foreach mode,$(HANDOFF_MODES),
 $(4)/$(1)_$(mode).sdc: $(5)/database.sha flow/constraints/$(1).sdc flow/scripts/handoff_sdc.tcl $(call handoff_partition_libs,$(1),$(2),SS)
-	$$(call handoff_run,$(1),$(2),sdc_$(mode),LEVEL=$(1) MODE=$(mode) STEPPING=$(2) OUTPUT=$$@ DATABASE=$(5)/6_final.odb \
+	$$(call handoff_run,$(1),$(2),sdc_$(mode),LEVEL=$(1) MODE=$(mode) STEPPING=$(2) OUTPUT=$$@ FIGURES=$(5)/$(1)_$(mode).figures DATABASE=$(5)/6_final.odb \
 	  SPEF=$(5)/6_final.spef SDC=flow/constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(call handoff_libs,$(1),$(2),SS)",\
 	  $$(OPENROAD) -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl)
 )
@@ -120,6 +120,13 @@ $(5)/check_netlist.rpt: $(4)/$(1).v tests/handoff/check_netlist.tcl
 	$$(call handoff_check,$(1),$(2),check_netlist,LEVEL=$(1) STEPPING=$(2) DATABASE=$(5)/6_final.odb \
 	  NETLISTS="$(4)/$(1).v $(4)/$(1).pg.v",$$(OPENROAD) -no_init -no_splash -exit tests/handoff/check_netlist.tcl)
 
+$(foreach mode,$(HANDOFF_MODES),
+$(5)/check_sdc_$(mode).rpt: $(4)/$(1)_$(mode).sdc $(4)/$(1).v $(4)/$(1).spef tests/handoff/check_sdc.tcl
+	$$(call handoff_check,$(1),$(2),check_sdc_$(mode),LEVEL=$(1) STEPPING=$(2) SDC=$(4)/$(1)_$(mode).sdc \
+	  FIGURES=$(5)/$(1)_$(mode).figures NETLIST=$(4)/$(1).v SPEF=$(4)/$(1).spef LIBS="$(call handoff_libs,$(1),$(2),SS)",\
+	  $$(STA) -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit tests/handoff/check_sdc.tcl)
+)
+
 $(foreach corner,$(PNR_VIEW_CORNERS),
 $(5)/check_liberty_$(corner).rpt: $(4)/$(1)_$(corner).lib $(4)/$(1).v $(4)/$(1).spef $(call handoff_view_sdc,$(1),$(2)) \
     tests/handoff/check_liberty.py tests/handoff/flat_arcs.tcl
@@ -133,10 +140,11 @@ $(5)/check_liberty_$(corner).rpt: $(4)/$(1)_$(corner).lib $(4)/$(1).v $(4)/$(1).
 $(4)/MANIFEST.txt: $(foreach suffix,.gds .spef .v .pg.v .lef $(foreach c,$(PNR_VIEW_CORNERS),_$(c).lib) \
     $(foreach m,$(HANDOFF_MODES),_$(m).sdc),$(4)/$(1)$(suffix)) \
     $(5)/check_lef.rpt $(5)/check_netlist.rpt $(foreach c,$(PNR_VIEW_CORNERS),$(5)/check_liberty_$(c).rpt) \
-    flow/scripts/handoff_manifest.py
+    $(foreach m,$(HANDOFF_MODES),$(5)/check_sdc_$(m).rpt) flow/scripts/handoff_manifest.py
 	$$(PYTHON) flow/scripts/handoff_manifest.py --level $(1) --stepping $(2) --database $(3)/6_final.odb \
 	  --scripts $$(firstword $$(wildcard $(3)/scripts/6_final) $(3)/scripts) --folder $(4) \
-	  --checks $(5)/check_lef.rpt $(foreach c,$(PNR_VIEW_CORNERS),$(5)/check_liberty_$(c).rpt) $(5)/check_netlist.rpt
+	  --checks $(5)/check_lef.rpt $(foreach c,$(PNR_VIEW_CORNERS),$(5)/check_liberty_$(c).rpt) $(5)/check_netlist.rpt \
+	  $(foreach m,$(HANDOFF_MODES),$(5)/check_sdc_$(m).rpt)
 endef
 
 $(foreach l,$(LEVELS),$(foreach s,$(HANDOFF_STEPPINGS),$(eval $(call handoff_rules,$(l),$(s),$(call handoff_source,$(l),$(s)),$(call handoff_dir,$(l),$(s)),$(call handoff_work,$(l),$(s))))))

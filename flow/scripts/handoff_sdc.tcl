@@ -19,8 +19,18 @@ if {$mode ne "views"} {
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  write_sdc -digits 4 $output
-  puts "$output: mode $mode, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS"
+  write_sdc -digits 3 $output
+
+  # The slack that the written SDC must give again (tests/handoff/check_sdc.tcl).
+  set figures {}
+  foreach side {max min} {
+    lappend figures [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] \
+      [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  }
+  set channel [open $::env(FIGURES) w]
+  puts $channel $figures
+  close $channel
+  puts "$output: mode $mode at SS, setup WNS and TNS, hold WNS and TNS (ps): $figures"
   exit
 }
 
@@ -37,7 +47,7 @@ foreach clock [all_clocks] {
   }
 }
 set raw $output.raw
-write_sdc -digits 4 $raw
+write_sdc -digits 3 $raw
 set input [open $raw]
 set channel [open $output w]
 set dropped {}
