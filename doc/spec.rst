@@ -284,9 +284,29 @@ Partitions
   lane (run 08), over the 100 ps clock limit that stepping B's frozen tree must also meet.
 
 Top
-  ``clk`` enters at the middle of the north edge on M5. The tree builder builds the register
-  tree of the top's own registers, with the five partition clock pins taken off the clock, since
-  it would otherwise put them on a macro tree and delay the top's registers by the views' clock
+  ``clk`` enters at the middle of the north edge on M5. The top's own registers sit in two bands,
+  the channel strip under the lanes (the channel slices) and the north band around the merge
+  (query loader, register file, result drain, register port, relay), with the lanes between them,
+  where no clock buffer can stand. Left to itself, the tree builder put its H-tree's branch
+  points over the lanes, and legalization moved them into the channels, so that its buffers
+  drove wires of 100 to 250 um (run 12). The upper levels are therefore built by script
+  from the floorplan (``flow/scripts/cts_trunk.tcl``):
+
+  - a BUFx12 root below the clock port drives a branch buffer over each half of the north band
+    and a chain of repeaters, at most 60 um apart, down the channel between the middle lanes;
+  - the chain ends in the strip at a splitter, which drives a branch buffer under each half of
+    the lanes;
+  - each branch drives the taps of its clusters, one under each lane in the strip and one for
+    each sixth of the die's width in the north band, each a BUFx12 at its sinks' centre.
+
+  The tree builder then builds each tap's cluster, the nets behind the clock gates and
+  ``reg_clk``, and no more. Delay buffers (BUFx4) go ahead of early taps within each band and
+  then ahead of the early branches, until no tap or branch has the mean of its registers, gated
+  ones included, more than 10 ps before the latest at SS. The trunk's nets route at twice the
+  width and spacing on M4 to M7.
+
+  The five partition clock pins are taken off the clock before the tree, since the tree builder
+  would otherwise put them on a macro tree and delay the top's registers by the views' clock
   arcs (870 ps at SS in run 05). The partitions then get a branch of their own: a BUFx16f at the
   clock port (``partition_clock_root``) drives the merge's clock pin and two BUFx12
   (``partition_clock_pair_1`` and ``_2``), each in the channel between a pair of lanes, 2 um
