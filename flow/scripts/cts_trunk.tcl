@@ -34,9 +34,12 @@ proc clock_tap_cluster {x y lanes width} {
   return north_$bin
 }
 
-proc trunk_buffer {name cell x y input output_name} {
+# The buffer is named after its output net with a suffix: a net and an
+# instance of one name collide in the netlist and the SPEF (run 13: eight trunk
+# nets read without parasitics at sign-off, and the gate-level build stopped).
+proc trunk_buffer {cell x y input output_name} {
   set master [[ord::get_db] findMaster $cell]
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master ${output_name}_buffer]
   set px [expr {round($x * $::dbu) - [$master getWidth] / 2}]
   set py [expr {round($y * $::dbu) - [$master getHeight] / 2}]
   $inst setLocation $px $py
@@ -108,12 +111,12 @@ proc build_clock_trunk {clock_net cell step} {
   set box [$port getBBox]
   set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
   set root_y [expr {[$box yMin] / double($::dbu) - 2.0}]
-  set root_net [trunk_buffer clock_trunk_root $cell $root_x $root_y $clock_net clock_trunk]
+  set root_net [trunk_buffer $cell $root_x $root_y $clock_net clock_trunk]
 
   # NORTH BAND
   set north_y [expr {$lane_top + 3.0}]
-  set north_west [trunk_buffer clock_north_west $cell [expr {$width / 4}] $north_y $root_net clock_north_west]
-  set north_east [trunk_buffer clock_north_east $cell [expr {3 * $width / 4}] $north_y $root_net clock_north_east]
+  set north_west [trunk_buffer $cell [expr {$width / 4}] $north_y $root_net clock_north_west]
+  set north_east [trunk_buffer $cell [expr {3 * $width / 4}] $north_y $root_net clock_north_east]
 
   # CHANNEL REPEATERS
   set south_y [expr {$lane_bottom / 2}]
@@ -122,13 +125,13 @@ proc build_clock_trunk {clock_net cell step} {
   set net $root_net
   for {set index 1} {$index < $count} {incr index} {
     set y [expr {$root_y - $index * $span / $count}]
-    set net [trunk_buffer clock_channel_$index $cell $channel_x $y $net clock_channel_$index]
+    set net [trunk_buffer $cell $channel_x $y $net clock_channel_$index]
   }
 
   # STRIP
-  set splitter [trunk_buffer clock_strip_split $cell $channel_x $south_y $net clock_strip_split]
-  set south_west [trunk_buffer clock_strip_west $cell [expr {$width / 4}] $south_y $splitter clock_strip_west]
-  set south_east [trunk_buffer clock_strip_east $cell [expr {3 * $width / 4}] $south_y $splitter clock_strip_east]
+  set splitter [trunk_buffer $cell $channel_x $south_y $net clock_strip_split]
+  set south_west [trunk_buffer $cell [expr {$width / 4}] $south_y $splitter clock_strip_west]
+  set south_east [trunk_buffer $cell [expr {3 * $width / 4}] $south_y $splitter clock_strip_east]
 
   # TAP BUFFERS
   set tap_nets {}
