@@ -37,27 +37,19 @@ ps of hold uncertainty and 100 ps data transition reach sign-off through the SDC
 since a configuration cannot tighten the locked limits; the `sdc` check therefore holds the B
 SDC to A's figures.
 
-The top `vse` is **not signed off**. In run 12 a new stage of the top, `7_slew`, repairs data
-slew to 90 ps on the global route's wires before the detailed route, which still ends with 0
-violations. `signoff run signoff/vse.toml` on the top's closure ECO database ends **SIGNOFF
-OPEN**, with 24 checks passing, routing and IR drop (1.36%) among them; hold passes at every
-corner (worst +2.2 ps). Open, each in `signoff/pending`:
+The top `vse` is **not signed off**. In run 13 ([runs/13_top_clock_trunk.rst](runs/13_top_clock_trunk.rst),
+flow of commit c6694b4) the top was rebuilt on the mended partition abstracts with a clock
+trunk built from the floorplan (`flow/scripts/cts_trunk.tcl`). `signoff run signoff/vse.toml`
+on its closure ECO database passes 26 checks, drc, lvs, electrical, ir and routing among them
+(run 12: 1 marker, 6 shorts, 3 slew pins). Open, each in `signoff/pending`:
 
-- slack: setup -39.6 ps, 18 endpoints, from the `host_res_ready` input through a hold delay
-  cell (-45.6 ps in run 11c).
-- clocks: 9 of 1,554 port registers over 46.85 ps, worst 47.1 ps (113 in 11c), and 14 clock
-  pins over 60 ps at TT.
-- electrical: 3 pins over 150 ps at SS (23 in 11c), the worst a single-load wire of the clock
-  tree.
-- drc: 1 marker.
-- lvs: 6 signal shorts.
+- slack: setup -7.8 ps at SS on 1 endpoint (run 12: -39.6 ps on 18), hold -3.8 ps at FF on 5,
+  output hold -1.3 ps on 1.
+- clocks: 254 of 1,554 port registers over 46.85 ps at SS (worst 69.7 ps, the strip's early
+  ungated registers), 4 register clock pins over 60 ps at TT (run 12: 14).
 
-The drc marker and the shorts have one cause: the lane's abstract left its last M6 track
-unobstructed, and both routers used it. Commit 7368def mends the abstract; the top has not been
-run on it, so `make` from this commit rebuilds the top from its floorplan on the mended abstract,
-and its figures will differ from run 12's. The top's stepping B ECO on run 12 adds or resizes 2.07% (within 4%) and moves
-0.15%. Its sign-off (`vse_b`) ends SIGNOFF OPEN, with 26 checks passing, ir and drc among them.
-Open are slack, clocks, electrical and lvs; its rerouted nets left 96 pins over 100 ps. The RTL is frozen at d07daa2; coverage of every level runs in CI.
+The top's stepping B ECO and `vse_b` were not run on this database; `vse_b`'s figures are run
+12's (SIGNOFF OPEN, 26 checks pass). The RTL is frozen at d07daa2; coverage of every level runs in CI.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
