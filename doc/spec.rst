@@ -188,7 +188,7 @@ Threshold latency
 -----------------
 
 The specification allows 6 cycles from the merge partition accepting an insert to every lane's
-bound check using the new threshold. We use 5, which leaves 1 stage for timing.
+bound check using the new threshold. The design uses 5, which leaves 1 stage for timing.
 
 =====  ==============================================================================
 cycle  stage
@@ -300,10 +300,17 @@ Top
     each sixth of the die's width in the north band, each a BUFx12 at its sinks' centre.
 
   The tree builder then builds each tap's cluster, the nets behind the clock gates and
-  ``reg_clk``, and no more. Delay buffers (BUFx4) go ahead of early taps within each band and
-  then ahead of the early branches, until no tap or branch has the mean of its registers, gated
-  ones included, more than 10 ps before the latest at SS. The trunk's nets route at twice the
-  width and spacing on M4 to M7.
+  ``reg_clk``, and no more. Under each tap it puts the clock gates' clock pins on the tap net
+  and the ungated registers on a branch of their own, so the gated registers come a gate and a
+  tree later: 75 to 100 ps at SS under the strip's taps in run 13. Each ungated branch therefore
+  gets BUFx4 delay buffers ahead of it until its registers' mean is within 10 ps, or half a
+  buffer's step, of the gated registers' mean under the same tap. Then delay buffers (BUFx4) go
+  ahead of early taps within each band and ahead of the early branches, in two rounds, until no
+  tap or branch has the mean of its registers, gated ones included, more than 10 ps before the
+  latest at SS. The clock tree stage gives the trunk's nets a rule of twice the width and
+  spacing on M4 to M7, but the top's route stage takes every non-default rule off before global
+  routing (the global router did not finish with them), so the trunk routes at the default
+  width on the clock layers M4 to M7; routed, its channel wires lie on M5.
 
   The five partition clock pins are taken off the clock before the tree, since the tree builder
   would otherwise put them on a macro tree and delay the top's registers by the views' clock
@@ -326,11 +333,21 @@ Top
   centre, or halfway from its driver when it has one load. The register port's access address
   registers get a clock buffer of their own two nets up their branch, so that they launch
   earlier into the register file across the die (useful skew, ``ECO_EARLY_LAUNCH`` in
-  ``flow/eco.mk``). A clock leaf whose port registers are more than 25 ps early gets BUFx4
-  stages ahead of its loads (``flow/scripts/port_clocks.tcl``). Stepping B changes none of this.
+  ``flow/eco.mk``). The trunk is then balanced again on the extracted wires
+  (``flow/scripts/port_clocks.tcl``): on run 13's routed top the strip's tap inputs came 19 to
+  42 ps earlier than the placement estimate (long channel wires) and the north band's 20 to 37 ps
+  later (chains of delay buffers), so that the strip's registers stood about 60 ps before the
+  north band's. The taps of each band are brought to the band's latest, the four branches to the
+  mean flat arrival of the partitions' registers, by BUFx4 stages ahead of an early one or by
+  bypassing the clock tree stage's delay buffers ahead of a late one, and each partition pin to
+  the top's registers' mean likewise. Last, a clock leaf whose port registers, gated ones
+  included, are more than 25 ps early against the flat mean (the top's registers and the
+  partitions' registers at their flat arrival, as sign-off reads it) gets BUFx4 stages ahead of
+  its loads. Stepping B changes none of this.
 
 The port budgets of every level count from the mean clock arrival at that clock's registers,
-at each corner. Clock gates, SRAMs and partitions are left out of the mean. The SDCs take it
+at each corner. Clock gates, SRAMs and partitions are left out of the mean in the level's own
+timing; sign-off reads the top flat, so its mean there counts the partitions' registers too. The SDCs take it
 from ``at_mean_arrival`` of the sign-off command's SDC library, which names as reference pin the
 register whose arrival is nearest that mean at every corner. Before the tree the clocks are
 ideal and the reference is the clock edge itself. Sign-off holds every register on a port path
@@ -689,9 +706,9 @@ Cell counts and K
 The plan estimated 22,000 cells per lane, 19,000 for the merge partition and 10,000 of the top's
 own, 117,000 in all. The first synthesis at K = 24 counted 34,921, 24,021 and 34,675, about
 198,000 (``runs/01_first_synthesis.rst``). Most of the excess was in the sorted lists, where a
-lane entry costs about 594 cells and a merge entry about 733, and in the top's buffering. We set
-K = 16, the end of the accepted range nearest the plan (commit dbef0a5), and cut the top's header
-and beat slices to one register stage with clock-gated FIFO and table words (commit ba2ba7c).
+lane entry costs about 594 cells and a merge entry about 733, and in the top's buffering. K was set
+to 16, the end of the accepted range nearest the plan (commit dbef0a5), and the top's header
+and beat slices were cut to one register stage with clock-gated FIFO and table words (commit ba2ba7c).
 
 The counts below are all standard cells before the scan swap, from ``build/<level>/1_synth.stat``
 of the frozen RTL (synthesized again in run 12, byte for byte the same netlists). The ceilings are

@@ -37,6 +37,7 @@ eco_env = $(call backend_env,$(1)) \
   ECO_EARLY_LAUNCH="$(if $(filter A,$(4)),$(ECO_EARLY_LAUNCH_$(1)))" \
   ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
+  ECO_PARTITION_OUTPUT_HOLD_MARGIN=$(if $(filter vse,$(1)),5) \
   ECO_CLEANUP_ROUNDS=0 \
   OPENROAD=$(OPENROAD) \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))" \

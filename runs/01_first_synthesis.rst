@@ -26,7 +26,7 @@ units at K = 16 were the sorted list (9,466), the MAC array (6,827), the header 
 Decision
 --------
 
-We set K = 16, the end of the accepted range nearest the planned total (commit dbef0a5).
+K is set to 16, the end of the accepted range nearest the planned total (commit dbef0a5).
 The case files of the testbench were regenerated from the reference model at K = 16 and
 the bench passed 16 of 16 items again.
 

@@ -37,8 +37,8 @@ database 26 clock nets were routed longer than 100 um and 7 longer than 150 um, 
 single-load wire of 257.7 um (``net8934``, 253.6 ps of slew at sign-off). The same tree made the
 capture clock of ``host_res_ready``'s receivers wire-heavy: at SS they were clocked 44 ps before
 the reference register, at FF 71 ps after it (the reference's branch is cell-heavy), so the
-input took a hold delay cell at FF that cost setup at SS (class 3, -39.6 ps in run 12). We
-therefore left the result drain's RTL as it is.
+input took a hold delay cell at FF that cost setup at SS (class 3, -39.6 ps in run 12). The
+result drain's RTL therefore stays as it is.
 
 Fix (``flow/scripts/cts_trunk.tcl``). The upper levels are built by script from the floorplan:
 a BUFx12 root under the clock port, a branch buffer over each half of the north band, three

@@ -221,14 +221,111 @@ proc delay_to_latest {nets buffer_cell tolerance prefix} {
   return $added
 }
 
+# Under each tap the tree builder puts the clock gates' clock pins on the tap
+# net and the registers without a gate on a branch of their own, so the gated
+# registers come a gate and its own tree later: in run 13b the ungated
+# registers under each strip tap were 75 to 100 ps before the gated ones at
+# SS (estimated), and with the taps balanced on all their registers the
+# ungated ones came early at sign-off, the gated ones late. Each ungated
+# branch of a tap gets delay buffers ahead of it until its registers' mean is
+# within the tolerance of the gated registers' mean under the same tap.
+proc has_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $name]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV)} $name]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL" && [has_clock_gate $next]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc balance_tap_branches {tap_nets buffer_cell tolerance} {
+  set added 0
+  foreach net $tap_nets {
+    set gated {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend gated {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
+      } elseif {[regexp {^(BUF|INV)} $name]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next eq "NULL"} {
+          continue
+        }
+        set registers [clocked_registers $next]
+        if {[has_clock_gate $next]} {
+          lappend gated {*}$registers
+        } elseif {[llength $registers] > 0} {
+          lappend branches [list $inst $registers]
+        }
+      }
+    }
+    if {[llength $gated] == 0 || [llength $branches] == 0} {
+      continue
+    }
+    set target [mean_arrival $gated]
+    foreach branch $branches {
+      lassign $branch inst registers
+      set before [mean_arrival $registers]
+      lassign [centre_of [$inst findITerm A]] x y
+      set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      # After the first buffer, one more goes in only while the gap exceeds
+      # half the last buffer's step: in a trial with the tolerance alone, a
+      # third BUFx4 took the loader's ungated branch from 11.8 ps early to
+      # 21.7 ps late.
+      set count 0
+      set step 0.0
+      set mean $before
+      while {$target - $mean > max($tolerance, $step / 2) && $count < 8} {
+        incr ::trunk_delays
+        incr added
+        incr count
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$inst getName]/A] -location $location \
+          -buffer_name ungated_clock_delay_$::trunk_delays -net_name ungated_clock_delay_$::trunk_delays
+        set after [mean_arrival $registers]
+        set step [expr {$after - $mean}]
+        set mean $after
+      }
+      puts [format "%s: %d ungated registers from %.1f to %.1f ps with %d buffers, %d gated at %.1f ps" \
+        [$net getName] [llength $registers] $before [mean_arrival $registers] $count [llength $gated] $target]
+    }
+  }
+  return $added
+}
+
 proc balance_clock_trunk {tap_nets buffer_cell tolerance} {
   set ::trunk_delays 0
-  set added 0
-  foreach band {north strip} {
-    set nets [lsearch -all -inline -glob [lmap net $tap_nets {$net getName}] clock_tap_${band}_*]
-    incr added [delay_to_latest [lmap name $nets {$::block findNet $name}] $buffer_cell $tolerance tap]
+  set added [balance_tap_branches $tap_nets $buffer_cell $tolerance]
+  # A buffer ahead of one branch moves the others by its load on the net that
+  # they share: in run 14's first trial the north band's east branch ended
+  # 22.4 ps after the latest mean that the round had started from. A second
+  # round starts from the means after the first.
+  foreach round {1 2} {
+    set round_added 0
+    foreach band {north strip} {
+      set nets [lsearch -all -inline -glob [lmap net $tap_nets {$net getName}] clock_tap_${band}_*]
+      incr round_added [delay_to_latest [lmap name $nets {$::block findNet $name}] $buffer_cell $tolerance tap]
+    }
+    set branches [lmap name {clock_north_west clock_north_east clock_strip_west clock_strip_east} {$::block findNet $name}]
+    incr round_added [delay_to_latest $branches $buffer_cell $tolerance branch]
+    incr added $round_added
+    if {$round_added == 0} {
+      break
+    }
   }
-  set branches [lmap name {clock_north_west clock_north_east clock_strip_west clock_strip_east} {$::block findNet $name}]
-  incr added [delay_to_latest $branches $buffer_cell $tolerance branch]
   return $added
 }

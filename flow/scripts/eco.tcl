@@ -154,40 +154,70 @@ set port_clock_lines {}
 # after the mean. A net with one load gets its buffer halfway from its
 # driver: on run 12's top the clock tree's wire buffer wire8934 read 253.6 ps
 # at its input at sign-off, which the centre of its one load did not mend.
-proc repair_clock_slew {block limit buffer_cell} {
+# Register clock pins have a bound of their own (register_limit at SS): on
+# run 14's first closure ECO four of the register file's part_select_q
+# registers read 89 ps at SS and 80 ps at TT at sign-off, over its 60 ps at
+# TT, while every other register clock pin read at most 50 ps at SS.
+proc repair_clock_slew {block limit buffer_cell {register_limit 1e9}} {
   set dbu [$block getDbUnitsPerMicron]
   set repaired {}
+  # Register names with brackets do not pass get_pins as the database writes
+  # them, so their clock pins come from the timer's register list (before run
+  # 14 such a net was skipped).
+  set register_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set register_pins [[$iterm getInst] getName] $pin
+    }
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
     set loads {}
     set worst 0.0
+    set measured 0.0
+    set register_over 0
     set sum_x 0
     set sum_y 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set inst_name [[$iterm getInst] getName]
+      if {[dict exists $register_pins $inst_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [dict get $register_pins $inst_name]
+      } else {
+        set pin [get_pins -quiet "$inst_name/[[$iterm getMTerm] getName]"]
+      }
       if {$pin eq ""} {
         set loads {}
         break
       }
       lappend loads $pin
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      set measured $worst
+      # A register's clock pin over its own bound counts as over the net's.
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && $slew > 0.9 * $register_limit} {
+        set register_over 1
+      }
       lassign [[$iterm getInst] getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
+    if {$register_over} {
+      set worst [expr {max($worst, $limit)}]
+    }
     if {[llength $loads] > 1 && $worst > 0.9 * $limit} {
-      lappend repaired [list $net $loads $worst [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
+      lappend repaired [list $net $loads $measured [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
     } elseif {[llength $loads] == 1 && $worst > 0.9 * $limit} {
       # A single load gets its buffer halfway along the wire from its driver.
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           lassign [[$iterm getInst] getLocation] driver_x driver_y
-          lappend repaired [list $net $loads $worst [expr {double($sum_x + $driver_x) / 2 / $dbu}] [expr {double($sum_y + $driver_y) / 2 / $dbu}]]
+          lappend repaired [list $net $loads $measured [expr {double($sum_x + $driver_x) / 2 / $dbu}] [expr {double($sum_y + $driver_y) / 2 / $dbu}]]
           break
         }
       }
@@ -205,7 +235,7 @@ proc repair_clock_slew {block limit buffer_cell} {
   return $lines
 }
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
-  foreach line [repair_clock_slew $block 150 BUFx12f_ASAP7_75t_R] {
+  foreach line [repair_clock_slew $block 150 BUFx12f_ASAP7_75t_R 66] {
     puts "clock slew: $line"
     lappend port_clock_lines "clock slew: $line"
   }
@@ -219,6 +249,17 @@ if {[info exists ::env(ECO_EARLY_LAUNCH)] && $::env(ECO_EARLY_LAUNCH) ne ""} {
   foreach line [early_launch $block [[$block findBTerm clk] getNet] $::env(ECO_EARLY_LAUNCH) 2 BUFx12_ASAP7_75t_R] {
     puts "early launch: $line"
     lappend port_clock_lines "early launch: $line"
+  }
+}
+
+# TRUNK BALANCE (the top's closure ECO, flow/scripts/port_clocks.tcl)
+# The clock trunk's taps, branches and the partition pins balanced again on
+# the extracted wires, ahead of the port registers' leaves below.
+if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  foreach line [pc_balance_trunk $block BUFx4_ASAP7_75t_R 10] {
+    puts "trunk balance: $line"
+    lappend port_clock_lines "trunk balance: $line"
   }
 }
 
@@ -253,6 +294,129 @@ set slew_margin 10
 set hold_margin 5
 repair_design -slew_margin $slew_margin
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design judges a net by its placement estimate, so a routed net that
+# detoured stays over the limit: on run 14's routed top it found 7 data pins
+# over 150 ps on the extracted wires (the register port's access data into the
+# register file, INVx2 drivers on 17 fF of wire for 30 um between the pins)
+# and changed none. Each data net whose extracted slew at a load exceeds the
+# limit less the margin gets its driver one size up in its family and Vt, and
+# one driven by a partition pin or a port gets a BUFx4 at that pin ahead of
+# its loads. The net is then routed anew with the cells that changed.
+proc next_size {master_name} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} $master_name -> family drive fraction fast vt]} {
+    return ""
+  }
+  set own [expr {$drive + ($fraction eq "" ? 0 : 0.5)}]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} $name -> other_family other_drive other_fraction other_fast other_vt]
+          && $other_family eq $family && $other_vt eq $vt} {
+        set other [expr {$other_drive + ($other_fraction eq "" ? 0 : 0.5)}]
+        set barred 0
+        foreach pattern $::env(DONT_USE) {
+          if {[string match $pattern $name]} {
+            set barred 1
+          }
+        }
+        if {$other > $own && $other < $best_drive && !$barred && [llength [get_lib_cells -quiet */$name]] > 0} {
+          set best $name
+          set best_drive $other
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_extracted_slew {block limit margin report} {
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  # The SDC's limit is lowered to the bound for this report alone.
+  set_max_transition $bound [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
+  set nets [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    if {[string first / $name] >= 0} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      set net [sta::sta_to_db_port [get_ports $name]]
+      set net [expr {$net eq "NULL" || [$net getNet] eq "NULL" ? "" : [get_nets -quiet [[$net getNet] getName]]}]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set key [get_full_name $net]
+    if {![dict exists $nets $key] || [dict get $nets $key] < $slew} {
+      dict set nets $key $slew
+    }
+  }
+  close $channel
+  set lines {}
+  set resized 0
+  set buffered 0
+  set index 0
+  dict for {name slew} $nets {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set block_driven 1
+    if {[llength $drivers] == 1} {
+      set cell [get_cells -of_objects $drivers]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      set block_driven [$master isBlock]
+      if {!$block_driven} {
+        set bigger [next_size [$master getName]]
+        if {$bigger ne ""} {
+          replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+          incr resized
+          lappend lines [format "%s: %s ps at a load, driver %s from %s to %s" $name $slew [get_full_name $cell] [$master getName] $bigger]
+        } else {
+          lappend lines [format "%s: %s ps at a load, no larger driver than %s, left" $name $slew [$master getName]]
+        }
+        continue
+      }
+      set box [[sta::sta_to_db_pin $drivers] getBBox]
+    } else {
+      set bterms [[sta::sta_to_db_net $net] getBTerms]
+      if {[llength $bterms] == 0} {
+        lappend lines [format "%s: %s ps at a load, no driver found, left" $name $slew]
+        continue
+      }
+      set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr index
+    incr buffered
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name extracted_slew_buffer_$index -net_name extracted_slew_$index
+    lappend lines [format "%s: %s ps at a load, a BUFx4 at its driving pin" $name $slew]
+  }
+  lappend lines "data nets over [format %.1f $bound] ps on the extracted wires: [dict size $nets]; $resized drivers resized, $buffered buffers added"
+  return $lines
+}
+set slew_limit [expr {$stepping eq "B" ? 100 : 150}]
+set extracted_slew_lines [repair_extracted_slew $block $slew_limit $slew_margin $reports/eco_slew_extracted.rpt]
+foreach line $extracted_slew_lines {
+  puts "extracted slew: $line"
+}
+
 # PARTITION INPUT HOLD MARGIN (the top, ECO_PARTITION_HOLD_MARGIN ps)
 # The top times a partition's inputs on its timing view. Flat timing of run
 # 09's hierarchy (make flat-timing-FF) read the top's slice registers into
@@ -276,6 +440,66 @@ if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_
   puts "partition clock pins with [expr {$sdc_hold + $::env(ECO_PARTITION_HOLD_MARGIN)}] ps of hold uncertainty: [llength $partition_clock_pins]"
 }
 
+# PARTITION OUTPUT HOLD MARGIN (the top, ECO_PARTITION_OUTPUT_HOLD_MARGIN ps)
+# Flat timing reads a block's hold 4 to 6 ps worse than its timing view, on
+# paths out of the block too: on run 12 the merge's thr_slot read -1.3 ps of
+# hold into the top's relay register in flat timing, and on run 14's first
+# closure ECO the routed top missed hold there by 3.0 ps at sign-off. The
+# registers that a partition output reaches through logic get that much more
+# hold uncertainty at their clock pins, in this session only.
+if {[info exists ::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)] && $::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN) ne ""} {
+  set todo {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
+          lappend todo [$iterm getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set capture [dict create]
+  while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TAP|FILL|DECAP|fake)} $name]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} $name]} {
+        dict set capture [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend todo [$other getNet]
+        }
+      }
+    }
+  }
+  # Names with brackets do not pass get_pins as the database writes them, so
+  # the clock pins come from the timer's register list.
+  set capture_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [dict exists $capture [[$iterm getInst] getName]]} {
+      lappend capture_pins $pin
+    }
+  }
+  set sdc_hold [expr {$stepping eq "B" ? 10 : 5}]
+  set_clock_uncertainty -hold [expr {$sdc_hold + $::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)}] $capture_pins
+  puts "registers behind partition outputs with [expr {$sdc_hold + $::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)}] ps of hold uncertainty: [llength $capture_pins]"
+}
+
 # With the slew margin alone, paths of the merge's global list that pass two
 # new slew buffers read +11.2 ps at SS estimated and -0.1 ps once routed and
 # extracted. Paths under 20 ps are therefore resized before the route. Setup
@@ -297,6 +521,64 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 # for what that changed.
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
+
+# HOLD BUFFERS THAT SETUP PAYS FOR
+# Hold delay put in at the clock tree stage can outlive its cause once the
+# tree is balanced again: on run 14's top the channel slices' FIFO room input
+# (mem_l<n>_vreq_ready) kept an HB4xp67 of 122 ps at SS whose own hold slack
+# at FF was 78 ps, and setup missed by 58.6 ps. On each setup path still
+# under the margin at SS, a hold buffer (hold<n>) is swapped for the first of
+# BUFx2, HB1xp67, HB2xp67 and HB3xp67 that keeps the hold margin through it
+# and gains setup; else it stays as it is.
+proc trade_hold_buffers {setup_margin hold_margin} {
+  set lines {}
+  set swapped 0
+  # The paths are read first: an edit invalidates them.
+  set tried [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
+    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [regexp {(^|/)hold\d+$} [get_full_name $cell]]} {
+        dict set tried [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach name [dict keys $tried] {
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    if {![regexp {^(HB\dxp67|BUFx\d+f?)_ASAP7_75t_} $original]} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction==output"]
+    set setup_before [get_property $output slack_max]
+    set kept 0
+    foreach candidate {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} {
+      if {$candidate eq $original} {
+        break
+      }
+      replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
+      if {[get_property $output slack_min] >= $hold_margin && [get_property $output slack_max] > $setup_before} {
+        lappend lines [format "%s: %s to %s, setup through it %.1f to %.1f ps, hold %.1f ps" $name $original $candidate \
+          $setup_before [get_property $output slack_max] [get_property $output slack_min]]
+        incr swapped
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      replace_cell $cell [lindex [get_lib_cells */$original] 0]
+    }
+  }
+  lappend lines "hold buffers swapped for setup: $swapped of [dict size $tried] on the paths under $setup_margin ps"
+  return $lines
+}
+set trade_lines [trade_hold_buffers $setup_margin $hold_margin]
+foreach line $trade_lines {
+  puts "hold for setup: $line"
+}
 set repair_line [figures $reports/eco_slew_repair.rpt]
 puts "after repair: $repair_line"
 
@@ -557,6 +839,12 @@ foreach line $cleanup_lines {
 }
 foreach line $port_clock_lines {
   puts $channel $line
+}
+foreach line $extracted_slew_lines {
+  puts $channel "extracted slew: $line"
+}
+foreach line $trade_lines {
+  puts $channel "hold for setup: $line"
 }
 puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
 close $channel

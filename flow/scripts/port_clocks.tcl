@@ -6,8 +6,9 @@
 # routed database, with its extracted parasitics, each clock leaf net that
 # drives port registers is moved against its registers' mean offset at SS:
 # a late leaf's buffer takes its input from a net higher up its branch, an
-# early leaf gets a buffer of its own ahead of its loads. Leaves behind a
-# clock gate are left alone.
+# early leaf gets a buffer of its own ahead of its loads, behind a clock gate
+# too. A late leaf behind a gate is left alone: its branch above ends at the
+# gate.
 # Moving a late leaf's buffer itself up its branch (move_late 1) is off in the
 # flow: in run 09 it moved 12 of the loader's leaf buffers onto a net higher
 # up, which the estimate passed, but routed and extracted that net gave the
@@ -111,7 +112,13 @@ proc pc_clock_pins {} {
   return $pins
 }
 
-# Mean clock arrival at the clock's registers, SRAMs, partitions and gates aside.
+# Mean clock arrival at the clock's registers, SRAMs and gates aside. Sign-off
+# reads the layout flat, so its mean counts the partitions' registers too: with
+# PARTITION_LATENCIES_SLOW and _FAST set (views/<partition>_<corner>.latency,
+# the register count and mean arrival behind the partition's clock pin), each
+# partition instance adds its registers at its pin's arrival plus that mean.
+# Run 13b's sign-off read a flat mean of 588.2 ps at SS, about 10 ps before
+# the top's own registers' mean.
 proc pc_mean_arrival {clock side} {
   set values {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -120,7 +127,61 @@ proc pc_mean_arrival {clock side} {
       lappend values [get_property $pin arrival_${side}_rise]
     }
   }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set sum [tcl::mathop::+ {*}$values]
+  set count [llength $values]
+  set variable [expr {$side eq "max" ? "PARTITION_LATENCIES_SLOW" : "PARTITION_LATENCIES_FAST"}]
+  if {$clock eq "clk" && [info exists ::env($variable)]} {
+    foreach file $::env($variable) {
+      if {![regexp {^(.*)_[A-Z]+$} [file rootname [file tail $file]] -> master]} {
+        error "no partition name in $file"
+      }
+      set registers ""
+      set channel [open $file]
+      while {[gets $channel line] >= 0} {
+        regexp "^$side registers (\\d+) mean (\\S+)" $line -> registers latency
+      }
+      close $channel
+      if {$registers eq ""} {
+        error "no $side register latency in $file"
+      }
+      foreach inst [[ord::get_db_block] getInsts] {
+        # The ECO routes on the partitions' copies, named <partition>_routing.
+        if {[regsub {_routing$} [[$inst getMaster] getName] ""] eq $master} {
+          set arrival [get_property [get_pins [$inst getName]/clk] arrival_${side}_rise]
+          set sum [expr {$sum + $registers * ($arrival + $latency)}]
+          incr count $registers
+        }
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Whether a clock net reaches the clock port through buffers and clock gates.
+# Registers behind a gate count as port registers at sign-off: in run 13b the
+# worst of the 254 port registers over the bound was a channel slice's gated
+# FIFO output register (69.7 ps early at SS), which the balance below had
+# left out.
+proc pc_reaches_root {net root} {
+  while {$net ne "NULL"} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [pc_driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc pc_offsets {registers mean_max mean_min} {
@@ -264,7 +325,7 @@ proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers mov
   foreach inst [pc_port_registers $block $skip] {
     set clock [$inst findITerm CLK]
     if {[dict exists $::pc_pins [$inst getName]] && [$clock getNet] ne "NULL"
-        && [llength [pc_path_to_root [$clock getNet] $root]] > 0} {
+        && [pc_reaches_root [$clock getNet] $root]} {
       lappend registers $inst
     }
   }
@@ -347,5 +408,235 @@ proc balance_port_clocks {block root tolerance buffer_cell limit max_buffers mov
   set mean_max [pc_mean_arrival clk max]
   lappend lines [pc_report "after, estimated" $registers $mean_max [pc_mean_arrival clk min] $limit]
   lappend lines "offsets at SS by 25 ps: [pc_histogram $registers $mean_max]"
+  return $lines
+}
+
+# TRUNK BALANCE ON THE EXTRACTED WIRES (the top's closure ECO)
+# The clock tree stage balances the trunk's taps and branches on placement
+# estimates (flow/scripts/cts_trunk.tcl). Routed and extracted, run 13b's
+# strip taps had their inputs 19 to 42 ps earlier than estimated (long
+# channel wires on M5) and the north band's 20 to 37 ps later (chains of
+# delay buffers), so the strip's registers came about 60 ps before the north
+# band's. Here the same balance runs again on the extracted wires: taps
+# within each band, then the four branches, each early one gets buffers ahead
+# of it until it is within the tolerance of the latest, or within half the
+# last buffer's step. Then each partition pin whose flat arrival (pin arrival
+# plus the mean arrival behind it, views/<partition>_<corner>.latency) is
+# early against the top's registers gets buffers the same way. A late
+# partition is reported and left: its pin's branch is not buffered back.
+proc pc_registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      if {[dict exists $::pc_pins [$inst getName]]} {
+        lappend pins [dict get $::pc_pins [$inst getName]]
+      }
+    } elseif {[regexp {^(BUF|INV|ICG)} $name]} {
+      set next [[$inst findITerm [expr {[string match ICG* $name] ? "GCLK" : "Y"}]] getNet]
+      if {$next ne "NULL"} {
+        lappend pins {*}[pc_registers_below $next]
+      }
+    }
+  }
+  return $pins
+}
+
+proc pc_pins_mean {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Buffers ahead of the pin `input` (a timer pin) at (x, y) until the mean of
+# `pins` has come within max(tolerance, half the last step) of `target`, at
+# most four. Returns the count.
+proc pc_delay_to {input pins target x y buffer_cell tolerance prefix} {
+  set count 0
+  set step 0.0
+  set mean [pc_pins_mean $pins]
+  while {$target - $mean > max($tolerance, $step / 2) && $count < 4} {
+    incr ::pc_trunk_delays
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -load_pins $input -location [list $x $y] \
+      -buffer_name ${prefix}_$::pc_trunk_delays -net_name ${prefix}_net_$::pc_trunk_delays
+    set after [pc_pins_mean $pins]
+    set step [expr {$after - $mean}]
+    set mean $after
+  }
+  return $count
+}
+
+# A late group's input moves up past the clock tree stage's delay buffers
+# ahead of it (tap_, branch_ and partition_clock_delay_*, a chain at one
+# place), one at a time while that brings its mean nearer the target; each
+# buffer left without a load is removed.
+proc pc_bypass_delays {input pins target tolerance} {
+  set count 0
+  set mean [pc_pins_mean $pins]
+  while {$mean - $target > $tolerance} {
+    set net [$input getNet]
+    set driver [pc_driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(tap|branch|partition)_clock_delay_} [[$driver getInst] getName]]} {
+      break
+    }
+    set delay [$driver getInst]
+    set upstream [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    set after [pc_pins_mean $pins]
+    if {abs($after - $target) >= abs($mean - $target)} {
+      $input disconnect
+      $input connect $net
+      break
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+    }
+    incr count
+    set mean $after
+  }
+  return $count
+}
+
+# Each group (the registers below a net) is brought to the target: the
+# latest group's mean when target is "latest", else the given time.
+proc pc_balance_groups {block nets buffer_cell tolerance prefix target} {
+  set dbu [$block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach net $nets {
+    set pins [pc_registers_below $net]
+    if {[llength $pins] > 0} {
+      dict set groups $net $pins
+    }
+  }
+  if {$target eq "latest"} {
+    set target [tcl::mathfunc::max {*}[lmap pins [dict values $groups] {pc_pins_mean $pins}]]
+  }
+  set lines {}
+  dict for {net pins} $groups {
+    set driver [[pc_driver_of $net] getInst]
+    lassign [$driver getLocation] x y
+    set before [pc_pins_mean $pins]
+    set bypassed [pc_bypass_delays [$driver findITerm A] $pins $target $tolerance]
+    set count [pc_delay_to [get_pins [$driver getName]/A] $pins $target [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      $buffer_cell $tolerance $prefix]
+    lappend lines [format "%s: %d registers from %.1f to %.1f ps at SS, %d delay buffers bypassed, %d added, target %.1f ps" \
+      [$net getName] [llength $pins] $before [pc_pins_mean $pins] $bypassed $count $target]
+  }
+  return $lines
+}
+
+# The mean flat arrival of the partitions' registers: pin arrival plus the
+# mean behind the pin, weighted by register count.
+proc pc_partition_mean {block latencies side} {
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [regsub {_routing$} [[$inst getMaster] getName] ""]
+    if {[dict exists $latencies $master]} {
+      lassign [dict get $latencies $master] registers latency
+      set sum [expr {$sum + $registers * ([get_property [get_pins [$inst getName]/clk] arrival_${side}_rise] + $latency)}]
+      incr count $registers
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc pc_partition_latencies {side} {
+  set variable [expr {$side eq "max" ? "PARTITION_LATENCIES_SLOW" : "PARTITION_LATENCIES_FAST"}]
+  set latencies [dict create]
+  if {![info exists ::env($variable)]} {
+    return $latencies
+  }
+  foreach file $::env($variable) {
+    if {![regexp {^(.*)_[A-Z]+$} [file rootname [file tail $file]] -> master]} {
+      error "no partition name in $file"
+    }
+    set registers ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      regexp "^$side registers (\\d+) mean (\\S+)" $line -> registers latency
+    }
+    close $channel
+    if {$registers eq ""} {
+      error "no $side register latency in $file"
+    }
+    dict set latencies $master [list $registers $latency]
+  }
+  return $latencies
+}
+
+proc pc_top_mean {side} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^(ICG|fake|vse_)} $cell]} {
+      lappend values [get_property $pin arrival_${side}_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pc_balance_trunk {block buffer_cell tolerance} {
+  set ::pc_pins [pc_clock_pins]
+  set ::pc_trunk_delays 0
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach band {north strip} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[regexp "^clock_tap_${band}_\\d+\$" [$net getName]]} {
+        lappend nets $net
+      }
+    }
+    if {[llength $nets] == 0} {
+      return [list "no clock trunk taps: left as built"]
+    }
+    lappend lines {*}[pc_balance_groups $block $nets $buffer_cell $tolerance trunk_tap_delay latest]
+  }
+  # The branches go to the partitions' mean flat arrival, which holds three
+  # quarters of the registers that sign-off's flat mean counts.
+  set branches [lmap name {clock_north_west clock_north_east clock_strip_west clock_strip_east} {$block findNet $name}]
+  if {"NULL" in $branches} {
+    error "a clock trunk branch net is missing"
+  }
+  set latencies [pc_partition_latencies max]
+  set partitions [pc_partition_mean $block $latencies max]
+  if {$partitions eq ""} {
+    error "no partition latencies (PARTITION_LATENCIES_SLOW) for the trunk balance"
+  }
+  lappend lines [format "partitions' registers: mean flat arrival %.1f ps at SS" $partitions]
+  lappend lines {*}[pc_balance_groups $block $branches $buffer_cell $tolerance trunk_branch_delay $partitions]
+
+  set top [pc_top_mean max]
+  foreach inst [$block getInsts] {
+    # The ECO routes on the partitions' copies, named <partition>_routing.
+    set master [regsub {_routing$} [[$inst getMaster] getName] ""]
+    if {![dict exists $latencies $master]} {
+      continue
+    }
+    lassign [dict get $latencies $master] registers latency
+    set pin [get_pins [$inst getName]/clk]
+    set before [expr {[get_property $pin arrival_max_rise] + $latency}]
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set bypassed [pc_bypass_delays [$inst findITerm clk] [list $pin] [expr {$top - $latency}] $tolerance]
+    set count [pc_delay_to $pin [list $pin] [expr {$top - $latency}] $x $y $buffer_cell $tolerance trunk_partition_delay]
+    lappend lines [format "%s/clk: flat arrival from %.1f to %.1f ps at SS, %d delay buffers bypassed, %d added, top registers %.1f ps" \
+      [$inst getName] $before [expr {[get_property $pin arrival_max_rise] + $latency}] $bypassed $count $top]
+  }
+  lappend lines "trunk balance: $::pc_trunk_delays buffers"
   return $lines
 }
