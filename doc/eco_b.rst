@@ -53,15 +53,22 @@ The script, in order:
    counted apart on data and clock nets.
 3. It removes the fill and starts an incremental global route. Nets that repair changes are
    estimated from placement, and every other net keeps its extracted parasitics.
-4. It repairs data slew with a 10% margin, to 90 ps.
+4. It repairs data slew with a 10% margin, to 90 ps. ``repair_design`` judges a net by its
+   placement estimate, so a routed net that detoured stays over: each data net over 90 ps on
+   the extracted wires then gets its driver one size up in its family and Vt, or, when a
+   partition pin or a port drives it, a BUFx4 at that pin (run 14).
 5. At the top it gives the partitions' clock pins 20 ps more hold uncertainty in this session,
    since flat timing reads hold at the partition edges worse than the top's view of them
-   (runs 09 and 10). The SDC is not changed.
+   (runs 09 and 10), and the registers that a partition output reaches through logic 5 ps more
+   (run 14: the merge into the relay register). The SDC is not changed.
 6. Where setup is under 20 ps at SS, it resizes and swaps Vt only. Stepping B adds no setup
    buffers (``ECO_SETUP_BUFFERING=0``).
 7. It repairs hold with 5 ps of margin, with at most 4% of the instances as hold buffers. It
    then repairs slew again, since a small hold buffer can drive a whole fan-out, and hold once
-   more.
+   more. On each setup path under 60 ps at SS, a hold buffer whose own hold slack allows it is
+   swapped for a faster delay cell (BUFx2, HB1xp67 to HB3xp67), keeping 10 ps over the hold
+   margin; each hold endpoint that repair left under the margin (RSZ-0064) and that has 65 ps
+   of setup to spare gets up to three HB1xp67 ahead of its pin (run 14).
 8. It legalizes only the added and resized cells, with every other placed cell locked.
 9. It counts added, resized, moved and removed cells, removes the wires of every net whose pins
    or cells changed, ends the incremental global route and routes in detail. The clock nets'
@@ -70,9 +77,16 @@ The script, in order:
 10. It inserts fill, checks placement, antennas and the grid, writes the database, netlist, DEF
     and GDS, extracts the SPEF and writes the final figures.
 
+At the top the script runs twice for stepping B (``build/vse_b1``, then ``build/vse_b``): the
+second round works on the first round's routed and extracted database and repairs what the
+first round's reroute left. On run 14c's closure ECO database one round left 64 data pins over
+100 ps after its reroute, where its estimate had left 3. The size limits hold for both rounds
+together, against the stepping A database.
+
 Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``. Only that use
-buffers setup, repairs clock net slew, launches the register port's address registers early and
-balances the port registers' clocks. The last three change the clock tree, which B freezes.
+buffers setup, repairs clock net slew, launches registers early (the register port's address
+registers and the loader's read pointer), balances the clock trunk again on the extracted wires
+and balances the port registers' clocks. The last four change the clock tree, which B freezes.
 
 Size against the limits
 -----------------------

@@ -24,7 +24,11 @@ stepping_a_dir = $(if $(filter vse,$(1)),$(BUILD)/vse_a,$(BUILD)/$(1))
 # mean near 570 ps, behind two clock nets of about 70 um each; run 10b missed
 # setup there by 66.9 ps. Their own inputs, from the register port's request
 # handshake, had 390 ps of setup slack at SS and hold is repaired after.
-ECO_EARLY_LAUNCH_vse := u_reg_port/access_addr*
+# The loader's read pointer launches into the query bus driver's data
+# registers and clock gate, and missed setup there by 9.7 ps in run 14c (7.8 ps
+# in run 13b); its own input had 437.7 ps of setup slack at SS, and the paths
+# out of it 45.0 ps of hold at FF or more.
+ECO_EARLY_LAUNCH_vse := u_reg_port/access_addr* u_loader/u_buffer/read_pointer_reg
 
 # $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
 eco_env = $(call backend_env,$(1)) \
@@ -73,10 +77,17 @@ $(3)/6_final.v $(3)/6_final.def $(3)/6_final.spef $(3)/6_final.gds: $(3)/6_final
 endef
 
 $(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a,A,$(PARTITION_GDS)))
-$(foreach l,$(LEVELS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
+$(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
+
+# The top's stepping B ECO runs twice: the second round, on the first's
+# routed and extracted database, repairs what the first round's reroute left.
+# On run 14c's closure ECO database one round left 64 data pins over 100 ps
+# after its reroute (worst 252.4 ps), where its estimate had left 3.
+$(eval $(call eco_rule,vse,$(BUILD)/vse_a,$(BUILD)/vse_b1,B,$(ECO_PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_b1,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
 
 $(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
-$(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) $(call partition_b_libs,SS) $(call partition_b_libs,FF)
+$(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) $(call partition_b_libs,SS) $(call partition_b_libs,FF)
 
 define eco_size_rule
 eco-b-$(1): $$(BUILD)/$(1)_b/6_final.odb

@@ -528,8 +528,10 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 # (mem_l<n>_vreq_ready) kept an HB4xp67 of 122 ps at SS whose own hold slack
 # at FF was 78 ps, and setup missed by 58.6 ps. On each setup path still
 # under the margin at SS, a hold buffer (hold<n>) is swapped for the first of
-# BUFx2, HB1xp67, HB2xp67 and HB3xp67 that keeps the hold margin through it
-# and gains setup; else it stays as it is.
+# BUFx2, HB1xp67, HB2xp67 and HB3xp67 that keeps 10 ps over the hold margin
+# through it and gains setup; else it stays as it is. At the hold margin
+# alone, run 14c's result drain FIFO (host_res_ready) kept +24.6 ps by the
+# ECO's estimate and read -1.8 ps of hold at FF at sign-off.
 proc trade_hold_buffers {setup_margin hold_margin} {
   set lines {}
   set swapped 0
@@ -560,7 +562,7 @@ proc trade_hold_buffers {setup_margin hold_margin} {
         break
       }
       replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
-      if {[get_property $output slack_min] >= $hold_margin && [get_property $output slack_max] > $setup_before} {
+      if {[get_property $output slack_min] >= $hold_margin + 10 && [get_property $output slack_max] > $setup_before} {
         lappend lines [format "%s: %s to %s, setup through it %.1f to %.1f ps, hold %.1f ps" $name $original $candidate \
           $setup_before [get_property $output slack_max] [get_property $output slack_min]]
         incr swapped
@@ -575,9 +577,57 @@ proc trade_hold_buffers {setup_margin hold_margin} {
   lappend lines "hold buffers swapped for setup: $swapped of [dict size $tried] on the paths under $setup_margin ps"
   return $lines
 }
-set trade_lines [trade_hold_buffers $setup_margin $hold_margin]
+# The trade looks at paths up to 60 ps of setup slack at SS: on run 14b's
+# routed top a scan input into the merge, estimated above the 20 ps setup
+# margin, read -30.8 ps at sign-off behind two HB4xp67.
+set trade_lines [trade_hold_buffers 60 $hold_margin]
 foreach line $trade_lines {
   puts "hold for setup: $line"
+}
+
+# HOLD LEFTOVERS
+# repair_timing -hold leaves a few endpoints under the margin (RSZ-0064): on
+# run 14b's top the merge's outputs into the relay register, -3.9 ps at FF at
+# sign-off. Each such endpoint that has setup slack to spare at SS gets
+# HB1xp67 cells ahead of its pin, one at a time, at most three.
+proc hold_leftovers {hold_margin setup_spare} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] ne ""} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set lines {}
+  set added 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set before [get_property $pin slack_min]
+    set count 0
+    while {[get_property $pin slack_min] < $hold_margin && [get_property $pin slack_max] > $setup_spare && $count < 3} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      incr ::hold_leftover_index
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name hold_leftover_$::hold_leftover_index -net_name hold_leftover_net_$::hold_leftover_index
+      incr count
+      incr added
+    }
+    lappend lines [format "%s: hold %.1f to %.1f ps at FF with %d HB1xp67, setup %.1f ps" $name $before \
+      [get_property $pin slack_min] $count [get_property $pin slack_max]]
+  }
+  lappend lines "hold endpoints under $hold_margin ps after repair: [llength [lsort -unique $pins]], $added HB1xp67 added"
+  return $lines
+}
+set ::hold_leftover_index 0
+# An HB1xp67 costs about 31 ps at SS: with 30 ps of setup to spare before
+# it, run 14c's loader buffer entries from host_qry_valid read -14.1 ps at
+# sign-off. 65 ps are asked for.
+set leftover_lines [hold_leftovers $hold_margin 65]
+foreach line $leftover_lines {
+  puts "hold leftovers: $line"
 }
 set repair_line [figures $reports/eco_slew_repair.rpt]
 puts "after repair: $repair_line"
@@ -820,7 +870,7 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_cou
   > $reports/eco_setup_SS.rpt
 
 # SUMMARY
-set hold_buffers [llength [lsearch -all -regexp $added {(^|/)hold\d+$}]]
+set hold_buffers [llength [lsearch -all -regexp $added {(^|/)hold(\d+|_leftover_\d+)$}]]
 set channel [open $reports/eco_summary.rpt w]
 if {$stepping eq "B"} {
   puts $channel "Stepping B ECO of $level: hold uncertainty 10 ps, data transition 100 ps; SS and FF loaded together"
@@ -845,6 +895,9 @@ foreach line $extracted_slew_lines {
 }
 foreach line $trade_lines {
   puts $channel "hold for setup: $line"
+}
+foreach line $leftover_lines {
+  puts $channel "hold leftovers: $line"
 }
 puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
 close $channel

@@ -11,7 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 # HOLD BUFFERS
 # repair_timing -hold names each buffer it inserts "hold" and a number
 # (hold4073 of HB4xp67, as RSZ-0032 reports), at the top of the block or
-# under a module path; an ECO's own hold buffers keep that name. Partitions
+# under a module path; an ECO's own hold buffers keep that name, and the
+# closure ECO's HB1xp67 for the endpoints that repair left are named
+# hold_leftover_<n> (flow/scripts/eco.tcl). Partitions
 # and macros are no cells here, nor are taps, fill and decap.
 set cell_area 0.0
 set hold_area 0.0
@@ -24,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold([0-9]+|_leftover_[0-9]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
