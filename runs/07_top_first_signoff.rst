@@ -140,7 +140,7 @@ came late. On the final database and SPEF at SS, the clock pins of lanes 0 and 1
 buffer of lanes 0 and 1 to their clock pins (``clk_partitions_pair_18746``) has an M7 wire that
 runs 40 um south over lane 1 (own scan of the final DEF for long M7 wires there, which found 14
 nets): the router took it round the congested corner, since the top's clock nets route without
-their non-default rules. The final picture (``pictures/vse_final.png``) shows the top's M6 and
+their non-default rules. The final picture (``pictures/vse_final.png``, since replaced by later runs' pictures) shows the top's M6 and
 M7 wires spread over lane 1 from that corner.
 
 The scan shift simulation of the top's final netlist with both partitions' final netlists

@@ -74,7 +74,7 @@ clock pin slew at most 66.7 ps at SS and 50.7 ps at FF; mean register arrival 60
 (run 12: 590.6 ps). Routed, before the closure ECO (``6_final.odb``): no single-load clock net
 over 45.5 um (257.7 um in run 12), 9 clock nets over 100 um (26), 6 over 150 um (7), all of them
 trunk and partition branch nets with two or three loads, 24,931 um of clock wire (27,936 um).
-``runs/pictures/vse_clock_nets.png`` shows run 13's routed clock nets,
+``runs/pictures/vse_clock_nets_run13.png`` shows run 13's routed clock nets,
 ``runs/pictures/vse_clock_nets_run12.png`` run 12's.
 
 Run 13a: the trunk's nets and buffers shared their names

@@ -46,6 +46,10 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 12     5d8087b     vse_merge  B sign-off   20,066  +15.8       0            +4.1      0     2,963.1
 12     a8d489a     vse        sign-off     26,037  -39.6       -336         +2.2      (13)  4,407.9
 12     a8d489a     vse        B sign-off   26,484  -33.3       -529         -8.3      (14)  4,463.4
+13b    c6694b4     vse        sign-off     -       -7.8        -8           -3.8      (15)  4,558.2
+14a    8460578     vse        sign-off     27,076  -53.5       -83          -3.0      (16)  4,514.1
+14d    d7add1c     vse        sign-off     27,084  -6.7        -15          -0.3      (17)  4,514.1
+14     d7add1c     vse        B sign-off   -       -3.5        -13          pass      (18)  -
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -70,7 +74,12 @@ violations at sign-off (1,815 left by the ECO's router), 4 deck markers, 5 short
 rule violations at sign-off (131 left by the closure ECO's router), 1 deck marker, 6 shorts;
 SIGNOFF OPEN. (14) its stepping B ECO (2.07% added or resized); 0 router violations, drc
 passes, the same 6 shorts; SIGNOFF OPEN. Run 12's partition rows rebuild run 09's databases
-on a new machine; sign-off wrote the same figures.
+on a new machine; sign-off wrote the same figures. (15) the top with the scripted clock trunk;
+drc and lvs pass, 254 port registers over 46.85 ps; SIGNOFF FAIL on a stale pending row, else
+OPEN. (16) run 14's top with the ungated clock branches balanced and the trunk balanced again in
+the closure ECO; 0 port registers over; drc and lvs pass; 6 data pins over 150 ps. (17) the
+fourth closure ECO on 14a's routed database; SIGNOFF OPEN, 28 checks pass, only slack open.
+(18) the top's stepping B ECO in two rounds on 14d; 30 data pins over 100 ps at SS.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top

@@ -2,19 +2,19 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4558.17
+vse,cell_area_um2,4514.08
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.003791
-vse,max_delays_ns,53.2893
+vse,hold_slack_ns,-0.000339
+vse,max_delays_ns,53.4362
 vse,period_ns,0.937
-vse,power_mw,83.7787
-vse,setup_slack_ns,-0.007762
+vse,power_mw,83.7268
+vse,setup_slack_ns,-0.006672
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,317805
+vse,wire_length_um,316774
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8

@@ -22,8 +22,8 @@ Run 12 ([runs/12_rebuild_top_slew_stage.rst](runs/12_rebuild_top_slew_stage.rst)
 every level from the repository on a new machine with an empty build cache. The partitions came
 out as in run 09
 ([runs/09_partition_rebuild_top_keepouts.rst](runs/09_partition_rebuild_top_keepouts.rst)),
-and their sign-off wrote the same figures. The figures below come from run 12: the partitions
-from the flow of commit 5d8087b, the top from that of a8d489a.
+and their sign-off wrote the same figures. The partitions' figures below come from run 12 (flow
+of commit 5d8087b), the top's from run 14d (flow of commit d7add1c) unless a row says otherwise.
 
 All four partition runs are **signed off**:
 
@@ -37,19 +37,24 @@ ps of hold uncertainty and 100 ps data transition reach sign-off through the SDC
 since a configuration cannot tighten the locked limits; the `sdc` check therefore holds the B
 SDC to A's figures.
 
-The top `vse` is **not signed off**. In run 13 ([runs/13_top_clock_trunk.rst](runs/13_top_clock_trunk.rst),
-flow of commit c6694b4) the top was rebuilt on the mended partition abstracts with a clock
-trunk built from the floorplan (`flow/scripts/cts_trunk.tcl`). `signoff run signoff/vse.toml`
-on its closure ECO database passes 26 checks, drc, lvs, electrical, ir and routing among them
-(run 12: 1 marker, 6 shorts, 3 slew pins). Open, each in `signoff/pending`:
+The top `vse` is **not signed off**. In run 14 ([runs/14_top_clock_balance_closure.rst](runs/14_top_clock_balance_closure.rst),
+flow of commit d7add1c, run 14d) the top was rebuilt from its clock tree stage with its ungated
+clock branches balanced against the gated ones, and its closure ECO balances the clock trunk
+again on the extracted wires, balances the port registers' leaves against sign-off's flat mean
+(gated registers included), repairs data slew on the extracted wires and trades surplus hold
+buffers for setup. `signoff run signoff/vse.toml` on its closure ECO database is SIGNOFF OPEN
+with 28 checks passing, clocks, electrical, drc and lvs among them (run 13b: 254 port registers
+over 46.85 ps, now 0, worst 35.4 ps). Open, in `signoff/pending`:
 
-- slack: setup -7.8 ps at SS on 1 endpoint (run 12: -39.6 ps on 18), hold -3.8 ps at FF on 5,
-  output hold -1.3 ps on 1.
-- clocks: 254 of 1,554 port registers over 46.85 ps at SS (worst 69.7 ps, the strip's early
-  ungated registers), 4 register clock pins over 60 ps at TT (run 12: 14).
+- slack: setup -6.7 ps at SS on 6 endpoints (the sequencer's `free_slots` into the query bus
+  driver, and `scan_in[1]` into lane 1), hold -0.3 ps at FF on 3 (`host_qry_data[9]` into the
+  loader's buffer, `scan_in[6]` into the register file).
 
-The top's stepping B ECO and `vse_b` were not run on this database; `vse_b`'s figures are run
-12's (SIGNOFF OPEN, 26 checks pass). The RTL is frozen at d07daa2; coverage of every level runs in CI.
+`vse_b`, the top's stepping B ECO in two rounds on run 14d's database (2.54% added or resized,
+0.14% moved): clocks and hold pass; open are setup -3.5 ps at SS on 5 endpoints and 30 data pins
+over 100 ps at SS (worst 219.0 ps), whose rerouted nets came back long. The RTL is frozen at
+d07daa2; coverage of every level runs in CI. `make signoff` (`flow/release.mk`) has not yet run
+as a whole from a clean checkout, and release 1.0 has not been made.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
@@ -69,25 +74,25 @@ partition's ECO database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09, rebuilt in run 12); top -39.6 ps (run 12), -45.6 ps (11c), -66.9 ps (10b), -38.0 ps (run 09) | runs 09 to 12 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09, rebuilt in run 12), top +2.2 ps at FF (run 12; -8.2 ps in 11c); B: lane +5.0 ps, merge +4.1 ps, top -8.3 ps at FF (run 12; -11.6 ps on the trial of 10a) | runs 09 to 12 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09, rebuilt in run 12); top 3 pins over 150 ps at SS (run 12), 23 (11c), 48 (10b); B: both partitions pass; top 96 pins over 100 ps at SS (run 12), 622 (trial on 10a) | runs 09 to 12 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09, rebuilt in run 12); top -6.7 ps on 6 endpoints (run 14d), -7.8 ps (13b), -39.6 ps (run 12) | runs 09 to 14, d7add1c |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09, rebuilt in run 12), top -0.3 ps at FF on 3 endpoints (run 14d; -3.8 ps in 13b); B: lane +5.0 ps, merge +4.1 ps (run 12), top passes (run 14) | runs 09 to 14, d7add1c |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09, rebuilt in run 12); top passes (run 14d; 3 pins over in run 12); B: both partitions pass; top 30 pins over 100 ps at SS (run 14, two ECO rounds; 96 in run 12) | runs 09 to 14, d7add1c |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,581; about 153,000 in all | run 01 and `build/<level>/1_synth.stat`, d948d78 |
-| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9% (run 09, rebuilt in run 12), top 2.9% (closure ECO database of run 12), 2.8% (11c) | `make target-slvt-<level>`, runs 09 to 12 |
+| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9% (run 09, rebuilt in run 12), top 2.8% (closure ECO database of run 14d) | `make target-slvt-<level>`, runs 09 to 14 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
 | top overflow at placement | 0 before detailed routing | 83 at the first global route after the clock tree and 106 at the route stage's own global route after the slew repair (run 12; 101 in run 10, 160 in run 09, 1,711 in run 07); detailed route 0 violations (run 12; 424 after pass 10 in run 09) | runs 07 to 12 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09, rebuilt in run 12); top 1.36% VDD (run 12, also 11c and run 09), 11.5% in 10a (grid fault, mended); sums 2.16% and 1.70% (`make target-ir-share`, run 12 reports); the top's stepping B database passes ir (run 12) | sign-off, runs 09 to 12 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.49%, 2.28% (run 09, rebuilt in run 12); top 4.57% on its closure ECO database and 4.85% on its B ECO database (run 12), 5.43% (11c) | `make target-hold-buffers-<level>`, runs 09 to 12 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | on run 12's databases: all 18 edges pass at SS and TT; hold from the merge into the top fails at FF (-1.3 ps). Run 11c: FF 2 edges (-12.7 ps); run 10b: SS 1 edge (-6.5 ps), FF 2 (-6.7 ps) | `make flat-timing-<corner>`, runs 10 to 12 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.42% / 0.01%, merge 0.96% / 0.02% (run 09, rebuilt in run 12, 0 route violations); top 2.07% / 0.15% (run 12, 0 route violations), 5.42% / 0.24% (trial on 10a, over) | `make eco-b-<level>`, runs 09, 10 and 12 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09, rebuilt in run 12); top 1.36% VDD (run 14d, as in runs 09 to 13); sums 2.16% and 1.70% (`make target-ir-share`, run 14d reports) | sign-off, runs 09 to 14 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.49%, 2.28% (run 09, rebuilt in run 12); top 6.87% on its closure ECO database (run 14d; 4.57% in run 12) | `make target-hold-buffers-<level>`, runs 09 to 14 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | on run 14d's databases: TT passes all 18 edges; SS fails setup from the top into lane 1 (-22.3 ps, `scan_in[1]`); FF fails hold from the merge into the top (-1.2 ps). Run 12: FF -1.3 ps on the same edge | `make flat-timing-<corner>`, runs 10 to 14 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.42% / 0.01%, merge 0.96% / 0.02% (run 09, rebuilt in run 12); top 2.54% / 0.14% over two rounds (run 14, 0 route violations) | `make eco-b-<level>`, `make target-eco-size`, runs 12 and 14 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (90%) (run 06); top 100% of those drawn and 95% in control logic, as sign-off reports them: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` (run 12) | `signoff run signoff/<level>.toml`, runs 06 and 12 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS (run 09, rebuilt in run 12), vse SIGNOFF OPEN (24 checks pass; slack, clocks, electrical, drc, lvs open) (run 12); B: vse_lane_b PASS, vse_merge_b PASS (run 09, rebuilt in run 12), vse_b SIGNOFF OPEN (26 checks pass; slack, clocks, electrical, lvs open) (run 12) | runs 09 to 12 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS (run 09, rebuilt in run 12), vse SIGNOFF OPEN (28 checks pass; slack open) (run 14d); B: vse_lane_b PASS, vse_merge_b PASS (run 09, rebuilt in run 12), vse_b SIGNOFF OPEN (run 14; slack and electrical open, see Status) | runs 09 to 14 |
 
 ## Building
 
