@@ -358,20 +358,19 @@ average 524.3 ps at SS, 17.7 ps before the mean of all 6,169 registers, and the 
 ``reg_clk`` 118.8 ps (a query of the closure ECO database with its SPEF at SS, outside sign-off,
 which counts 1,554 and 83).
 
-Clock figures at sign-off, run 12, extracted, from ``runs/signoff.csv`` and the sign-off reports.
-The top's figures will change with its next run.
+Clock figures at sign-off, extracted, from ``runs/signoff.csv`` and the sign-off reports: the
+partitions from run 12, the top from run 14d (``runs/14_top_clock_balance_closure.rst``).
 
 ====================================  ================  ================  ===============  ============
 figure                                ``vse_lane``      ``vse_merge``     ``vse`` clk      ``vse``
                                                                                            reg_clk
 ====================================  ================  ================  ===============  ============
-mean register arrival, SS / TT / FF   337.4 / 238.2 /   251.6 / 175.5 /   542.0 / 393.9 /  118.9 / 83.2
-(ps)                                  182.5             132.0             309.1            / 62.8
-clock skew, sign-off (ps)             49.8              28.2              118.5            -
-port registers, worst off the mean    19.3 (651)        13.6 (352)        47.1 (1,554, 9   2.8 (83)
+mean register arrival, SS / TT / FF   337.4 / 238.2 /   251.6 / 175.5 /   660.9 / 467.7 /  120.2 / 84.1
+(ps)                                  182.5             132.0             356.1            / 63.5
+clock skew, sign-off (ps)             49.8              28.2              138.6            -
+port registers, worst off the mean    19.3 (651)        13.6 (352)        35.4 (1,554, 0   3.3 (83)
 at SS (ps), and their count                                               over 46.85)
-worst register clock slew at TT (ps)  19.4              26.8              85.4 (14 over    -
-                                                                          sign-off's 60)
+worst register clock slew at TT (ps)  19.4              26.8              46.2             -
 ====================================  ================  ================  ===============  ============
 
 A partition's own figures include the BUFx4 that its SDC drives ``clk`` with. Seen from the
