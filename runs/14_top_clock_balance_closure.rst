@@ -147,6 +147,15 @@ larger size). Both rounds together: 547 added and 141 resized, 2.54% of 27,089 c
 uncertainty by the ECO's own extraction. The trials to hold the clock wiring during the reroute
 (run 13) were not repeated; the ECO's reroute still runs beside unchanged clock wires.
 
+Sign-off of ``vse_b`` (``runs/excerpts/14_vse_b_signoff.txt``, with ``--record``): 26 checks pass,
+drc, lvs, frozen, clocks and hold among them. The verdict read SIGNOFF FAIL only because the
+pending rows ``vse_b:lvs`` (run 12's six shorts) and ``vse_b:clocks`` had nothing left under
+them; both rows are removed, which leaves it OPEN on slack (setup -3.5 ps at SS on 5 endpoints,
+``host_qry_valid`` into the loader's buffer entries) and electrical (30 data pins over 100 ps at
+SS, worst 219.0 ps at ``place6304/A``; 18 at TT, 13 at FF). Flat timing of stepping B
+(``make flat-timing-b-<corner>``, ``runs/excerpts/14_flat_timing_b.txt``) passes all 18 partition
+edges at SS, TT and FF.
+
 Margins that stepping A carries for B
 -------------------------------------
 
@@ -161,7 +170,7 @@ after two). Hold, by contrast, passes in B at 10 ps of uncertainty.
 What was not run
 ----------------
 
-Flat timing of stepping B, the scan shift simulation of run 14's final netlists (started on
+The scan shift simulation of run 14's final netlists (started on
 14d's stepping A netlists; it had not ended when this record was written), the partitions'
 sign-offs (unchanged since run 12), and ``make signoff`` as a whole from a clean checkout. The
 trunk's non-default rule is still taken off by the route stage. The setup and hold misses of

@@ -18,19 +18,19 @@ vse,wire_length_um,316774
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8
-vse_b,cell_area_um2,4463.42
+vse_b,cell_area_um2,4577.73
 vse_b,core_area_um2,64165.5
 vse_b,die_area_um2,64346.8
 vse_b,excepted_endpoints,514
 vse_b,exceptions,11
-vse_b,hold_slack_ns,-0.00826
-vse_b,max_delays_ns,53.2003
+vse_b,hold_slack_ns,0.004442
+vse_b,max_delays_ns,53.4374
 vse_b,period_ns,0.937
-vse_b,power_mw,84.1209
-vse_b,setup_slack_ns,-0.033328
+vse_b,power_mw,83.7861
+vse_b,setup_slack_ns,-0.003513
 vse_b,synth_cells,15586
 vse_b,timed_endpoints,30850
-vse_b,wire_length_um,324597
+vse_b,wire_length_um,321231
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
