@@ -170,8 +170,8 @@ after two). Hold, by contrast, passes in B at 10 ps of uncertainty.
 What was not run
 ----------------
 
-The scan shift simulation of run 14's final netlists (started on
-14d's stepping A netlists; it had not ended when this record was written), the partitions'
+The scan shift simulation of stepping B's final netlists (that of 14d's stepping A netlists,
+``make scan-sim-final-vse``, passes: 8 chains, pattern and walking one as expected), the partitions'
 sign-offs (unchanged since run 12), and ``make signoff`` as a whole from a clean checkout. The
 trunk's non-default rule is still taken off by the route stage. The setup and hold misses of
 14d and the B ECO's slew were not taken further: each closure ECO and its sign-off take about an

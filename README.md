@@ -59,7 +59,7 @@ as a whole from a clean checkout, and release 1.0 has not been made.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists of run 09, on the top's placed netlist in run 09, 8 chains, and on the top's closure ECO netlists of runs 10b, 11c and 12, 8 chains), the
+final netlists of run 09, on the top's placed netlist in run 09, 8 chains, and on the top's closure ECO netlists of runs 10b, 11c, 12 and 14d, 8 chains), the
 four-state check of the RTL (`make xcheck`), the formal proof that the top's one surviving mutant
 (100, the query bus driver's `pred_part` load) is equivalent, with a failing copy as its bad
 input (`make formal-qbus-pred-part`, in CI), the floorplan and scan target
