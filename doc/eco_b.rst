@@ -48,7 +48,10 @@ The script, in order:
 1. It loads the SS and FF Liberty in one session, the routed database and its extracted SPEF,
    and the SDC with ``STEPPING=B``. The SPEF is read again after the SDC, because the port
    budgets take the registers' clock arrival and a load set after that query does not reach the
-   reduced nets.
+   reduced nets. Setup from ``scan_en`` is left out of the session (a false path for setup
+   only), since sign-off holds ``scan_en`` by case analysis in both modes; the flow's SDC
+   leaves it free, and its paths had set the worst slack that the setup margin is compared
+   with (run 15).
 2. It writes the starting figures: setup at SS, hold at FF and SS, and the slew violations,
    counted apart on data and clock nets.
 3. It removes the fill and starts an incremental global route. Nets that repair changes are
@@ -56,11 +59,17 @@ The script, in order:
 4. It repairs data slew with a 10% margin, to 90 ps. ``repair_design`` judges a net by its
    placement estimate, so a routed net that detoured stays over: each data net over 90 ps on
    the extracted wires then gets its driver one size up in its family and Vt, or, when a
-   partition pin or a port drives it, a BUFx4 at that pin (run 14).
+   partition pin or a port drives it, a BUFx4 at that pin (run 14). A wire-dominated net, whose
+   slew at a load is more than twice its driver's with the load over 10 um away, gets a BUFx6f
+   halfway to its worst load instead, which takes the loads beyond halfway (run 15). A net on
+   which ``repair_design`` stops with RSZ-0074 (no tree from its incremental global route) is
+   left out of that repair and listed in the summary.
 5. At the top it gives the partitions' clock pins 20 ps more hold uncertainty in this session,
    since flat timing reads hold at the partition edges worse than the top's view of them
    (runs 09 and 10), and the registers that a partition output reaches through logic 5 ps more
-   (run 14: the merge into the relay register). The SDC is not changed.
+   (run 14: the merge into the relay register). Those pins keep the SDC's 28 ps of setup
+   uncertainty: a pin's uncertainty replaces the clock's for both checks, and set for hold alone
+   it had left them with none (run 15). The SDC is not changed.
 6. Where setup is under 20 ps at SS, it resizes and swaps Vt only. Stepping B adds no setup
    buffers (``ECO_SETUP_BUFFERING=0``).
 7. It repairs hold with 5 ps of margin, with at most 4% of the instances as hold buffers. It
@@ -83,7 +92,10 @@ first round's reroute left. On run 14c's closure ECO database one round left 64 
 100 ps after its reroute, where its estimate had left 3. The size limits hold for both rounds
 together, against the stepping A database.
 
-Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``. Only that use
+Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``, also in two
+rounds (``build/vse_a1``, then ``build/vse_a``): the first edits the clock tree as below and
+repairs the data paths on the estimate, the second repairs them again on the first round's
+extracted wires and leaves the tree alone (run 15). Only that use
 buffers setup, repairs clock net slew, launches registers early (the register port's address
 registers and the loader's read pointer), balances the clock trunk again on the extracted wires
 and balances the port registers' clocks. The last four change the clock tree, which B freezes.

@@ -30,15 +30,17 @@ stepping_a_dir = $(if $(filter vse,$(1)),$(BUILD)/vse_a,$(BUILD)/$(1))
 # out of it 45.0 ps of hold at FF or more.
 ECO_EARLY_LAUNCH_vse := u_reg_port/access_addr* u_loader/u_buffer/read_pointer_reg
 
-# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
+# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the
+# partitions, $(6) empty, or "data" for a round that leaves the clock tree as it is
+eco_clock_edits = $(if $(filter A,$(1)),$(if $(filter data,$(2)),0,1),0)
 eco_env = $(call backend_env,$(1)) \
   BUILD_DIR=$(2) \
   ECO_DIR=$(3) \
   STEPPING=$(4) \
   ECO_SETUP_BUFFERING=$(if $(filter A,$(4)),1,0) \
-  ECO_PORT_CLOCKS=$(if $(filter A,$(4)),1,0) \
-  ECO_CLOCK_SLEW=$(if $(filter A,$(4)),1,0) \
-  ECO_EARLY_LAUNCH="$(if $(filter A,$(4)),$(ECO_EARLY_LAUNCH_$(1)))" \
+  ECO_PORT_CLOCKS=$(call eco_clock_edits,$(4),$(6)) \
+  ECO_CLOCK_SLEW=$(call eco_clock_edits,$(4),$(6)) \
+  ECO_EARLY_LAUNCH="$(if $(filter 1,$(call eco_clock_edits,$(4),$(6))),$(ECO_EARLY_LAUNCH_$(1)))" \
   ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
   ECO_PARTITION_OUTPUT_HOLD_MARGIN=$(if $(filter vse,$(1)),5) \
@@ -64,19 +66,28 @@ $(foreach p,$(PARTITIONS),$(foreach c,$(PNR_VIEW_CORNERS),$(eval $(call eco_view
 .PHONY: views-b
 views-b: $(foreach p,$(PARTITIONS),$(foreach c,$(PNR_VIEW_CORNERS),$(BUILD)/$(p)_b/views/$(p)_$(c).lib))
 
-# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the partitions
+# $(1) level, $(2) start folder, $(3) ECO folder, $(4) stepping, $(5) GDS of the
+# partitions, $(6) as for eco_env
 define eco_rule
 $(3)/6_final.odb: $(2)/6_final.odb flow/constraints/$(1).sdc flow/scripts/eco.tcl flow/scripts/port_clocks.tcl flow/scripts/stream_gds.tcl
 	@mkdir -p $(3)/logs
 	@echo "openroad eco $(1) stepping $(4) > $(3)/logs/eco.log"
 	@rm -rf $(3)/scripts && mkdir -p $(3)/scripts && cp flow/scripts/*.tcl $(3)/scripts/
-	@$$(call eco_env,$(1),$(2),$(3),$(4),$(5)) $$(PIN) $$(OPENROAD) -no_init -no_splash -exit $(3)/scripts/eco.tcl \
+	@$$(call eco_env,$(1),$(2),$(3),$(4),$(5),$(6)) $$(PIN) $$(OPENROAD) -no_init -no_splash -exit $(3)/scripts/eco.tcl \
 	  > $(3)/logs/eco.log 2>&1 || { tail -20 $(3)/logs/eco.log; exit 1; }
 
 $(3)/6_final.v $(3)/6_final.def $(3)/6_final.spef $(3)/6_final.gds: $(3)/6_final.odb ;
 endef
 
-$(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a,A,$(PARTITION_GDS)))
+# The top's closure ECO runs twice as well. The first round, vse_a1, balances
+# the clock tree on the extracted wires and repairs the data paths on the
+# estimate; the second, on the first's routed and extracted database, repairs
+# data slew, setup and hold again and leaves the tree as it is. On run 14d one
+# round read +1.4 ps of hold at FF on its estimate and -1.7 ps (11 endpoints)
+# after its own reroute and extraction, and sign-off read -0.3 ps of hold and
+# -6.7 ps of setup on paths that the round's estimate had passed.
+$(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a1,A,$(PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_a1,$(BUILD)/vse_a,A,$(PARTITION_GDS),data))
 $(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
 
 # The top's stepping B ECO runs twice: the second round, on the first's
@@ -86,7 +97,7 @@ $(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a,$(BUILD)/vse_b1,B,$(ECO_PARTITION_GDS)))
 $(eval $(call eco_rule,vse,$(BUILD)/vse_b1,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
 
-$(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
+$(BUILD)/vse_a1/6_final.odb $(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
 $(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) $(call partition_b_libs,SS) $(call partition_b_libs,FF)
 
 define eco_size_rule
@@ -99,4 +110,4 @@ $(foreach l,$(LEVELS),$(eval $(call eco_size_rule,$(l))))
 
 .PHONY: eco-a-vse $(foreach l,$(LEVELS),eco-b-$(l))
 eco-a-vse: $(BUILD)/vse_a/6_final.odb
-	@cat $(BUILD)/vse_a/reports/eco_summary.rpt
+	@cat $(BUILD)/vse_a1/reports/eco_summary.rpt $(BUILD)/vse_a/reports/eco_summary.rpt

@@ -45,6 +45,19 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $build_dir/6_final.spef
 
+# SCAN ENABLE
+# The flow's SDC leaves scan_en free, so that shift paths get hold repair.
+# Sign-off holds it by case analysis in both modes (0 in func, 1 in shift), so
+# no setup path starts at it there. In the flow's mode its paths into the
+# register port's reg_clk registers read -161 ps of setup on run 14d's top:
+# 702 setup endpoints, most of them from scan_en, that repair_timing chased
+# and that set the worst slack which the setup margin is compared with. Setup
+# from scan_en is left out of this session; its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
+# The setup uncertainty of every level's SDC (flow/constraints), for pins
+# that get an uncertainty of their own below.
+set sdc_setup_uncertainty 28
+
 # PARASITICS AND LAYERS
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -234,6 +247,14 @@ proc repair_clock_slew {block limit buffer_cell {register_limit 1e9}} {
   }
   return $lines
 }
+# The nets are judged against 150 ps. Stepping B's SDC puts 100 ps on every
+# pin and freezes the tree, and run 14's vse_b read four of the trunk's buffer
+# inputs at 112.6 to 120.5 ps at SS (clock_tap_buffer_north_3/A among them),
+# which stepping A's sign-off does not count. A bound of 100 ps was tried (run
+# 15, trial a1n): it buffered clock_north_east and the root of tap north_3,
+# whose routed delays came out later than estimated, and left 281 hold
+# endpoints down to -22.7 ps at FF; the second round then stopped on
+# RSZ-0074. Those four pins are a matter for the clock tree stage.
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW)} {
   foreach line [repair_clock_slew $block 150 BUFx12f_ASAP7_75t_R 66] {
     puts "clock slew: $line"
@@ -280,6 +301,16 @@ if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
   }
 }
 
+# PORT REFERENCE
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), chosen when the SDC was read, before the clock
+# edits above; the timer follows that register's arrival as the edits move
+# it. Choosing it again after the edits was tried (run 15, trial a1n): on the
+# estimated trunk the new choice stood 45 ps before the routed mean at SS,
+# the old one 9 ps after it, and the port inputs got hold delay for the
+# difference. The second round (flow/eco.mk) starts on extracted wires, with
+# the reference that sign-off will choose.
+
 # Repaired without margin, the trial ECO left data pins up to 1.1 ps (lane)
 # and 3.4 ps (merge) over 100 ps once the new nets were routed and extracted,
 # so slew is repaired to 90 ps. Hold came out at +1.1 and +1.3 ps at FF, and
@@ -292,7 +323,51 @@ if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
 # its detailed route, not by this ECO.
 set slew_margin 10
 set hold_margin 5
-repair_design -slew_margin $slew_margin
+
+# repair_design builds each net's tree from its incremental global route. On
+# run 15's second closure round (trials a2n and a2m) it stopped on RSZ-0074
+# after hold repair: no tree for u_qbus_driver/net5260 ("found route to 1
+# pins, expected 11"). A net that stops it so is set dont_touch for the rest
+# of this repair and the repair runs again, at most five times; after a sixth
+# stop the repair is left unfinished. The nets so left are listed in the
+# summary; the extracted slew of the second round and sign-off judge them.
+# On a2m the repair after hold stopped on six nets in a row (the query bus
+# driver's, the loader's and the register file's), all touched by hold repair.
+set ::skipped_repair_nets {}
+proc repair_design_guarded {slew_margin} {
+  global eco_dir
+  set block [ord::get_db_block]
+  set held {}
+  for {set attempt 0} {$attempt <= 5} {incr attempt} {
+    set log $eco_dir/logs/repair_design_[llength $::skipped_repair_nets].log
+    if {![catch {tee -file $log "repair_design -slew_margin $slew_margin"} message]} {
+      break
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $text -> name]} {
+      error $message
+    }
+    if {$attempt == 5} {
+      lappend ::skipped_repair_nets "the rest of this repair, stopped again at $name"
+      puts "repair_design stopped on RSZ-0074 six times: this repair is left unfinished"
+      break
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net in $held} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    lappend ::skipped_repair_nets $name
+    puts "repair_design stopped on RSZ-0074 at $name: the net is left out and the repair runs again"
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+repair_design_guarded $slew_margin
 
 # SLEW ON THE EXTRACTED WIRES
 # repair_design judges a net by its placement estimate, so a routed net that
@@ -331,6 +406,64 @@ proc next_size {master_name} {
   }
   return $best
 }
+
+# A net's slew at a load is the driver's own slew degraded by the wire. Where
+# the load reads more than twice the driver's slew and lies over 10 um away,
+# the wire dominates and a larger driver changes little: on run 14's stepping
+# B ECO a BUFx12f resized to BUFx16f still gave 219 ps at place6304/A, 18 um
+# from it in a straight line and about 80 um as routed around the lanes. The
+# net then gets a BUFx6f halfway between its driver and its worst load, and
+# every load further from the driver than that point moves behind it. The
+# result names the split, or is empty where the net is not wire-dominated.
+proc pin_centre {pin dbu} {
+  if {[get_cells -quiet -of_objects $pin] ne ""} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  } else {
+    set box [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc split_net {block net drivers loads slew dbu} {
+  if {[llength $drivers] == 1} {
+    set source $drivers
+  } else {
+    set source [get_ports -quiet -of_objects $net]
+    if {[llength $source] != 1} {
+      return ""
+    }
+  }
+  set driver_slew [get_property $source slew_max]
+  lassign [pin_centre $source $dbu] x0 y0
+  set worst ""
+  set worst_slew 0
+  foreach load $loads {
+    set load_slew [get_property $load slew_max]
+    if {$load_slew > $worst_slew} {
+      set worst $load
+      set worst_slew $load_slew
+    }
+  }
+  lassign [pin_centre $worst $dbu] x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$worst_slew <= 2.0 * $driver_slew || $distance <= 10.0} {
+    return ""
+  }
+  set xm [expr {($x0 + $x1) / 2.0}]
+  set ym [expr {($y0 + $y1) / 2.0}]
+  set far {}
+  foreach load $loads {
+    lassign [pin_centre $load $dbu] x y
+    if {abs($x - $x0) + abs($y - $y0) > $distance / 2.0} {
+      lappend far $load
+    }
+  }
+  incr ::split_index
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $far -location [list $xm $ym] \
+    -buffer_name extracted_split_buffer_$::split_index -net_name extracted_split_$::split_index
+  return [format "driver slew %.1f ps, worst load %.1f um away: a BUFx6f at %.1f %.1f um for %d of %d loads" \
+    $driver_slew $distance $xm $ym [llength $far] [llength $loads]]
+}
+set ::split_index 0
 
 proc repair_extracted_slew {block limit margin report} {
   set bound [expr {$limit * (1.0 - $margin / 100.0)}]
@@ -374,6 +507,15 @@ proc repair_extracted_slew {block limit margin report} {
     if {[llength $loads] == 0} {
       continue
     }
+    set dbu [$block getDbUnitsPerMicron]
+    # A wire-dominated net gets a buffer halfway to its worst load, which takes
+    # the loads beyond halfway (split_net below).
+    set split [split_net $block $net $drivers $loads $slew $dbu]
+    if {$split ne ""} {
+      incr buffered
+      lappend lines [format "%s: %s ps at a load, %s" $name $slew $split]
+      continue
+    }
     set block_driven 1
     if {[llength $drivers] == 1} {
       set cell [get_cells -of_objects $drivers]
@@ -399,7 +541,6 @@ proc repair_extracted_slew {block limit margin report} {
       }
       set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
     }
-    set dbu [$block getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     incr index
@@ -436,6 +577,11 @@ if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)] && $::env(ECO_PARTITION_HOLD_
     }
   }
   set sdc_hold [expr {$stepping eq "B" ? 10 : 5}]
+  # A pin's uncertainty replaces the clock's for both checks: set for hold
+  # alone, it left these pins without the SDC's 28 ps of setup uncertainty,
+  # and scan_in[1] into lane 1 read +27.9 ps of setup in this session and
+  # -0.1 ps at sign-off (run 14d). Setup keeps the SDC's figure.
+  set_clock_uncertainty -setup $sdc_setup_uncertainty $partition_clock_pins
   set_clock_uncertainty -hold [expr {$sdc_hold + $::env(ECO_PARTITION_HOLD_MARGIN)}] $partition_clock_pins
   puts "partition clock pins with [expr {$sdc_hold + $::env(ECO_PARTITION_HOLD_MARGIN)}] ps of hold uncertainty: [llength $partition_clock_pins]"
 }
@@ -496,6 +642,7 @@ if {[info exists ::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)] && $::env(ECO_PARTITIO
     }
   }
   set sdc_hold [expr {$stepping eq "B" ? 10 : 5}]
+  set_clock_uncertainty -setup $sdc_setup_uncertainty $capture_pins
   set_clock_uncertainty -hold [expr {$sdc_hold + $::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)}] $capture_pins
   puts "registers behind partition outputs with [expr {$sdc_hold + $::env(ECO_PARTITION_OUTPUT_HOLD_MARGIN)}] ps of hold uncertainty: [llength $capture_pins]"
 }
@@ -519,7 +666,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 # top one BUFx2 drove 28 of the loader's pins at 218 ps of slew, which no
 # repair after it saw. Slew is repaired again after hold, and hold once more
 # for what that changed.
-repair_design -slew_margin $slew_margin
+repair_design_guarded $slew_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
 
 # HOLD BUFFERS THAT SETUP PAYS FOR
@@ -898,6 +1045,9 @@ foreach line $trade_lines {
 }
 foreach line $leftover_lines {
   puts $channel "hold leftovers: $line"
+}
+foreach name $::skipped_repair_nets {
+  puts $channel "slew repair: $name left out after RSZ-0074"
 }
 puts $channel "run time: [expr {([clock seconds] - $started) / 60}] min"
 close $channel
