@@ -79,8 +79,10 @@ a1, a2      setup uncertainty on the pins, scan_en false     -3.6 / -4.2 ps     
 a1n, a2n    as a1, plus the SDC read again after the clock   -19.1 / -22.7 ps    stopped: RSZ-0074
             edits, clock net slew bound 100 ps, split        (281 hold ends)     in repair_design
 a1m, a2m    as a1, split in both rounds, the second round's  -5.6 / -7.2 ps      -7.4 / +4.1 ps;
-            slew repair guarded against RSZ-0074 (the        (49 hold ends)      sign-off style
-            committed flow)                                                      -7.42 / +5.14 ps
+            slew repair guarded against RSZ-0074 (the        (49 hold ends)      sign-off -8.9 /
+            committed flow)                                                      +5.1 ps, clocks
+                                                                                 and electrical
+                                                                                 pass
 ==========  ===============================================  ==================  ==================
 
 Setup at SS / hold at FF. Round 1 is the ECO's own extraction after its reroute, with the pins'
@@ -102,17 +104,25 @@ The SDC is therefore read once, and the clock net slew bound stays at 150 ps (co
 ``eco.tcl``). The four clock buffer inputs that stepping B reads over 100 ps at SS (below) are
 left to the clock tree stage.
 
+Flat timing on a2m's sign-off netlist and SPEF passes all 18 partition edges at SS and FF
+(``excerpts/15_flat_timing_a2m.txt``). Top into lane 1 reads +88.7 ps of setup at SS, where run
+14d read -22.3 ps, and the merge into the top +7.5 ps of hold at FF, where 14d read -1.2 ps. TT
+was not run.
+
 Trial a2m, the committed flow, stopped twice on RSZ-0074 in its second round. Both times the
 stop came in the slew repair that follows hold repair, on the same nets as a2n
 (``u_qbus_driver/net5260``, then ``net5257``, ``net5256``, ``u_loader/_0674_``,
-``u_reg_file/_2515_`` and ``_2477_``). All of them are nets that hold repair had just changed.
+``u_reg_file/_2515_`` and ``_2477_``). It did not stop in the repair before hold repair. Which
+change breaks these nets' incremental routes was not found.
 ``repair_design`` therefore runs guarded: a net that stops it is set dont_touch for that repair
 and the repair runs again, at most five times. After a sixth stop the repair is left
 unfinished, and the summary lists the nets. On a2m the repair after hold stopped six times; its
 round still ended with 0 data pins over the slew bound on the extracted wires.
 
-a2m closes hold: +5.14 ps at FF in a sign-off style session, against -0.39 ps for run 14's
-flow. Its setup is -7.42 ps at SS on 5 endpoints (-24.45 ps in all), all ``host_qry_valid``
+a2m closes hold: +5.1 ps at FF at sign-off (``excerpts/15_vse_a2m_signoff_partial.txt``),
+against -0.39 ps for run 14's flow. Clocks and electrical pass. Setup fails: sign-off reads
+-8.9 ps at SS on 8 endpoints (-34.8 ps in all). A session with both corners loaded reads -7.42
+ps on 5 endpoints (-24.45 ps in all). All of them are ``host_qry_valid``
 into the loader's buffer entries (``entry1[12]``, ``[17]``, ``[14]``, ``[36]``, ``[21]``). That
 path is 294 ps from the port: a NAND/NOR and the buffer's write enable tree (BUFx6f, BUFx10 on
 27 loads, BUFx6f on 14), then two gates into the entry. The entries' clock is at 630.2 ps at
@@ -121,3 +131,123 @@ clocks check's sense (logic stands between), so the port register balance does n
 clock to the mean. Round 2 read +20.3 ps here on its estimate, after adding 97 hold buffers on
 the loader's host data inputs, and -7.4 ps routed and extracted. The same paths read -3.5 ps on
 run 14's vse_b and passed on trial a2 (+16.3 ps and more on ``entry1[91]``, ``[73]``).
+
+A third round (trial a3m, the second round run again on a2m) changed 6 cells and resized 22.
+It read +20.1 ps on its estimate and -7.42 ps routed and extracted (-38.49 ps in all), on the
+same five entries. That is the third attempt at this path in this run, after a2 and a2m.
+Its estimate is about 27 ps short on the write enable tree that the round resizes, and the
+next step is at the cause: the entries' early clock, or the tree's structure. The committed flow
+keeps two rounds.
+
+Partitions, stepping B, with the committed script
+-------------------------------------------------
+
+The partitions' stepping B ECOs were run with the committed ``eco.tcl`` on their run 12
+databases. Sign-off's timing, clocks, electrical and frozen checks (``--only``, copies of
+``signoff/vse_lane_b.toml`` and ``vse_merge_b.toml``) pass on both:
+
+- ``vse_lane_b``: setup +29.3 ps, hold +5.0 ps. 139 cells added (49 hold buffers), 20 resized,
+  0.45%.
+- ``vse_merge_b``: setup +16.5 ps, hold +4.2 ps. 153 added (105 hold buffers), 57 resized.
+
+Both ran, as did a1m, before ``repair_design`` was guarded. The script differs from the
+committed one only by that guard and by comments, and no ``repair_design`` stopped in these
+runs. No net was split, and the lane's counts match the dry run's. On the merge, 3 data
+nets over 90 ps on the extracted wires were left untouched. Their loads are output ports,
+which the extracted-slew repair does not see (it takes the loads from cell pins). Sign-off's
+electrical check passes on them, and the gap is listed as a weakness.
+
+``make signoff`` from a clean clone (the dry run)
+--------------------------------------------------
+
+``make signoff`` ran as a whole for the first time. It ran from a clean clone of commit 2c2e25f
+(run 14's flow) with an empty build folder, pinned to 11 cores, from 20:38 to 00:41 (about 4
+hours). The trials above shared the machine. The summary is in
+``excerpts/15_make_signoff_dry_run.txt``: 28 of 40 items pass.
+
+- Every level was rebuilt and signed off:
+  - ``vse_lane`` PASS (27 checks); ``vse_merge`` PASS (26).
+  - ``vse`` OPEN, on slack only: setup -6.674 ps, hold -0.388 ps. Run 14d read -6.7 and -0.3
+    ps. The closure ECO's summary matches 14d's cell for cell (385 added, 317 hold buffers,
+    123 resized).
+  - ``vse_lane_b`` PASS (28; setup +29.3 ps, hold +5.0 ps); ``vse_merge_b`` PASS (27).
+- The rebuild reproduces the runs 12 and 14 figures: SLVT, hold buffers, utilization,
+  channels, IR share, ECO size of the partitions and the scan shift of every A and partition B
+  netlist all pass. Flat timing of stepping A: TT passes; SS and FF each fail one edge, as in
+  run 14.
+- The top's second stepping B round (``vse_b``) did not finish. The kernel's out-of-memory
+  killer stopped it in its detailed route (17.8 GB), while two trial ECOs of this run were
+  routing beside it. ``vse_b``'s sign-off and every check that reads it then had no input
+  (9 items, marked FAIL with "the item did not run"). The other three misses are vse's slack and
+  the two flat timing edges.
+
+The sign-off figures that the dry run recorded replace the earlier ones in ``signoff.csv``.
+
+Stepping B of the top on a2m
+----------------------------
+
+The stepping B ECO ran in two rounds on a2m (b1m, then b2m), with the committed script and the
+partitions' stepping B views of run 12 (``excerpts/15_vse_b_eco_summaries.txt``). Its size
+against a2m is 512 added and 89 resized (2.21%) and 27 moved (0.10%), under 4% and 5%.
+
+- b1m started from 175 data pins over 100 ps (worst 137.5 ps) and 4 clock pins. Its
+  estimate left 3. Routed and extracted, 58 remained, the worst 282.7 ps at place6167/A:
+  its new repair buffers' nets came back long.
+- b2m split 16 of those nets halfway (driver slews of 36 to 66 ps against 130 to 189 ps at
+  the far load, 27 to 77 um away). It resized 25 drivers and buffered 2 partition or port
+  pins. Routed and extracted, it left 20 data pins over 100 ps (worst 123.6 ps), against 30
+  (worst 219.0 ps) on run 14's vse_b.
+- The same 4 clock pins remain over 100 ps (worst 126.9 ps at partition_clock_pair_28923/A):
+  the trunk's buffer inputs, which B freezes and A's closure ECO judges at 150 ps (see a1n).
+- Setup +13.6 ps and hold +4.6 ps at FF, as the ECO reads them after its reroute.
+
+Sign-off's timing, electrical and frozen checks on b2m (a copy of ``signoff/vse_b.toml`` with
+a2m as the start) gave these results:
+
+- slack passes: setup +12.1 ps at SS, hold +4.6 ps at FF at 10 ps of hold uncertainty. Run 14's
+  vse_b read -3.5 ps of setup.
+- frozen passes.
+- electrical fails on 24 pins at SS (the 4 clock pins and 20 data pins, worst data pin
+  ``scan_out[5]`` at 123.6 ps), 11 at TT and 8 at FF.
+
+The ``vse_b:slack`` row leaves ``signoff/pending``, since a row with nothing under it fails the
+run; ``vse_b:electrical`` carries these figures.
+
+What was not run
+----------------
+
+- A whole ``signoff run`` of a2m, b2m or the partitions' new B databases (only the checks named
+  above). drc, lvs, IR, the bench and the rest were last run whole on run 14's flow, in the
+  dry run.
+- Flat timing at TT on a2m, and flat timing of stepping B on b2m.
+- The scan shift simulation and the target scripts on the trials' databases.
+- The partitions' stepping B timing views from the new B databases. The top's B rounds read
+  run 12's views, whose databases the new script reproduces for the lane (same cell counts). For
+  the merge it resized 57 cells, as in the dry run, against run 12's 39.
+- ``make signoff`` on the committed flow, and therefore release 1.0 and ``make handoff`` on its
+  results.
+
+Weaknesses found
+----------------
+
+- The ECO's extracted-slew repair takes a net's loads from cell pins, so a net whose only loads
+  are output ports is listed but not repaired (3 on vse_merge_b, 1 on the top's rounds).
+- RSZ-0074 stops ``repair_design`` on the same nets in every round that starts from a1m. Their
+  cause was not found, and the guard leaves that repair unfinished after six stops.
+- The closure ECO's estimate of the loader's write enable tree is about 27 ps short of its
+  routed delay, in every round.
+- The dry run's loss of ``vse_b`` came from running trials beside ``make signoff`` on a 47 GB
+  machine. A top ECO's detailed route takes 17 to 18 GB, and the release run needs the machine
+  to itself.
+
+Open
+----
+
+- ``vse``: setup -8.9 ps at SS at sign-off (a2m), in ``signoff/pending`` with its cause. The next
+  step is at the cause: the loader's buffer entries are clocked 70 ps before the port reference,
+  or their write enable fans out through a three-level tree from ``host_qry_valid``.
+- ``vse_b``: data slew (20 pins over 100 ps after b2m) and the 4 clock buffer inputs over
+  100 ps, which need the clock tree stage.
+- The partitions' and the top's B databases of the committed flow, and release 1.0, come from
+  the next ``make signoff``. It took about 4 hours on run 14's flow; the second closure round
+  adds about 25 minutes.

@@ -50,6 +50,12 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 14a    8460578     vse        sign-off     27,076  -53.5       -83          -3.0      (16)  4,514.1
 14d    d7add1c     vse        sign-off     27,084  -6.7        -15          -0.3      (17)  4,514.1
 14     d7add1c     vse        B sign-off   -       -3.5        -13          pass      (18)  -
+15     2c2e25f     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+15     2c2e25f     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+15     2c2e25f     vse        sign-off     27,084  -6.7        -            -0.4      (19)  4,514.1
+15     2c2e25f     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
+15     2c2e25f     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
+15a2m  8dd6b72     vse        trial        -       -8.9        -35          +5.1      (20)  -
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -79,7 +85,11 @@ drc and lvs pass, 254 port registers over 46.85 ps; SIGNOFF FAIL on a stale pend
 OPEN. (16) run 14's top with the ungated clock branches balanced and the trunk balanced again in
 the closure ECO; 0 port registers over; drc and lvs pass; 6 data pins over 150 ps. (17) the
 fourth closure ECO on 14a's routed database; SIGNOFF OPEN, 28 checks pass, only slack open.
-(18) the top's stepping B ECO in two rounds on 14d; 30 data pins over 100 ps at SS.
+(18) the top's stepping B ECO in two rounds on 14d; 30 data pins over 100 ps at SS. (19) run 15's dry
+run of ``make signoff`` from a clean clone, every level rebuilt with run 14's flow; SIGNOFF OPEN on
+slack only; the rows above it are the same run. (20) the closure ECO of the committed flow in two
+rounds on run 14's routed top; sign-off's timing, clocks and electrical checks only (clocks and
+electrical pass); flat timing passes every edge at SS and FF.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -108,6 +118,9 @@ Records
 - ``12_rebuild_top_slew_stage.rst``: every level rebuilt from the repository, the top's data
   slew repaired on its global route before its detailed route (``7_slew``), the top's stepping
   A and B sign-off, the cause of the top's shorts (the lane abstract's last M6 track).
+- ``15_closure_eco_rounds.rst``: causes of run 14d's open slack, the top's closure ECO in two
+  rounds and its trials, the partitions' stepping B ECOs with the new script, and the first
+  whole ``make signoff`` (a dry run on run 14's flow).
 - ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
   GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
 - ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by

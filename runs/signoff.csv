@@ -7,14 +7,14 @@ vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.000339
+vse,hold_slack_ns,-0.000388
 vse,max_delays_ns,53.4362
 vse,period_ns,0.937
 vse,power_mw,83.7268
-vse,setup_slack_ns,-0.006672
+vse,setup_slack_ns,-0.006674
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,316774
+vse,wire_length_um,316776
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8
@@ -49,18 +49,18 @@ vse_lane,wire_length_um,171815
 vse_lane_b,bench_cycles_per_header,1
 vse_lane_b,bench_cycles_per_result,1
 vse_lane_b,bench_cycles_per_scored_line,8
-vse_lane_b,cell_area_um2,5111.76
+vse_lane_b,cell_area_um2,5111.44
 vse_lane_b,core_area_um2,9898.97
 vse_lane_b,die_area_um2,9939.71
 vse_lane_b,excepted_endpoints,0
 vse_lane_b,exceptions,2
-vse_lane_b,hold_slack_ns,0.005038
+vse_lane_b,hold_slack_ns,0.005045
 vse_lane_b,period_ns,0.937
 vse_lane_b,power_mw,18.6579
-vse_lane_b,setup_slack_ns,0.023931
+vse_lane_b,setup_slack_ns,0.029312
 vse_lane_b,synth_cells,30157
 vse_lane_b,timed_endpoints,23410
-vse_lane_b,wire_length_um,171968
+vse_lane_b,wire_length_um,171969
 vse_merge,bench_cycles_per_header,1
 vse_merge,bench_cycles_per_result,1
 vse_merge,bench_cycles_per_scored_line,8
@@ -79,15 +79,15 @@ vse_merge,wire_length_um,91324.5
 vse_merge_b,bench_cycles_per_header,1
 vse_merge_b,bench_cycles_per_result,1
 vse_merge_b,bench_cycles_per_scored_line,8
-vse_merge_b,cell_area_um2,2963.11
+vse_merge_b,cell_area_um2,2962.55
 vse_merge_b,core_area_um2,4635.39
 vse_merge_b,die_area_um2,4724.53
 vse_merge_b,excepted_endpoints,0
 vse_merge_b,exceptions,2
-vse_merge_b,hold_slack_ns,0.004115
+vse_merge_b,hold_slack_ns,0.004207
 vse_merge_b,period_ns,0.937
-vse_merge_b,power_mw,4.01617
-vse_merge_b,setup_slack_ns,0.01582
+vse_merge_b,power_mw,4.0161
+vse_merge_b,setup_slack_ns,0.016458
 vse_merge_b,synth_cells,17072
 vse_merge_b,timed_endpoints,13854
-vse_merge_b,wire_length_um,91425
+vse_merge_b,wire_length_um,91419.6

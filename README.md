@@ -23,7 +23,9 @@ every level from the repository on a new machine with an empty build cache. The 
 out as in run 09
 ([runs/09_partition_rebuild_top_keepouts.rst](runs/09_partition_rebuild_top_keepouts.rst)),
 and their sign-off wrote the same figures. The partitions' figures below come from run 12 (flow
-of commit 5d8087b), the top's from run 14d (flow of commit d7add1c) unless a row says otherwise.
+of commit 5d8087b), the top's from run 14d (flow of commit d7add1c) unless a row says otherwise;
+rows that name run 15 come from its dry run of `make signoff` (commit 2c2e25f) or its trial a2m
+(the flow of commit 8dd6b72).
 
 All four partition runs are **signed off**:
 
@@ -50,12 +52,42 @@ over 46.85 ps, now 0, worst 35.4 ps). Open, in `signoff/pending`:
   driver, and `scan_in[1]` into lane 1), hold -0.3 ps at FF on 3 (`host_qry_data[9]` into the
   loader's buffer, `scan_in[6]` into the register file).
 
-`vse_b`, the top's stepping B ECO in two rounds on run 14d's database (2.54% added or resized,
+Run 15 ([runs/15_closure_eco_rounds.rst](runs/15_closure_eco_rounds.rst), flow of the commit
+that added it) found three causes of run 14d's open slack:
+
+- pins given their own hold uncertainty had lost their setup uncertainty;
+- setup paths from `scan_en`, which sign-off never times, steered the ECO's repair;
+- one round repaired on estimates only.
+
+The top's closure ECO now runs in two rounds, the second on the first's extracted wires. On
+run 14's routed top (trial a2m) it closes hold (+5.1 ps at FF). Flat timing then passes all 18
+partition edges at SS and FF. Setup is still open: sign-off's slack check reads -8.9 ps on 8
+endpoints (`host_qry_valid` into the loader's buffer entries), and a two-corner session -7.4 ps on
+5. A third round left the same figure.
+
+`make signoff` ran as a whole for the first time, from a clean clone of 2c2e25f (run 14's flow)
+with an empty build folder (run 15's dry run, about 4 hours): 28 of 40 items pass.
+
+- It rebuilt every level to the same figures: `vse` setup -6.674 ps and hold -0.388 ps, as in
+  run 14d.
+- Both partitions and both partition B configurations are SIGNOFF PASS.
+- The top's second stepping B round was stopped by the out-of-memory killer while trial ECOs
+  ran beside it, so the 9 items that read `vse_b` did not run.
+
+With the committed flow, the top's stepping B ECO on trial a2m (trials b1m and b2m; 2.21%
+added or resized, 0.10% moved) passes sign-off's slack check (+12.1 ps setup, +4.6 ps hold at
+10 ps of uncertainty) and its frozen check. Halfway splits of wire-dominated nets left 20 data
+pins over 100 ps at SS (worst 123.6 ps, against 219.0 ps in run 14). The trunk's 4 clock buffer
+inputs are also still over 100 ps (worst 126.9 ps): B freezes the tree, so they need the clock
+tree stage.
+
+In run 14, `vse_b`, the top's stepping B ECO in two rounds on run 14d's database (2.54% added or resized,
 0.14% moved): 26 checks pass, drc, lvs, clocks and hold among them; open are setup -3.5 ps at SS
 on 5 endpoints and 30 data pins over 100 ps at SS (worst 219.0 ps), whose rerouted nets came
 back long. Flat timing of stepping B passes every partition edge at SS, TT and FF. The RTL is frozen at
-d07daa2; coverage of every level runs in CI. `make signoff` (`flow/release.mk`) has not yet run
-as a whole from a clean checkout, and release 1.0 has not been made.
+d07daa2; coverage of every level runs in CI. `make signoff` (`flow/release.mk`) has run as a
+whole once, as run 15's dry run on commit 2c2e25f; it has not yet run on the current flow, and
+release 1.0 has not been made.
 
 Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
 `tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
@@ -75,9 +107,9 @@ partition's ECO database.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09, rebuilt in run 12); top -6.7 ps on 6 endpoints (run 14d), -7.8 ps (13b), -39.6 ps (run 12) | runs 09 to 14, d7add1c |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09, rebuilt in run 12), top -0.3 ps at FF on 3 endpoints (run 14d; -3.8 ps in 13b); B: lane +5.0 ps, merge +4.1 ps (run 12), top passes (run 14) | runs 09 to 14, d7add1c |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09, rebuilt in run 12); top passes (run 14d; 3 pins over in run 12); B: both partitions pass; top 30 pins over 100 ps at SS (run 14, two ECO rounds; 96 in run 12) | runs 09 to 14, d7add1c |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09, rebuilt in runs 12 and 15); top -8.9 ps on 8 endpoints (run 15, trial a2m, committed flow; sign-off's slack check), -6.674 ps (run 15's dry run of run 14's flow), -6.7 ps (14d), -39.6 ps (run 12) | runs 09 to 15 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09, rebuilt in runs 12 and 15), top +5.0 ps at FF (run 15, trial a2m; -0.388 ps in the dry run of run 14's flow); B: lane +5.0 ps, merge +4.2 ps (run 15's dry run), top +4.6 ps (run 15, trial b2m) | runs 09 to 15 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09, rebuilt in runs 12 and 15); top passes (run 14d, run 15 dry run, run 15 trial a2m); B: both partitions pass (run 15 dry run); top 24 pins over 100 ps at SS, 20 data (worst 123.6 ps) and 4 clock buffer inputs (worst 126.9 ps) (run 15, trial b2m; 30 data pins, worst 219.0 ps in run 14) | runs 09 to 15 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
@@ -88,12 +120,12 @@ partition's ECO database.
 | channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
 | top overflow at placement | 0 before detailed routing | 83 at the first global route after the clock tree and 106 at the route stage's own global route after the slew repair (run 12; 101 in run 10, 160 in run 09, 1,711 in run 07); detailed route 0 violations (run 12; 424 after pass 10 in run 09) | runs 07 to 12 |
 | static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09, rebuilt in run 12); top 1.36% VDD (run 14d, as in runs 09 to 13); sums 2.16% and 1.70% (`make target-ir-share`, run 14d reports) | sign-off, runs 09 to 14 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.49%, 2.28% (run 09, rebuilt in run 12); top 6.87% on its closure ECO database (run 14d; 4.57% in run 12) | `make target-hold-buffers-<level>`, runs 09 to 14 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | on run 14d's databases: TT passes all 18 edges; SS fails setup from the top into lane 1 (-22.3 ps, `scan_in[1]`); FF fails hold from the merge into the top (-1.2 ps). Run 12: FF -1.3 ps on the same edge. Stepping B (run 14): all edges pass at every corner | `make flat-timing-<corner>`, runs 10 to 14 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.42% / 0.01%, merge 0.96% / 0.02% (run 09, rebuilt in run 12); top 2.54% / 0.14% over two rounds (run 14, 0 route violations) | `make eco-b-<level>`, `make target-eco-size`, runs 12 and 14 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.48%, 2.26%; top 6.87% on its closure ECO database (all run 15's dry run of run 14's flow) | `make target-hold-buffers-<level>`, runs 09 to 15 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | run 15, trial a2m (committed flow): all 18 edges pass at SS and FF (TT not run). Run 14d and run 15's dry run of run 14's flow: TT passes; SS fails top into lane 1 (-22.3 ps, `scan_in[1]`), FF fails the merge into the top (-1.2 ps). Stepping B (run 14): all edges pass at every corner | `make flat-timing-<corner>`, runs 10 to 15 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03% (run 15's dry run); top 2.54% / 0.14% over two rounds (run 14, 0 route violations) | `make eco-b-<level>`, `make target-eco-size`, runs 12 to 15 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (90%) (run 06); top 100% of those drawn and 95% in control logic, as sign-off reports them: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` (run 12) | `signoff run signoff/<level>.toml`, runs 06 and 12 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS, vse_merge PASS (run 09, rebuilt in run 12), vse SIGNOFF OPEN (28 checks pass; slack open) (run 14d); B: vse_lane_b PASS, vse_merge_b PASS (run 09, rebuilt in run 12), vse_b SIGNOFF OPEN (run 14; slack and electrical open, see Status) | runs 09 to 14 |
+| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS (27 checks), vse_merge PASS (26), vse SIGNOFF OPEN (27 checks pass; slack open) (run 15's dry run of `make signoff`, run 14's flow); B: vse_lane_b PASS (28), vse_merge_b PASS (27) (same run), vse_b SIGNOFF OPEN (run 14; slack and electrical open); on run 15's trial b2m only electrical fails of the checks run | runs 09 to 15 |
 
 ## Building
 
