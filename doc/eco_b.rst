@@ -63,7 +63,11 @@ The script, in order:
    slew at a load is more than twice its driver's with the load over 10 um away, gets a BUFx6f
    halfway to its worst load instead, which takes the loads beyond halfway (run 15). A net on
    which ``repair_design`` stops with RSZ-0074 (no tree from its incremental global route) is
-   left out of that repair and listed in the summary.
+   set dont_touch for that repair and the repair runs again, at most five times; after a sixth
+   stop the rest of that repair is left undone. The same guarded repair runs again after hold
+   repair, and the summary lists the nets under ``slew repair:``. A net whose only loads are
+   output ports is not repaired on the extracted wires, since that repair takes its loads from
+   cell pins (3 nets on ``vse_merge_b`` in run 15); this is a listed weakness.
 5. At the top it gives the partitions' clock pins 20 ps more hold uncertainty in this session,
    since flat timing reads hold at the partition edges worse than the top's view of them
    (runs 09 and 10), and the registers that a partition output reaches through logic 5 ps more

@@ -195,7 +195,8 @@ DRC and the chip's GDS               GDS
 
 The kit has one set of extraction rules, so one SPEF serves all three corners. The SDC files are
 the project's constraints as sign-off reads them, written out as plain commands at SS. Port delays
-count from a reference pin, the port register whose clock arrival is nearest the mean.
+count from a reference pin: the clock pin of the register of that clock whose arrival is nearest
+the mean arrival at all the level's registers of that clock, at each corner.
 
 The timing views need care in three places:
 

@@ -1,8 +1,8 @@
 Interface of lindau-vse
 =======================
 
-The engine ``vse`` takes one query at a time from the host fabric, scans four shards on its four
-lanes and returns the K best passing lines of the query. Each lane has a header, vector
+The engine ``vse`` queues up to 16 queries from the host fabric, scans four shards on its four
+lanes for each and returns the K best passing lines of each query, in load order. Each lane has a header, vector
 request and vector beat channels to the memory controller. The host loads queries and receives
 results over two streams, and programs the predicate table through a register port on its own
 clock. K is 16 in this release. Everything below is stated for the top ports, and then for the
@@ -158,8 +158,10 @@ Here e and t run from 0 to 3. ``STATUS`` counts a slot as used from the load of 
 beat 8 is taken, until its drain has ended, and ``busy`` is set while any slot is used. A query
 whose beats are still arriving is not counted. A loaded query starts when the lanes take it up.
 ``IN_USE[e]`` counts the loaded queries that select entry e and whose drain has not ended. A
-drain ends when the merge partition has passed the query's K-th record to the result drain, which
-can be a few cycles before that record leaves on ``host_res``.
+drain ends when the merge partition has passed the query's K-th record to the result drain. That
+is before the record leaves on ``host_res``: a few cycles when the host takes records at once, and
+any number of cycles while ``host_res_ready`` is low, since the record waits in the result
+drain's FIFO.
 
 Register port handshake
 -----------------------
@@ -270,8 +272,11 @@ Register read during a predicate send
   selector. The read goes first, and the part waits one cycle. Neither result changes.
 
 Predicate rewrite
-  A query uses its entry as the entry stands when the query starts, when each lane takes a copy
-  of it. A query that has started, running or draining, is not affected by any later write. The
+  A query uses its entry as the entry stands in the cycles just before the query starts: the
+  sequencer reads the entry's three parts one after another, each in its own cycle (a register
+  read of the table can delay a part by a cycle), sends each to every lane, and then starts the
+  query. A write that lands between two parts' reads gives that query a mix of old and new words,
+  which the rule below excludes. A query that has started, running or draining, is not affected by any later write. The
   host must rewrite an entry only after it has received the result record with last set of every
   query that it has sent with that entry, including queries that the engine has not yet
   accepted. Queries dropped by a core reset are exempt. A zero ``IN_USE`` count alone is not
