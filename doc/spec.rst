@@ -343,14 +343,21 @@ Top
   the top's registers' mean likewise. Last, a clock leaf whose port registers, gated ones
   included, are more than 25 ps early against the flat mean (the top's registers and the
   partitions' registers at their flat arrival, as sign-off reads it) gets BUFx4 stages ahead of
-  its loads. Stepping B changes none of this.
+  its loads. These clock edits are made in the first of the closure ECO's two rounds
+  (``vse_a1``). The second round (``vse_a``) starts on the first's routed and extracted
+  database, leaves the tree as it is and repairs data slew, setup and hold again (run 15).
+  Stepping B changes none of this.
 
 The port budgets of every level count from the mean clock arrival at that clock's registers,
 at each corner. Clock gates, SRAMs and partitions are left out of the mean in the level's own
 timing; sign-off reads the top flat, so its mean there counts the partitions' registers too. The SDCs take it
 from ``at_mean_arrival`` of the sign-off command's SDC library, which names as reference pin the
 register whose arrival is nearest that mean at every corner. Before the tree the clocks are
-ideal and the reference is the clock edge itself. Sign-off holds every register on a port path
+ideal and the reference is the clock edge itself. The reference register is chosen when the SDC
+is read, and the timer then follows that register as clock edits move it. The closure ECO's
+second round reads the SDC on the first round's extracted tree, so its reference is the one
+that sign-off chooses on the final database; choosing it again on the first round's estimated
+tree put it 45 ps early (run 15). Sign-off holds every register on a port path
 to within 5% of the period of the mean at every corner (46.85 ps on ``clk``, 1 ns on
 ``reg_clk``), so each port register sees its budget within that much. The port registers' own
 mean may differ from the reference. On run 12's top the 1,552 registers on ``clk`` port paths
@@ -615,7 +622,18 @@ with margins for B. Each was set from a trial B ECO:
   ps that flat timing reads worse than a block alone. The partitions keep 5 ps at their global
   route, since with none the lane's final hold at FF of +4.1 ps read -0.9 ps under B's figure
   (run 06). The B ECO repairs hold with 5 ps of margin, and at the top both ECOs see the
-  partitions' clock pins with 20 ps more hold uncertainty.
+  partitions' clock pins with 20 ps more hold uncertainty and the registers that a partition
+  output reaches with 5 ps more (run 14), with the SDC's setup uncertainty kept on the same
+  pins (run 15).
+- At the top, the closure ECO, stepping A's last step, repairs data slew to 135 ps only (10%
+  under 150 ps): a 90 ps bound there took 5,116 nets through the incremental route (run 11).
+  The top's stepping B ECO therefore starts with 153 (run 14) to 175 (run 15) data pins over
+  100 ps, and runs in two rounds. Its rerouted repairs come back longer than estimated, and it
+  still left 20 data pins over 100 ps at SS in run 15.
+- The closure ECO judges clock nets at 150 ps with 10% margin. Stepping B's 100 ps limit binds
+  the clock pins too, and 4 inputs of the trunk's clock buffers read up to 126.9 ps in run 15's
+  stepping B. B freezes the tree, so that bound has to be met at the clock tree stage, which it
+  is not yet.
 - Each SRAM is clocked early enough that its inputs keep 10 ps of hold at FF under 10 ps of
   uncertainty, and its clock buffer is a BUFx8, so that B's frozen tree meets the 100 ps clock
   limit.
@@ -643,8 +661,11 @@ level, before and after                     stepping A                  stepping
 run 08's ECO, whose stepping A databases were run 07's. (2) ``7_slew`` added 926 buffers and
 resized 165 cells in its trial on run 12's clock tree database, and the top's closure ECO then
 added 292 cells, against 608 without it. Hold buffers stand at 2.40% (lane), 1.94% (merge) and
-4.57% (top) of cell area on the stepping A databases of run 12, under the 8% limit. Setup did
-not get worse in any of these steps.
+4.57% (top) of cell area on the stepping A databases of run 12, under the 8% limit (the top
+6.87% on run 14d's closure ECO database). Setup did not get worse in any of these steps. The
+top's stepping B ECO added or resized 2.54% and moved 0.14% over two rounds on run 14d, and
+2.21% and 0.10% on run 15's trial b2m; the partitions' with the current script 0.45% (lane)
+and 1.05% (merge) in run 15.
 
 Derivation of the main sizes and margins
 ----------------------------------------
@@ -683,6 +704,19 @@ hold margin at the clock       10 ps            B's 5 ps more uncertainty and 5 
 tree stage                                      timing below a block's own
 SRAM early clock               10 ps of hold    under B's 10 ps of uncertainty, for inputs that
                                at FF            need about 50 ps
+top trunk balance              10 ps, or half   between gated and ungated branches and between
+                               a delay step     taps; a bound under half a BUFx4 stage (about
+                                                33 ps at SS) would not settle
+port register leaves           25 ps early      against sign-off's 46.85 ps, leaving room for
+                                                the route and the other corners
+ECO margins                    slew 10%, hold   B's uncertainty and limit judged with margin;
+                               5 ps, setup      setup 20 ps, since the ECO's estimate of a
+                               20 ps            rerouted net was up to 27 ps short (run 15)
+extra hold uncertainty at the  20 ps at         flat timing reads hold at a partition edge up
+top's ECOs                     partition clock  to 20 ps worse than the top's view of the
+                               pins, 5 ps       partition (runs 09, 10), and 1.3 ps into the
+                               behind partition relay register behind the merge (run 14)
+                               outputs
 SRAM buffer reserve            3.46, 2.65 um    five BUFx2 per SRAM input at 60% fill along the
                                                 pin edge
 strip under the lanes          17.28 um         two 8.64 um steps, since at one step the first
@@ -737,8 +771,9 @@ RTL freeze
 The RTL is frozen at commit d07daa2. The first full pass (``runs/05_first_full_pass.rst``) called
 for no RTL change: its one RTL-side finding, assertions firing before the internal resets existed
 in gate-level runs from random states, was in the bench and was fixed there. The top's routed runs
-07 to 12 called for none either. The core reset's fan-out from one flop across the die, -193.6 ps
-after the top's first clock tree (run 05), did not need a reset flop in each slice: run 12's
-failing setup paths start at ``host_res_ready``. The reset edges of the interface therefore
+07 to 15 called for none either. The core reset's fan-out from one flop across the die, -193.6 ps
+after the top's first clock tree (run 05), did not need a reset flop in each slice: the later
+failing setup paths start at ports (``host_res_ready`` in run 12, ``host_qry_valid`` into the
+loader's buffer entries in run 15), not at the reset. The reset edges of the interface therefore
 stand. From freeze on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit, and coverage of every level runs in CI.
