@@ -1,17 +1,18 @@
 Design review of lindau-vse
 ===========================
 
-The plan was reviewed before design work by readers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it, recomputed its budgets and kept
-only faults they could show with a failing case. Cases R1 to R9 and L1 to L9 come from that
-review, and C1 to C5 from a later reading of the fixed plan. The fixes are in the specification.
+The plan's review (lindau-vse plan review) worked concrete cases through the plan before
+design work, recomputed its budgets and kept only faults that a failing case shows. Cases R1 to
+R9 and L1 to L9 come from that review, and C1 to C5 from a later reading of the fixed plan. The
+fixes are in the specification.
 
-A bench result below is that of the top's sign-off in run 12 (``signoff run signoff/vse.toml``,
-bench of commit 31f136e), in which all 16 bench items passed: the 12 runs of
-``designs/vse.json``, the clocks, the reset and the single ``dut``. The runs check every result
-record against the reference model's results in the case files (``tests/cases``), and the RTL
-assertions run in the same build. Other results name their run, and one that names none is
-that of run 12.
+The results below are those of release 1.0: run 16, one ``make signoff`` from a clean clone of
+commit 3bd7504 (``runs/16_release_1_0.rst``), unless a result names another run. A bench result
+is that of the top's sign-off in run 16 (``signoff run signoff/vse.toml``), in which all 16
+bench items passed: the 12 runs of ``designs/vse.json``, the clocks, the reset and the single
+``dut``. The runs check every result record against the reference model's results in the case
+files (``tests/cases``), and the RTL assertions run in the same build. Results measured on
+placement only (R8, R9) were not measured again on the release databases.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +57,9 @@ that of run 12.
      - ``scan_en`` is a static buffered net, never registered at a partition port.
      - scan shift simulation of every chain (``make scan-sim-<level>``), and the floorplan check's
        trace of ``scan_en`` from its port through buffers to every SE and partition pin
-     - pass, all 8 chains, on the placed netlists of every level, the partitions' final netlists
-       (runs 06 and 09) and the top's closure ECO netlists of runs 10b, 11c and 12. The trace
-       runs in CI on the lane (``make check-floorplan-vse_lane``). Not run on the stepping B
-       netlists
+     - pass, the 8 chains of the top and the chain of each partition, on the final netlists of
+       every level in stepping A and in stepping B (run 16, ``make signoff``).
+       The trace runs in CI on the lane (``make check-floorplan-vse_lane``)
    * - R5
      - Top slices leave reset 2 cycles before the partitions and raise ready over logic still in
        reset.
@@ -75,13 +75,13 @@ that of run 12.
      - Partition SDC leaves at least 25 ps outside, views one corner per session, top tree balanced
        against flat arrivals.
      - flat timing script at FF, hold buffer area script on every level
-     - open. Hold buffers are 2.40% (lane), 1.94% (merge) and 4.57% (top) of cell area on the
-       stepping A databases (pass). The top's tree meets the partitions' flat arrivals within
-       8.7 ps at SS at its clock tree stage, and its ECOs repair hold with 20 ps more
-       uncertainty on the partitions' clock pins. Flat timing passes all 18 partition edges at
-       SS and TT and fails one at FF by 1.3 ps (the merge's ``thr_slot`` into the top's relay
-       register, clocked 66 ps later), a row of ``signoff/pending``. Runs 07 to 11 missed by up
-       to 131.6 ps
+     - pass. Hold buffers are 2.40% (lane), 1.94% (merge) and 7.06% (top) of cell area on
+       the stepping A databases, under 8%. Flat timing passes all 18 partition edges at SS, TT
+       and FF, the worst hold +7.5 ps at FF (the merge into the top) and the worst setup +34.0
+       ps at SS (the top into lane 3). The top's tree meets the partitions' flat arrivals
+       within 19.3 ps at SS at its clock tree stage, and its ECOs repair hold with 20 ps more
+       uncertainty on the partitions' clock pins. Runs 07 to 11 missed by up to 131.6 ps, and
+       runs 12 to 15 by 1.2 to 22.3 ps
    * - R7
      - 552 SRAM input pins per lane rely on one early-clock offset that B freezes. Sized for 5 ps,
        B's 10 ps needs about 960 edits per lane, over 4%.
@@ -89,13 +89,14 @@ that of run 12.
      - Early clock sized in A for 10 ps. A's repair margins set by a trial B ECO.
      - trial B ECO on the first full pass (run 06), ``make eco-b-<level>`` with
        ``tests/targets/eco_size.tcl`` on the B databases, sign-off of the B configurations
-     - size passes: 0.42% (lane), 0.96% (merge) and 2.07% (top) added or resized, at most
-       0.15% moved. The SRAM inputs keep 29.6 to 42.0 ps of hold at FF under 10 ps at the
-       clock tree stage. A's margins came from the trial of run 06 (slew to 90 ps, 10 ps of
-       hold margin at the clock tree stage), and the top's slew is met before its detailed
-       route (``7_slew``, run 12), which took its B ECO from 5.42% (on 10a) to 2.07%.
-       ``vse_lane_b`` and ``vse_merge_b`` SIGNOFF PASS. ``vse_b`` is open: its rerouted nets
-       left 96 pins over 100 ps at SS and hold at -8.3 ps at FF (``doc/eco_b.rst``)
+     - size passes: 0.45% (lane), 1.05% (merge) and 2.26% (top, two rounds) added or
+       resized, at most 0.11% moved. The SRAM inputs keep 29.6 to 42.0 ps of hold at FF under
+       10 ps at the clock tree stage (run 12). A's margins came from the trial of run 06 (slew
+       to 90 ps, 10 ps of hold margin at the clock tree stage), and the top's slew is met
+       before its detailed route (``7_slew``, run 12), which took its B ECO from 5.42% (on 10a)
+       to about 2%. ``vse_lane_b`` and ``vse_merge_b`` SIGNOFF PASS; ``vse_b`` passes slack
+       (+13.7 / +5.2 ps) and frozen, and is open on electrical: 24 pins over 100 ps at SS
+       (``doc/eco_b.rst``)
    * - R8
      - The lane's north-east corner held port registers, write buffer, hold register and the lane
        list, 73 to 89% at synthesis while the middle band was at 26%.
@@ -150,8 +151,8 @@ that of run 12.
      - The synchronizer output passes two plain flops before fanning out (``rtl/vse.sv``), so
        assertion is synchronous. The reset never clears the fields.
      - by design, bench run ``test=reg_reset``, clock-domain crossing check of sign-off
-     - pass, and sign-off's ``crossings`` check passes on the top: the two synchronizers and
-       the qualified operation and read data, 87 crossings
+     - pass, and sign-off's ``crossings`` check passes on the top (8 items): the two
+       synchronizers and the qualified operation and read data
    * - C4
      - With ready registered at both ends, a sender keeps sending for up to 3 cycles after ready
        falls, and a one-deep valid/ready buffer overflows.
@@ -170,6 +171,7 @@ that of run 12.
      - IR drop of the ``vse`` sign-off run, ``make target-ir-share``
      - pass: the top's drop with the partitions' current is 1.36% (VDD) against 2.0%, and a
        partition with the top 2.16% (lane) and 1.70% (merge) against 3%
+       (``make target-ir-share``)
 
 The lesser points of the review, all minor, are below.
 
@@ -195,7 +197,7 @@ The lesser points of the review, all minor, are below.
      - A path between two partitions without a top flop gets 30% of the period inside each
        partition and 40% for the top wire.
      - flat timing script at SS (``make flat-timing-SS``)
-     - pass on all 18 partition edges
+     - pass on all 18 partition edges, the worst +34.0 ps (the top into lane 3)
    * - L4
      - Mixed traffic cannot reach both lane rates over 16 bytes a cycle. None needed, since each
        rate is a lane's capacity.
@@ -208,19 +210,20 @@ The lesser points of the review, all minor, are below.
    * - L6
      - Partition M6 straps fit between reserved tracks, one track wide.
      - the abstract's own checks in ``flow/scripts/views.tcl``, the top's routing and LVS
-     - open. The top routes with 0 rule violations (runs 10 to 12), but the lane's last free
-       M6 track stood in no obstruction and both routers used it (6 shorts and a V5 marker in
-       run 12). Since commit 7368def the abstract fails unless every own M6 track is
-       obstructed; the top has not been rebuilt on it
+     - pass. Since commit 7368def the abstract fails unless every own M6 track is obstructed
+       (the lane's last free track had given 6 shorts and a V5 marker in run 12). On run 16
+       the top's ``routing``, ``drc`` and ``lvs`` checks pass at sign-off, in both steppings
+       (0 deck markers, 0 router violations, every net traced to its pins)
    * - L7
      - One clock buffer per SRAM clock pin (25 fF), for the 100 ps clock slew.
      - slew check of sign-off on each lane
-     - pass since run 09 with BUFx8 (worst register clock slew 19.4 ps at TT). With BUFx4 the
-       beat FIFO's clock pins read up to 104.5 ps at SS (run 08)
+     - pass since run 09 with BUFx8 (run 16: worst register clock slew 19.4 ps at TT, and the
+       lane's ``electrical`` and ``clocks`` checks pass). With BUFx4 the beat FIFO's clock pins
+       read up to 104.5 ps at SS (run 08)
    * - L8
      - Lane and merge areas were too small for their flop counts. Both are now derived from the
        synthesized area.
-     - utilization at the floorplan, 52% and 50% required
+     - utilization at the floorplan, 52% and 50% required (``make target-utilization-<level>``)
      - 52.0% and 50.0%
    * - L9
      - The merge input for an outer lane lies far east or west of its lane, and the top buffers it

@@ -114,20 +114,22 @@ added, a changed master is resized and a changed place or orientation is moved. 
 that also moved counts in both. The check fails above 4% added or resized, above 5% moved, or
 when a database is missing.
 
-Run 12 (``runs/12_rebuild_top_slew_stage.rst``):
+Run 16, the release run (``runs/16_release_1_0.rst``):
 
 ===========  ===============  ============================  ==============  ======================
 level        start cells      added + resized               moved           sign-off
 ===========  ===============  ============================  ==============  ======================
-vse_lane     35,304           139 (49 hold) + 9, 0.42%      3, 0.01%        ``vse_lane_b`` PASS
-vse_merge    19,913           153 (105 hold) + 39, 0.96%    3, 0.02%        ``vse_merge_b`` PASS
-vse          26,042           447 (153 hold) + 93, 2.07%    40, 0.15%       ``vse_b`` OPEN
+vse_lane     35,304           139 + 20, 0.45%               6, 0.02%        ``vse_lane_b`` PASS
+vse_merge    19,913           153 + 57, 1.05%               5, 0.03%        ``vse_merge_b`` PASS
+vse          27,181           528 + 87, 2.26%               29, 0.11%       ``vse_b`` OPEN
 ===========  ===============  ============================  ==============  ======================
 
-The partitions' databases of run 12 rebuild those of run 09 and gave the same figures. The
-partitions start with 73 (lane) and 20 (merge) data pins over 100 ps, and end with none. The
-top starts with 205 and, estimated, ends with 6. Routed and extracted, 75 were over, since the
-ECO's rerouted long nets came back longer than placed. Sign-off read 96 at SS.
+The top's figures count both B rounds against the stepping A database. The partitions start
+with 73 (lane) and 20 (merge) data pins over 100 ps, and end with none. The top starts with 152
+data pins and 4 clock pins over 100 ps on the extracted wires. Its first round's estimate left
+4 data pins, but routed and extracted 68 were over, since the round's repair buffers' nets came
+back longer than placed; its second round, with halfway splits of the wire-dominated nets, left
+20 data pins and the same 4 clock pins.
 
 The margins in stepping A set these sizes:
 
@@ -139,6 +141,7 @@ ECO margins, A's slew at 97.5 ps (run 08)        1.69%         2.05%         -
 ECO margins, A's margins (runs 09 and 12)        0.42%         0.96%         -
 A's 90 ps on the placement estimate only (10a)   -             -             5.42%
 A's 90 ps also on the global route (run 12)      -             -             2.07%
+the same, two B rounds (runs 14 and 16)          -             -             2.54%, 2.26%
 ===============================================  ============  ============  ==========
 
 The trials of runs 06 and 07 passed on size, but left data pins up to 3.4 ps over 100 ps once
@@ -174,24 +177,30 @@ therefore reach sign-off through the SDC alone. The ``slack`` and ``electrical``
 against the SDC's 10 ps and 100 ps, and the ``sdc`` check holds the B SDC only to stepping A's
 figures.
 
-Results of run 12:
+Results of run 16:
 
 - ``vse_lane_b`` SIGNOFF PASS, 28 checks, ``frozen`` among them (0 changes to ports, pins,
-  outline, clock tree and logic). Setup +23.9 ps, hold +5.0 ps at FF under 10 ps, IR drop
-  0.80%.
-- ``vse_merge_b`` SIGNOFF PASS, 27 checks. Setup +15.8 ps, hold +4.1 ps.
-- ``vse_b`` SIGNOFF OPEN, 26 checks passing, ``frozen``, ``ir`` (1.36%), ``drc`` and
-  ``routing`` among them. Open, each in ``signoff/pending``: setup -33.3 ps at SS and hold -8.3 ps
-  at FF (11 endpoints into the result drain's FIFO), 72 of 1,554 port registers over 46.85 ps,
-  96 pins over 100 ps at SS, and the 6 shorts of the top's stepping A database. Hold buffers are
-  4.85% of cell area (``make target-hold-buffers-vse`` on the B database).
+  outline, clock tree and logic). Setup +29.3 ps, hold +5.0 ps at FF under 10 ps, IR drop
+  0.80%. Hold buffers 2.48% of cell area.
+- ``vse_merge_b`` SIGNOFF PASS, 27 checks. Setup +16.5 ps, hold +4.2 ps. Hold buffers 2.26%.
+- ``vse_b`` SIGNOFF OPEN, 28 checks passing, ``frozen`` (0 changes), ``drc``, ``lvs``,
+  ``clocks``, ``ir`` (1.36%) and ``slack`` among them: setup +13.7 ps, hold +5.2 ps at FF
+  under 10 ps. Open, in ``signoff/pending``: 24 pins over 100 ps at SS (20 data pins, worst
+  217.9 ps; 4 clock buffer inputs of the frozen partition clock branch, worst 126.9 ps), 10
+  at TT and 9 at FF.
+
+Each ECO netlist is shown equivalent to the frozen RTL by sign-off's ``equiv`` check, which
+compares the B database's netlist with stepping A's synthesized netlist (``[files] synth``); it
+passes on ``vse_lane_b``, ``vse_merge_b`` and ``vse_b`` in run 16.
 
 Not checked
 -----------
 
-- The top's stepping B ECO has not run on the mended partition abstracts (commit 7368def).
-- Flat timing of the hierarchy, the scan shift simulation and the four-state check were not run
-  on the stepping B netlists.
-- For the merge, the ECO summary of run 12 counts 488 violations left by its last detailed route,
-  while sign-off's ``routing`` check reads 0 rule violations on the same database and the run
-  table records 0. The difference has not been looked into.
+- The top's stepping B timing of the register port and the partitions' pins was judged in the
+  ECO with both corners in one session; sign-off reads one corner at a time.
+- Flat timing of stepping B, the scan shift simulation of the B netlists and the target scripts
+  ran in run 16 (``make signoff``); the four-state check ran on the RTL and the synthesized
+  netlists only, not on an ECO netlist.
+- For the merge, the ECO summary counts violations left by its last detailed route that
+  sign-off's ``routing`` check does not read (484 in run 16, 488 in run 12); the difference has not been looked
+  into.

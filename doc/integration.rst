@@ -70,9 +70,11 @@ each corner, not from the clock pin. The parent must therefore treat ``clk`` and
 clock sinks with that insertion delay, and balance its own registers that talk to the engine
 against it. The delays of the current database, per corner, are in the specification's clock
 figures table (section Clock trees), with a BUFx4_ASAP7_75t_R driving each clock pin as the SDC
-assumes. The same section gives the port registers' own mean, which on the top stands a little
-before the mean of all registers. Each of the engine's port registers stands within 46.85 ps of that mean on ``clk``
-(1 ns on ``reg_clk``) at every corner, which is where sign-off holds it.
+assumes. On release 1.0 (run 16) the mean arrival at the registers is 660.7, 467.6 and 356.0 ps
+on ``clk`` and 120.2, 84.1 and 63.5 ps on ``reg_clk`` at SS, TT and FF. Each of the engine's
+port registers stands within 46.85 ps of that mean on ``clk`` (1 ns on ``reg_clk``) at every
+corner, which is where sign-off holds it: on run 16 within 35.5 ps (1,554 registers) and 3.3 ps
+(83).
 
 =====================  ===========  ==============  ============  =================================
 interface              ports        outside, max    outside, min  drive and load assumed
@@ -100,9 +102,9 @@ cycle with ``scan_en`` low. The 8 chains are chain 0 to 3 in lanes 0 to 3, chain
 partition, chains 5 and 6 in the top's core logic and chain 7 in the register port domain. Chain 7
 shifts on ``reg_clk`` and the others on ``clk``, both at 100 MHz. The scan flops have an inverted
 output only, so every chain inverts its data at each flop. Chain lengths are 5,575 (each lane),
-3,397 (merge), and for the top those of its placement (run 12: 3,082, 3,083 and 137). The shift
-simulation through every chain passes on both partitions' final netlists and on the top's
-closure ECO netlist of run 12 (the partitions' of runs 09 and 12 are the same netlists).
+3,397 (merge), and for the top those of its placement (3,082, 3,083 and 137 on run 16). The shift
+simulation through every chain passes on the final netlists of every level in both steppings
+(run 16, ``make signoff``).
 
 Physical
 --------
@@ -201,31 +203,36 @@ the mean arrival at all the level's registers of that clock, at each corner.
 The timing views need care in three places:
 
 - Their arcs carry no OCV derate, so the parent applies its own. With the specification's 5%
-  derates, flat timing of run 12's databases reads input setup and hold up to 49.3 ps and
-  clock-to-output delays up to 41.4 ps beyond the top's view at SS (45.2 and 22.8 ps for the lane).
+  derates, flat timing of run 16's databases reads input setup and hold up to 48.7 ps and
+  clock-to-output delays up to 46.1 ps beyond the top's stepping A view at SS (45.2 and 22.8 ps
+  for the lane, 35.0 and 19.5 ps for the merge partition).
 - An output's table already holds the wire and pins of the port's net inside the block. A parent
   that reads it at its own load alone is early by that share, up to 23.2 ps on the merge
-  partition's result outputs and 20.9 ps on the top's at SS, for a 3 fF load.
+  partition's result outputs and 19.8 ps on the top's at SS, for a 3 fF load (run 16).
 - Each output is timed with no load on the other outputs. In the top one buffer drives
   ``host_res_valid`` and the gating of ``host_res_data``, so those outputs grow later with the
-  load on ``host_res_valid``: at 5 fF there, ``host_res_data[63]`` is 7.9 ps later at FF than the
-  view gives.
+  load on ``host_res_valid``: at 5 fF there, ``host_res_data[63]`` was 7.9 ps later at FF than
+  the view gives (run 12; not measured again).
 
 ``make handoff`` checks each folder and fails when a check fails. The abstract's pin names,
 directions, shapes and obstruction layers must match the database, and both netlists must hold
 every instance of the database. A sample of about 20 inputs and 13 outputs of each view must match
 sta on the hand-off netlist and SPEF with the same SDC and no derates. Each written SDC must give
-the setup and hold slack at SS that the project's SDC gave on the database. On run 12's databases
-every folder passed, and every sampled arc matched to 0.00 ps.
+the setup and hold slack at SS that the project's SDC gave on the database. On run 16's databases
+all six folders passed every check, and every sampled arc matched to 0.00 ps.
 
 What was not checked
 --------------------
 
-- The top is not signed off in either stepping (run 12: SIGNOFF OPEN, with setup, port register
-  clocks, slew, one DRC marker and six shorts open, each in ``signoff/pending``). The partitions
-  are.
-- The top has not yet been built on the partition abstracts of commit 7368def, which should
-  remove the shorts and the marker.
+- The top is signed off in stepping A only. In stepping B, ``vse_b`` is SIGNOFF OPEN on
+  electrical: 24 pins over 100 ps of slew at SS, 20 data pins (worst 217.9 ps) and 4 clock
+  buffer inputs of the frozen partition clock branch (worst 126.9 ps), in ``signoff/pending`` with
+  their cause (run 16). The partitions are signed off
+  in both steppings.
+- The top's setup passes by 10.9 ps in run 16; three trials of the same flow in run 15 read
+  -7.4 to -8.9 ps on the same path (``host_qry_valid`` into the loader), so the margin is thin.
+- The top's global route leaves 100 of overflow before its detailed route, which then routes
+  with no violation.
 - Sign-off reads the databases, not the hand-off views. ``make handoff`` compares the views with
   the databases on a sample of ports only, without derates.
 - IR drop is static only, under the assumed bump map. Dynamic drop, electromigration and
@@ -233,7 +240,5 @@ What was not checked
 - The SRAMs are the kit's placeholder macros with behavioural models written by the project and
   a typical timing view only, timed at every corner with 10% derates. Their timing and power are
   estimates.
-- Flat timing of the hierarchy fails one partition edge at FF by 1.3 ps (run 12) and was not run
-  on the stepping B databases.
 - No parent wire over the engine, no bump map but the one above, and no merge of the engine's
   GDS into a chip were tried.

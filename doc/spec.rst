@@ -365,17 +365,18 @@ average 524.3 ps at SS, 17.7 ps before the mean of all 6,169 registers, and the 
 ``reg_clk`` 118.8 ps (a query of the closure ECO database with its SPEF at SS, outside sign-off,
 which counts 1,554 and 83).
 
-Clock figures at sign-off, extracted, from ``runs/signoff.csv`` and the sign-off reports: the
-partitions from run 12, the top from run 14d (``runs/14_top_clock_balance_closure.rst``).
+Clock figures at sign-off, extracted, from the sign-off reports of run 16, the release run
+(``runs/16_release_1_0.rst``); the partitions' equal those of run 12, the top's are within
+0.2 ps of run 14d's.
 
 ====================================  ================  ================  ===============  ============
 figure                                ``vse_lane``      ``vse_merge``     ``vse`` clk      ``vse``
                                                                                            reg_clk
 ====================================  ================  ================  ===============  ============
-mean register arrival, SS / TT / FF   337.4 / 238.2 /   251.6 / 175.5 /   660.9 / 467.7 /  120.2 / 84.1
-(ps)                                  182.5             132.0             356.1            / 63.5
-clock skew, sign-off (ps)             49.8              28.2              138.6            -
-port registers, worst off the mean    19.3 (651)        13.6 (352)        35.4 (1,554, 0   3.3 (83)
+mean register arrival, SS / TT / FF   337.4 / 238.2 /   251.6 / 175.5 /   660.7 / 467.6 /  120.2 / 84.1
+(ps)                                  182.5             132.0             356.0            / 63.5
+clock skew, sign-off (ps)             49.8              28.2              138.4            -
+port registers, worst off the mean    19.3 (651)        13.6 (352)        35.5 (1,554, 0   3.3 (83)
 at SS (ps), and their count                                               over 46.85)
 worst register clock slew at TT (ps)  19.4              26.8              46.2             -
 ====================================  ================  ================  ===============  ============

@@ -56,6 +56,12 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 15     2c2e25f     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
 15     2c2e25f     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
 15a2m  8dd6b72     vse        trial        -       -8.9        -35          +5.1      (20)  -
+16     3bd7504     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+16     3bd7504     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+16     3bd7504     vse        sign-off     27,176  +10.9       0            +5.1      (21)  4,522.9
+16     3bd7504     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
+16     3bd7504     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
+16     3bd7504     vse        B sign-off   27,704  +13.7       0            +5.2      (22)  4,584.3
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -89,7 +95,11 @@ fourth closure ECO on 14a's routed database; SIGNOFF OPEN, 28 checks pass, only 
 run of ``make signoff`` from a clean clone, every level rebuilt with run 14's flow; SIGNOFF OPEN on
 slack only; the rows above it are the same run. (20) the closure ECO of the committed flow in two
 rounds on run 14's routed top; sign-off's timing, clocks and electrical checks only (clocks and
-electrical pass); flat timing passes every edge at SS and FF.
+electrical pass); flat timing passes every edge at SS and FF. (21) release 1.0, one ``make signoff`` from a
+clean clone of 3bd7504; 0 deck markers, 0 router violations; the run's verdict was SIGNOFF FAIL
+on the stale pending row ``vse:slack`` alone, and SIGNOFF PASS when run again on the same
+databases with the row removed (commit 4d612b0). (22) the top's stepping B ECO in two rounds on
+run 16's ``vse_a``; SIGNOFF OPEN on electrical only (24 pins over 100 ps at SS).
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -107,6 +117,10 @@ Records
 - ``05_first_full_pass.rst``: partitions routed and signed off OPEN, the top's clock tree.
 - ``06_lane_signoff_top_route.rst``: both partitions SIGNOFF PASS, the top's clock gates, the
   top's first route, the stepping B trial ECOs.
+- ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
+  GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
+- ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by
+  clock gate, the top's IR drop at the partitions' pins, stepping B sign-off of both partitions.
 - ``09_partition_rebuild_top_keepouts.rst``: partitions rebuilt with stepping A's margins and
   signed off for A and B, the top's channels kept free of logic, its closure ECO and sign-off.
 - ``10_top_abstract_tracks_strap_ends.rst``: partition abstracts with one-track M6
@@ -118,12 +132,14 @@ Records
 - ``12_rebuild_top_slew_stage.rst``: every level rebuilt from the repository, the top's data
   slew repaired on its global route before its detailed route (``7_slew``), the top's stepping
   A and B sign-off, the cause of the top's shorts (the lane abstract's last M6 track).
+- ``13_top_clock_trunk.rst``: the top's clock trunk built by script from the floorplan, the
+  frozen outlines held by the floorplan scripts, the top rebuilt on the mended abstracts.
+- ``14_top_clock_balance_closure.rst``: the top's gated and ungated branches balanced, the
+  closure ECO's trunk and port register balance on the extracted wires, sign-off of 14d.
 - ``15_closure_eco_rounds.rst``: causes of run 14d's open slack, the top's closure ECO in two
   rounds and its trials, the partitions' stepping B ECOs with the new script, and the first
   whole ``make signoff`` (a dry run on run 14's flow).
-- ``07_top_first_signoff.rst``: the top's clock gates and regions, its first routed database,
-  GDS and whole sign-off run, flat timing, the lane's ECO routed clean.
-- ``08_top_units_scan_groups_stepping_b.rst``: the top's units in regions (worse), scan chains by
-  clock gate, the top's IR drop at the partitions' pins, stepping B sign-off of both partitions.
+- ``16_release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 3bd7504, the
+  ``--release`` runs, ``make handoff``, and the causes of what stays open.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.
