@@ -2,35 +2,35 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4514.08
+vse,cell_area_um2,4522.93
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,-0.000388
-vse,max_delays_ns,53.4362
+vse,hold_slack_ns,0.00513
+vse,max_delays_ns,53.4357
 vse,period_ns,0.937
-vse,power_mw,83.7268
-vse,setup_slack_ns,-0.006674
+vse,power_mw,83.7289
+vse,setup_slack_ns,0.010892
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,316776
+vse,wire_length_um,316786
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8
-vse_b,cell_area_um2,4577.73
+vse_b,cell_area_um2,4584.26
 vse_b,core_area_um2,64165.5
 vse_b,die_area_um2,64346.8
 vse_b,excepted_endpoints,514
 vse_b,exceptions,11
-vse_b,hold_slack_ns,0.004442
-vse_b,max_delays_ns,53.4374
+vse_b,hold_slack_ns,0.005182
+vse_b,max_delays_ns,53.4371
 vse_b,period_ns,0.937
-vse_b,power_mw,83.7861
-vse_b,setup_slack_ns,-0.003513
+vse_b,power_mw,83.7845
+vse_b,setup_slack_ns,0.013708
 vse_b,synth_cells,15586
 vse_b,timed_endpoints,30850
-vse_b,wire_length_um,321231
+vse_b,wire_length_um,320745
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8
