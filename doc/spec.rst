@@ -713,11 +713,11 @@ port register leaves           25 ps early      against sign-off's 46.85 ps, lea
 ECO margins                    slew 10%, hold   B's uncertainty and limit judged with margin;
                                5 ps, setup      setup 20 ps, since the ECO's estimate of a
                                20 ps            rerouted net was up to 27 ps short (run 15)
-extra hold uncertainty at the  20 ps at         flat timing reads hold at a partition edge up
-top's ECOs                     partition clock  to 20 ps worse than the top's view of the
-                               pins, 5 ps       partition (runs 09, 10), and 1.3 ps into the
-                               behind partition relay register behind the merge (run 14)
-                               outputs
+extra hold uncertainty at the  20 ps at the      flat timing reads hold at a partition edge up
+top's ECOs                     partitions'      to 20 ps worse than the top's view of the
+                               clock pins,      partition (runs 09, 10), and 1.3 ps into the
+                               5 ps behind      relay register behind the merge (run 14)
+                               their outputs
 SRAM buffer reserve            3.46, 2.65 um    five BUFx2 per SRAM input at 60% fill along the
                                                 pin edge
 strip under the lanes          17.28 um         two 8.64 um steps, since at one step the first

@@ -16,116 +16,98 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration requirements in
 [doc/integration.rst](doc/integration.rst). The reference model is `model/vse_model.py`.
 
-## Status
+## Release 1.0
 
-Run 12 ([runs/12_rebuild_top_slew_stage.rst](runs/12_rebuild_top_slew_stage.rst)) rebuilt
-every level from the repository on a new machine with an empty build cache. The partitions came
-out as in run 09
-([runs/09_partition_rebuild_top_keepouts.rst](runs/09_partition_rebuild_top_keepouts.rst)),
-and their sign-off wrote the same figures. The partitions' figures below come from run 12 (flow
-of commit 5d8087b), the top's from run 14d (flow of commit d7add1c) unless a row says otherwise;
-rows that name run 15 come from its dry run of `make signoff` (commit 2c2e25f) or its trial a2m
-(the flow of commit 8dd6b72).
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make signoff` from a clean
+clone of commit 3bd7504 with an empty build folder (run 16,
+[runs/16_release_1_0.rst](runs/16_release_1_0.rst), 2026-12-25, 5 hours 20 minutes; 38 of its 40 items pass), and
+`runs/signoff.csv` is that run's record. The commits from 3bd7504 to `v1.0` change no RTL, test,
+constraint, flow script or sign-off configuration. They change `signoff/pending`, records and
+documents. One of them takes the row `vse:slack` out of `signoff/pending`: in run 16 nothing
+failed under it, and such a row fails the run, so the run's own sign-off of `vse` read SIGNOFF
+FAIL on that item alone. `signoff run signoff/vse.toml --record` then ran again on run 16's
+databases with the corrected list, and its verdict and figures stand in place of that item.
 
-All four partition runs are **signed off**:
+**Signed off** (SIGNOFF PASS, and PASS again with `signoff run --release`):
 
-- `vse_lane` SIGNOFF PASS (27 checks; setup +10.0 ps, hold +3.3 ps).
-- `vse_merge` SIGNOFF PASS (26; +11.6 / +4.1 ps).
-- `vse_lane_b` SIGNOFF PASS (28; +23.9 / +5.0 ps at 10 ps of uncertainty).
-- `vse_merge_b` SIGNOFF PASS (27).
+- `vse_lane` (27 checks; setup +10.0 ps, hold +3.3 ps) and `vse_merge` (26; +11.6 / +4.1 ps);
+- `vse`, the top in stepping A (28 checks with the corrected list; setup +10.9 ps, hold +5.1 ps,
+  drc, lvs, clocks, electrical and IR drop among them; SIGNOFF PASS with `--release`, 29 checks);
+- `vse_lane_b` (28; +29.3 / +5.0 ps at 10 ps of hold uncertainty) and `vse_merge_b` (27;
+  +16.5 / +4.2 ps), the partitions' stepping B ECOs (0.45% and 1.05% of the cells added or
+  resized, 0.02% and 0.03% moved).
 
-The stepping B ECOs add or resize 0.42% (lane) and 0.96% (merge) of the cells. Stepping B's 10
-ps of hold uncertainty and 100 ps data transition reach sign-off through the SDC (`STEPPING=B`),
-since a configuration cannot tighten the locked limits; the `sdc` check therefore holds the B
-SDC to A's figures.
+**Not signed off**: `vse_b`, the top in stepping B, so **release 1.0 as a whole is not signed
+off**. Its open items are rows of `signoff/pending` with their best figure and cause:
 
-The top `vse` is **not signed off**. In run 14 ([runs/14_top_clock_balance_closure.rst](runs/14_top_clock_balance_closure.rst),
-flow of commit d7add1c, run 14d) the top was rebuilt from its clock tree stage with its ungated
-clock branches balanced against the gated ones, and its closure ECO balances the clock trunk
-again on the extracted wires, balances the port registers' leaves against sign-off's flat mean
-(gated registers included), repairs data slew on the extracted wires and trades surplus hold
-buffers for setup. `signoff run signoff/vse.toml` on its closure ECO database is SIGNOFF OPEN
-with 28 checks passing, clocks, electrical, drc and lvs among them (run 13b: 254 port registers
-over 46.85 ps, now 0, worst 35.4 ps). Open, in `signoff/pending`:
+- `vse_b:electrical`: 24 pins over 100 ps of slew at SS, 10 at TT and 9 at FF. Of those at SS,
+  20 are data pins (worst 217.9 ps at `wire16293/A`), whose repairs in the B ECO came back
+  longer once routed, and 4 are clock buffer inputs of the frozen partition clock branch
+  (worst 126.9 ps), which stepping A judges as data at 150 ps. Both causes and the next step at
+  each are in [runs/16_release_1_0.rst](runs/16_release_1_0.rst). Every other check of `vse_b`
+  passes, slack (setup +13.7 ps, hold +5.2 ps at FF under 10 ps), clocks, frozen, drc and lvs
+  among them.
 
-- slack: setup -6.7 ps at SS on 6 endpoints (the sequencer's `free_slots` into the query bus
-  driver, and `scan_in[1]` into lane 1), hold -0.3 ps at FF on 3 (`host_qry_data[9]` into the
-  loader's buffer, `scan_in[6]` into the register file).
-
-Run 15 ([runs/15_closure_eco_rounds.rst](runs/15_closure_eco_rounds.rst), flow of the commit
-that added it) found three causes of run 14d's open slack:
-
-- pins given their own hold uncertainty had lost their setup uncertainty;
-- setup paths from `scan_en`, which sign-off never times, steered the ECO's repair;
-- one round repaired on estimates only.
-
-The top's closure ECO now runs in two rounds, the second on the first's extracted wires. On
-run 14's routed top (trial a2m) it closes hold (+5.1 ps at FF). Flat timing then passes all 18
-partition edges at SS and FF. Setup is still open: sign-off's slack check reads -8.9 ps on 8
-endpoints (`host_qry_valid` into the loader's buffer entries), and a two-corner session -7.4 ps on
-5. A third round left the same figure.
-
-`make signoff` ran as a whole for the first time, from a clean clone of 2c2e25f (run 14's flow)
-with an empty build folder (run 15's dry run, about 4 hours): 28 of 40 items pass.
-
-- It rebuilt every level to the same figures: `vse` setup -6.674 ps and hold -0.388 ps, as in
-  run 14d.
-- Both partitions and both partition B configurations are SIGNOFF PASS.
-- The top's second stepping B round was stopped by the out-of-memory killer while trial ECOs
-  ran beside it, so the 9 items that read `vse_b` did not run.
-
-With the committed flow, the top's stepping B ECO on trial a2m (trials b1m and b2m; 2.21%
-added or resized, 0.10% moved) passes sign-off's slack check (+12.1 ps setup, +4.6 ps hold at
-10 ps of uncertainty) and its frozen check. Halfway splits of wire-dominated nets left 20 data
-pins over 100 ps at SS (worst 123.6 ps, against 219.0 ps in run 14). The trunk's 4 clock buffer
-inputs are also still over 100 ps (worst 126.9 ps): B freezes the tree, so they need the clock
-tree stage.
-
-In run 14, `vse_b`, the top's stepping B ECO in two rounds on run 14d's database (2.54% added or resized,
-0.14% moved): 26 checks pass, drc, lvs, clocks and hold among them; open are setup -3.5 ps at SS
-on 5 endpoints and 30 data pins over 100 ps at SS (worst 219.0 ps), whose rerouted nets came
-back long. Flat timing of stepping B passes every partition edge at SS, TT and FF. The RTL is frozen at
-d07daa2; coverage of every level runs in CI. `make signoff` (`flow/release.mk`) has run as a
-whole once, as run 15's dry run on commit 2c2e25f; it has not yet run on the current flow, and
-release 1.0 has not been made.
-
-Own checks that run: scan shift simulation of every chain (`make scan-sim-<level>`, and
-`tests/scan/scan_shift.py LEVEL --netlist build/LEVEL/6_final.v`, passing on both partitions'
-final netlists of run 09, on the top's placed netlist in run 09, 8 chains, and on the top's closure ECO netlists of runs 10b, 11c, 12 and 14d, 8 chains), the
-four-state check of the RTL (`make xcheck`), the formal proof that the top's one surviving mutant
-(100, the query bus driver's `pred_part` load) is equivalent, with a failing copy as its bad
-input (`make formal-qbus-pred-part`, in CI), the floorplan and scan target
-check, the stage gate, and the target scripts of `flow/targets.mk`. Every stage is redone when
-the content of its inputs or settings changes; `make final-<level>` runs the clock tree,
-routing, fill, GDS and SPEF, `make views-<partition>` a partition's abstract, timing views and
-register latency, `make signoff-<level>` builds what a level's sign-off reads and runs it, and
-`make eco-a-vse` the top's closure ECO on its routed database, `make eco-b-<level>` the
-stepping B ECO with its size, and `make signoff-<partition>_b` the stepping B sign-off of a
-partition's ECO database.
+1.0 contains the frozen RTL (commit d07daa2) with its reference model, bench, cases and
+mutants; the flow that builds every level to GDS with the top's closure ECO and the three
+stepping B ECOs; the constraints and sign-off configurations of all six configurations; the
+project's own checks (`make signoff` runs them all); the hand-off views of every level in both
+steppings (`make handoff`, built from run 16's databases, not committed); and the
+specification, interface, integration, review and stepping B documents. It does not contain a
+signed-off top level in stepping B, nor any check of a chip around the engine.
 
 ## Targets and results
 
+Every figure is run 16's (`make signoff` of 3bd7504) unless the row names another run.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps (run 09, rebuilt in runs 12 and 15); top -8.9 ps on 8 endpoints (run 15, trial a2m, committed flow; sign-off's slack check), -6.674 ps (run 15's dry run of run 14's flow), -6.7 ps (14d), -39.6 ps (run 12) | runs 09 to 15 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps (run 09, rebuilt in runs 12 and 15), top +5.0 ps at FF (run 15, trial a2m; -0.388 ps in the dry run of run 14's flow); B: lane +5.0 ps, merge +4.2 ps (run 15's dry run), top +4.6 ps (run 15, trial b2m) | runs 09 to 15 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: both partitions pass (run 09, rebuilt in runs 12 and 15); top passes (run 14d, run 15 dry run, run 15 trial a2m); B: both partitions pass (run 15 dry run); top 24 pins over 100 ps at SS, 20 data (worst 123.6 ps) and 4 clock buffer inputs (worst 126.9 ps) (run 15, trial b2m; 30 data pins, worst 219.0 ps in run 14) | runs 09 to 15 |
-| port budgets, uncertainty, derates in the SDC | the locked limits | early sign-off checks pass on every level (lock, sdc, constrained, exceptions) | `make ci` in a clean clone, 8e1bde2 |
-| cycles per header | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
-| cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, 7b91b3b |
-| cycles per result | at most 1.0 | 1.000 | bench `test=workload`, 7b91b3b |
-| cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,581; about 153,000 in all | run 01 and `build/<level>/1_synth.stat`, d948d78 |
-| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9% (run 09, rebuilt in run 12), top 2.8% (closure ECO database of run 14d) | `make target-slvt-<level>`, runs 09 to 14 |
-| starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 06 |
-| channels between partitions | at most 12 um | 8.37 um between lanes, 9.36 um under the merge | `make target-channels`, run 06 |
-| top overflow at placement | 0 before detailed routing | 83 at the first global route after the clock tree and 106 at the route stage's own global route after the slew repair (run 12; 101 in run 10, 160 in run 09, 1,711 in run 07); detailed route 0 violations (run 12; 424 after pass 10 in run 09) | runs 07 to 12 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33% (run 09, rebuilt in run 12); top 1.36% VDD (run 14d, as in runs 09 to 13); sums 2.16% and 1.70% (`make target-ir-share`, run 14d reports) | sign-off, runs 09 to 14 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%; B 2.48%, 2.26%; top 6.87% on its closure ECO database (all run 15's dry run of run 14's flow) | `make target-hold-buffers-<level>`, runs 09 to 15 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | run 15, trial a2m (committed flow): all 18 edges pass at SS and FF (TT not run). Run 14d and run 15's dry run of run 14's flow: TT passes; SS fails top into lane 1 (-22.3 ps, `scan_in[1]`), FF fails the merge into the top (-1.2 ps). Stepping B (run 14): all edges pass at every corner | `make flat-timing-<corner>`, runs 10 to 15 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03% (run 15's dry run); top 2.54% / 0.14% over two rounds (run 14, 0 route violations) | `make eco-b-<level>`, `make target-eco-size`, runs 12 to 15 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (90%) (run 06); top 100% of those drawn and 95% in control logic, as sign-off reports them: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` (run 12) | `signoff run signoff/<level>.toml`, runs 06 and 12 |
-| coverage | 90% of lines and branches | 100% of lines and branches at every level, reasoned exclusions; in CI since RTL freeze | sign-off runs of run 06 and CI |
-| sign-off at every level, both steppings | SIGNOFF PASS | A: vse_lane PASS (27 checks), vse_merge PASS (26), vse SIGNOFF OPEN (27 checks pass; slack open) (run 15's dry run of `make signoff`, run 14's flow); B: vse_lane_b PASS (28), vse_merge_b PASS (27) (same run), vse_b SIGNOFF OPEN (run 14; slack and electrical open); on run 15's trial b2m only electrical fails of the checks run | runs 09 to 15 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +10.9 ps (`host_qry_valid` into the loader's buffer entries; trials of run 15 read -7.4 to -8.9 ps on the same path) | run 16, 3bd7504 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +5.1 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +5.2 ps (setup +13.7 ps) | run 16, 3bd7504 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: every level passes; B: both partitions pass, 24 pins over 100 ps at SS on the top (20 data pins, worst 217.9 ps; 4 clock buffer inputs, worst 126.9 ps), open | run 16, 3bd7504 |
+| port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 35.5 ps (worst off the mean at SS) | run 16, 3bd7504 |
+| port budgets, uncertainty, derates in the SDC | the locked limits | sign-off's sdc, constrained and exceptions checks pass on every level | run 16, 3bd7504 |
+| cycles per header | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
+| cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, run 16 |
+| cycles per result | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
+| cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,586; 153,286 in all; placed: lane 35,301, merge 19,913, top 27,176 | run 16, 3bd7504 |
+| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9%, top 2.9%; B: lane 1.0%, merge 1.1%, top 3.1% | `make target-slvt-<level>`, run 16 |
+| starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 16 |
+| channels between partitions | at most 12 um | widest 9.36 um (8.37 um between lanes) | `make target-channels`, run 16 |
+| top overflow before detailed routing | 0 | not met: the top's route stage leaves 100 (96 at its slew stage, run 12: 106); partitions 0; detailed route and sign-off's routing check: 0 violations | run 16, 3bd7504 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33%, top 1.36% (VDD); sums 2.16% (lane and top) and 1.70% (merge and top); B: 2.16% and 1.70% | sign-off and `make target-ir-share`, run 16 |
+| DRC and LVS | clean | 0 deck markers and 0 router violations at every level; lvs passes at every level | sign-off, run 16 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%, top 7.06%; B: lane 2.48%, merge 2.26%, top 7.37% | `make target-hold-buffers-<level>`, run 16 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | A: all 18 edges pass at SS, TT and FF (worst setup +34.0 ps at SS, top into lane 3; worst hold +7.5 ps at FF, the merge into the top); B: all 18 edges pass at SS, TT and FF (worst setup +17.9 ps at SS, top into lane 3; worst hold +5.2 ps at FF, the merge into the top) | `make flat-timing-<corner>`, run 16 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.26% / 0.11% over its two rounds | `make target-eco-size`, run 16 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (run 06); top 100% of those drawn and 95% in control logic: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, runs 06 and 16 |
+| coverage | 90% of lines and branches | 100% of lines and branches at every level, with reasoned exclusions | sign-off, run 16; in CI since RTL freeze |
+| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane, vse_merge, vse_lane_b, vse_merge_b PASS; vse PASS (28 checks, run again on run 16's databases with `vse:slack` taken out of `signoff/pending`; SIGNOFF FAIL on that row alone in the run itself); vse_b OPEN (28 checks pass, electrical open) | run 16, 3bd7504 |
+
+
+## Open items and weaknesses
+
+In `signoff/pending`, each with its figure and run:
+
+- `vse_b:electrical`, above: the one sign-off item open in the release.
+- `overflow`: the top's route stage leaves 100 of global route overflow before detailed
+  routing (target 0); detailed routing then leaves 0 violations.
+- Every own check of `make signoff` passes in run 16 (flat timing, the target scripts, the
+  ECO sizes, scan shift and the four-state check), so their earlier rows are removed.
+
+Weaknesses, listed in the run records:
+
+- The top's setup margin is thin and has varied: +10.9 ps in run 16, -7.4 to -8.9 ps in three
+  trials of run 15 on the same path (`host_qry_valid` into the loader's buffer entries, whose
+  clock is 70 ps before the port reference). The closure ECO's estimate of that path is about
+  27 ps short of its routed delay.
+- The ECO's slew repair on the extracted wires skips nets whose only loads are output ports.
+- `repair_design` stops on RSZ-0074 on the same nets in the top's second closure round; the
+  cause was not found, and the guard leaves that repair unfinished after six stops.
+- The top's clock trunk loses its non-default rule at the route stage and routes at the default
+  width, and the trunk adds about 60 ps of latency against a stock tree.
+
+Earlier runs and their causes are in [runs/README.rst](runs/README.rst), one record a run.
 
 ## Building
 
