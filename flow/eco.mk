@@ -45,6 +45,7 @@ eco_env = $(call backend_env,$(1)) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
   ECO_PARTITION_OUTPUT_HOLD_MARGIN=$(if $(filter vse,$(1)),5) \
   ECO_CLEANUP_ROUNDS=0 \
+  ECO_EXTRACTED_SLEW_FIRST=$(if $(and $(filter vse,$(1)),$(filter B,$(4))),1,0) \
   OPENROAD=$(OPENROAD) \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))" \
   $(if $(filter vse,$(1)),$(if $(filter B,$(4)),SLOW_LIBS="$(SLOW_LIBS) $(call partition_b_libs,SS)" \
@@ -90,15 +91,18 @@ $(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a1,A,$(PARTITION_GDS)))
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a1,$(BUILD)/vse_a,A,$(PARTITION_GDS),data))
 $(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
 
-# The top's stepping B ECO runs twice: the second round, on the first's
-# routed and extracted database, repairs what the first round's reroute left.
-# On run 14c's closure ECO database one round left 64 data pins over 100 ps
-# after its reroute (worst 252.4 ps), where its estimate had left 3.
+# The top's stepping B ECO runs in three rounds: each round after the first,
+# on the previous round's routed and extracted database, repairs what that
+# round's reroute left. On run 14c's closure ECO database one round left 64
+# data pins over 100 ps after its reroute (worst 252.4 ps), where its
+# estimate had left 3; on run 16 two rounds left 68 and then 20.
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a,$(BUILD)/vse_b1,B,$(ECO_PARTITION_GDS)))
-$(eval $(call eco_rule,vse,$(BUILD)/vse_b1,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_b1,$(BUILD)/vse_b2,B,$(ECO_PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_b2,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
 
 $(BUILD)/vse_a1/6_final.odb $(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
-$(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) $(call partition_b_libs,SS) $(call partition_b_libs,FF)
+$(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b2/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) \
+  $(call partition_b_libs,SS) $(call partition_b_libs,FF)
 
 define eco_size_rule
 eco-b-$(1): $$(BUILD)/$(1)_b/6_final.odb

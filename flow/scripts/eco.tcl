@@ -367,7 +367,16 @@ proc repair_design_guarded {slew_margin} {
     $net setDoNotTouch 0
   }
 }
-repair_design_guarded $slew_margin
+# ECO_EXTRACTED_SLEW_FIRST = 1 (the top's stepping B rounds, flow/eco.mk) runs
+# the extracted-slew repair below ahead of this one. On run 16's second B
+# round the repeater input wire16293/A read 234.9 ps on the first round's
+# extracted wires; repair_design mended its net on the placement estimate,
+# the extracted-slew repair then read the estimate and passed it, and routed
+# it read 217.9 ps at sign-off.
+set extracted_first [expr {[info exists ::env(ECO_EXTRACTED_SLEW_FIRST)] && $::env(ECO_EXTRACTED_SLEW_FIRST) eq "1"}]
+if {!$extracted_first} {
+  repair_design_guarded $slew_margin
+}
 
 # SLEW ON THE EXTRACTED WIRES
 # repair_design judges a net by its placement estimate, so a routed net that
@@ -504,10 +513,36 @@ proc repair_extracted_slew {block limit margin report} {
     set net [get_nets $name]
     set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
     set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set dbu [$block getDbUnitsPerMicron]
+    # A net whose only load is an output port: on run 16's stepping B
+    # sign-off scan_out[3], [5] and [7] read 107.8 to 126.9 ps at SS, and
+    # this repair had passed them over. At the top such a net gets a BUFx6f
+    # halfway between its driver and the port, which drives the port. A
+    # partition's output ports drive the top's wires, whose load the SDC
+    # only sets, and stay as they were (run 16's vse_merge_b: res_id[20] at
+    # 92.7 ps, under the 100 ps limit and over this repair's bound).
     if {[llength $loads] == 0} {
+      set ports [get_ports -quiet -of_objects $net]
+      if {$::level ne "vse"} {
+        continue
+      }
+      if {[llength $drivers] != 1 || [llength $ports] != 1} {
+        lappend lines [format "%s: %s ps at a load, no pin load and no single driver and port, left" $name $slew]
+        continue
+      }
+      lassign [pin_centre $drivers $dbu] x0 y0
+      set box [[lindex [[sta::sta_to_db_port $ports] getBPins] 0] getBBox]
+      set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y1 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set xm [expr {($x0 + $x1) / 2.0}]
+      set ym [expr {($y0 + $y1) / 2.0}]
+      incr ::split_index
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list $xm $ym] \
+        -buffer_name extracted_split_buffer_$::split_index -net_name extracted_split_$::split_index
+      incr buffered
+      lappend lines [format "%s: %s ps at the output port, a BUFx6f at %.1f %.1f um ahead of it" $name $slew $xm $ym]
       continue
     }
-    set dbu [$block getDbUnitsPerMicron]
     # A wire-dominated net gets a buffer halfway to its worst load, which takes
     # the loads beyond halfway (split_net below).
     set split [split_net $block $net $drivers $loads $slew $dbu]
@@ -556,6 +591,9 @@ set slew_limit [expr {$stepping eq "B" ? 100 : 150}]
 set extracted_slew_lines [repair_extracted_slew $block $slew_limit $slew_margin $reports/eco_slew_extracted.rpt]
 foreach line $extracted_slew_lines {
   puts "extracted slew: $line"
+}
+if {$extracted_first} {
+  repair_design_guarded $slew_margin
 }
 
 # PARTITION INPUT HOLD MARGIN (the top, ECO_PARTITION_HOLD_MARGIN ps)
