@@ -272,7 +272,6 @@ proc build_clock_trunk {clock_net cell step} {
       $iterm disconnect
       $iterm connect $tap_net
     }
-    lassign [outside_blocks $x $y] x y
     dict set taps $name [list $tap_net $x $y [llength $sinks]]
   }
 
@@ -284,28 +283,15 @@ proc build_clock_trunk {clock_net cell step} {
   set root_net [trunk_buffer $cell $root_x $root_y $clock_net clock_trunk]
 
   # NORTH BAND
-  # Each half's branch buffer stands at the centre of its taps. In the
-  # channel under the merge (lane_top + 3 um, before run 17) the west branch
-  # drove its taps above it around the register file: routed 195 um for
-  # 111 um of its pins' half perimeter, and 105.4 ps at SS at the input of its
-  # repeater (trial of run 17).
-  foreach side {west east} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    dict for {name tap} $taps {
-      lassign $tap tap_net x y sinks
-      if {[string match north_* $name] && (($side eq "west") == ($x < $width / 2))} {
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "no north tap on the $side half"
-    }
-    set north_$side [trunk_buffer $cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root_net clock_north_$side]
-  }
+  # Each half's branch buffer stands in the channel under the merge. Placed
+  # at the centre of its taps instead (trial of run 17, t18), the branch
+  # buffers and their repeaters crowded the two rows above the merge, the
+  # legalizer moved the delay buffer of tap north_3 50 um away, and the
+  # clock tree stage read the east branch at 177.7 um of its pins' half
+  # perimeter and setup at -87.7 ps (-34.2 ps with the buffers here).
+  set north_y [expr {$lane_top + 3.0}]
+  set north_west [trunk_buffer $cell [expr {$width / 4}] $north_y $root_net clock_north_west]
+  set north_east [trunk_buffer $cell [expr {3 * $width / 4}] $north_y $root_net clock_north_east]
 
   # CHANNEL REPEATERS
   set south_y [expr {$lane_bottom / 2}]
