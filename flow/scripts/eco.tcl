@@ -516,14 +516,16 @@ proc repair_extracted_slew {block limit margin report} {
     set dbu [$block getDbUnitsPerMicron]
     # A net whose only load is an output port: on run 16's stepping B
     # sign-off scan_out[3], [5] and [7] read 107.8 to 126.9 ps at SS, and
-    # this repair had passed them over. At the top such a net gets a BUFx6f
-    # halfway between its driver and the port, which drives the port. A
-    # partition's output ports drive the top's wires, whose load the SDC
-    # only sets, and stay as they were (run 16's vse_merge_b: res_id[20] at
-    # 92.7 ps, under the 100 ps limit and over this repair's bound).
+    # this repair had passed them over. In the top's stepping B rounds
+    # (ECO_EXTRACTED_SLEW_FIRST) such a net gets a BUFx6f halfway between its
+    # driver and the port, which drives the port. Stepping A's closure ECO
+    # leaves them as run 16 signed it off (scan_out[5] at 137.3 ps, under the
+    # 150 ps limit). A partition's output ports drive the top's wires, whose
+    # load the SDC only sets, and stay as they were (run 16's vse_merge_b:
+    # res_id[20] at 92.7 ps, under the 100 ps limit).
     if {[llength $loads] == 0} {
       set ports [get_ports -quiet -of_objects $net]
-      if {$::level ne "vse"} {
+      if {!$::extracted_first} {
         continue
       }
       if {[llength $drivers] != 1 || [llength $ports] != 1} {
