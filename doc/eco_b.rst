@@ -65,9 +65,18 @@ The script, in order:
    which ``repair_design`` stops with RSZ-0074 (no tree from its incremental global route) is
    set dont_touch for that repair and the repair runs again, at most five times; after a sixth
    stop the rest of that repair is left undone. The same guarded repair runs again after hold
-   repair, and the summary lists the nets under ``slew repair:``. A net whose only loads are
-   output ports is not repaired on the extracted wires, since that repair takes its loads from
-   cell pins (3 nets on ``vse_merge_b`` in run 15); this is a listed weakness.
+   repair, and the summary lists the nets under ``slew repair:``. In the top's stepping B rounds
+   (``ECO_EXTRACTED_SLEW_FIRST=1``, since run 17) this repair runs before the guarded
+   ``repair_design``: run 16's second B round had let ``repair_design`` mend the net of
+   ``wire16293/A`` (234.9 ps on the first round's extracted wires) on the placement estimate,
+   the extracted repair then read the estimate and passed it, and routed it read 217.9 ps. In
+   those rounds a net whose only load is an output port also gets a BUFx6f halfway between its
+   driver and the port (in run 16's ``vse_b`` sign-off ``scan_out[3]``, ``[5]`` and ``[7]`` read
+   107.8 to 126.9 ps). Elsewhere such nets are not repaired on the extracted wires, since the
+   repair takes its loads from cell pins: stepping A's closure ECO leaves ``scan_out[5]`` at
+   137.3 ps (under 150 ps, run 16), and a partition's output ports drive the top's wires, whose
+   load the SDC only sets (``vse_merge_b`` in run 16: ``res_id[20]`` at 92.7 ps, under the 100 ps
+   limit and over the repair's 90 ps bound). This is a listed weakness.
 5. At the top it gives the partitions' clock pins 20 ps more hold uncertainty in this session,
    since flat timing reads hold at the partition edges worse than the top's view of them
    (runs 09 and 10), and the registers that a partition output reaches through logic 5 ps more
@@ -90,11 +99,12 @@ The script, in order:
 10. It inserts fill, checks placement, antennas and the grid, writes the database, netlist, DEF
     and GDS, extracts the SPEF and writes the final figures.
 
-At the top the script runs twice for stepping B (``build/vse_b1``, then ``build/vse_b``): the
-second round works on the first round's routed and extracted database and repairs what the
-first round's reroute left. On run 14c's closure ECO database one round left 64 data pins over
-100 ps after its reroute, where its estimate had left 3. The size limits hold for both rounds
-together, against the stepping A database.
+At the top the script runs three times for stepping B (``build/vse_b1``, ``build/vse_b2``,
+then ``build/vse_b``, since run 17): each round after the first works on the previous round's
+routed and extracted database and repairs what that round's reroute left. On run 14c's closure
+ECO database one round left 64 data pins over 100 ps after its reroute, where its estimate had
+left 3; in run 16 two rounds left 68 and then 20. The size limits hold for all rounds together,
+against the stepping A database.
 
 Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``, also in two
 rounds (``build/vse_a1``, then ``build/vse_a``): the first edits the clock tree as below and
@@ -142,6 +152,7 @@ ECO margins, A's margins (runs 09 and 12)        0.42%         0.96%         -
 A's 90 ps on the placement estimate only (10a)   -             -             5.42%
 A's 90 ps also on the global route (run 12)      -             -             2.07%
 the same, two B rounds (runs 14 and 16)          -             -             2.54%, 2.26%
+three B rounds, extracted repair first (17, t20) -             -             2.29%
 ===============================================  ============  ============  ==========
 
 The trials of runs 06 and 07 passed on size, but left data pins up to 3.4 ps over 100 ps once
@@ -188,6 +199,15 @@ Results of run 16:
   under 10 ps. Open, in ``signoff/pending``: 24 pins over 100 ps at SS (20 data pins, worst
   217.9 ps; 4 clock buffer inputs of the frozen partition clock branch, worst 126.9 ps), 10
   at TT and 9 at FF.
+
+Run 17's trial t20, the top's three B rounds of commit 5a46e88 on run 16's ``vse_a``
+(``runs/17_clock_legs_b_rounds.rst``): the rounds left 85, 8 and then 0 data pins over 100 ps
+at SS on their own extracted wires. Sign-off of that ``vse_b``: SIGNOFF OPEN, 28 checks
+passing (setup +18.9 ps, hold +5.1 ps at FF under 10 ps; frozen, clocks, drc and lvs among
+them). Electrical
+read 4 pins over 100 ps at SS, 3 at TT and 2 at FF, all of them clock buffer inputs of the
+frozen tree (worst 137.7 ps at ``partition_clock_pair_28923/A``), and no data pin. ECO size
+2.29% added or resized and 0.38% moved over the three rounds; hold buffers 7.41% of cell area.
 
 Each ECO netlist is shown equivalent to the frozen RTL by sign-off's ``equiv`` check, which
 compares the B database's netlist with stepping A's synthesized netlist (``[files] synth``); it

@@ -62,6 +62,9 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 16     3bd7504     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
 16     3bd7504     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
 16     3bd7504     vse        B sign-off   27,704  +13.7       0            +5.2      (22)  4,584.3
+17t17  8ba1679*    vse        clock tree   -       -34.2 (5)   -378.5       +8.3      -     -
+17t17  8ba1679*    vse        sign-off     -       +15.2       0            +5.9      (23)  4,500.6
+17t20  5a46e88     vse        B sign-off   -       +18.9       0            +5.1      (24)  4,572.0
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -99,7 +102,14 @@ electrical pass); flat timing passes every edge at SS and FF. (21) release 1.0, 
 clean clone of 3bd7504; 0 deck markers, 0 router violations; the run's verdict was SIGNOFF FAIL
 on the stale pending row ``vse:slack`` alone, and SIGNOFF PASS when run again on the same
 databases with the row removed (commit 4d612b0). (22) the top's stepping B ECO in two rounds on
-run 16's ``vse_a``; SIGNOFF OPEN on electrical only (24 pins over 100 ps at SS).
+run 16's ``vse_a``; SIGNOFF OPEN on electrical only (24 pins over 100 ps at SS). Run 17's rows
+are trials on copies of run 16's build folder, with only the stages that each change reaches
+made again; * the flow of 8ba1679 but for comments in ``flow/scripts/cts_trunk.tcl``. (23) the
+top with every upper clock leg above the lanes held to 60 um; SIGNOFF FAIL on clocks alone (37
+port registers up to 47.59 ps from the mean; a register clock pin at 62.1 ps at TT); drc and
+lvs pass; the rule is withdrawn. (24) the top's stepping B ECO in three rounds on run 16's
+``vse_a``; SIGNOFF OPEN on electrical only (4 clock buffer inputs of the frozen tree over 100 ps at SS,
+no data pin); drc and lvs pass.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -141,5 +151,8 @@ Records
   whole ``make signoff`` (a dry run on run 14's flow).
 - ``16_release_1_0.rst``: release 1.0, one ``make signoff`` from a clean clone of 3bd7504, the
   ``--release`` runs, ``make handoff``, and the causes of what stays open.
+- ``17_clock_legs_b_rounds.rst``: the upper clock tree's legs held to 60 um at the top (tried,
+  stepping A's clocks failed, withdrawn), two other placements of the north branch buffers,
+  and the top's stepping B ECO in three rounds with the extracted-slew repair first.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

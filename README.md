@@ -56,6 +56,33 @@ steppings (`make handoff`, built from run 16's databases, not committed); and th
 specification, interface, integration, review and stepping B documents. It does not contain a
 signed-off top level in stepping B, nor any check of a chip around the engine.
 
+## Since release 1.0
+
+Run 17 ([runs/17_clock_legs_b_rounds.rst](runs/17_clock_legs_b_rounds.rst)) worked on `vse_b`'s
+open electrical item on copies of run 16's build folder, with only the stages that each change
+reaches made again. No `make signoff` from an empty build folder has run since release 1.0, so
+the release's figures below stay those of run 16.
+
+- A rule at the top's clock tree stage that held every leg of the upper tree above the lanes to
+  60 um (commit cd48ad0) left one clock net over 100 ps at SS on the routed top (105.4 ps;
+  three in run 16, up to 132.9 ps) and setup -34.2 ps at the clock tree stage (-95.7 ps). But
+  stepping A's sign-off of that top failed clocks (37 port registers up to 47.59 ps from the
+  mean, limit 46.85 ps; a register clock pin at 62.1 ps at TT, limit 60 ps). Two other
+  placements of the north branch buffers were worse at the clock tree stage. The rule is
+  withdrawn (commit 5a46e88), and stepping A keeps run 16's tree.
+- Stepping B's ECO of the top now runs in three rounds, with the repair on the extracted wires
+  ahead of `repair_design` and output-port nets repaired (commit 5a46e88). On run 16's
+  stepping A database its rounds left 85, 8 and then 0 data pins over 100 ps at SS (run 16's
+  two rounds: 68, then 20). Sign-off of that `vse_b` (trial t20): SIGNOFF OPEN, 28 checks
+  passing, slack among them (setup +18.9 ps, hold +5.1 ps at FF under 10 ps), frozen, clocks,
+  drc and lvs too; electrical open on 4 pins over 100 ps at SS, 3 at TT and 2 at FF, all of
+  them clock buffer inputs of the frozen tree that stepping A builds (worst 137.7 ps at
+  `partition_clock_pair_28923/A`), and no data pin. Flat timing of that stepping B passes all
+  18 edges at SS, TT and FF (worst setup +47.0 ps, worst hold +7.1 ps); ECO size 2.29% added or
+  resized and 0.38% moved; hold buffers 7.41%; SLVT 3.0%; IR shares 2.16% and 1.70%; scan
+  shift passes on its 8 chains. This is the best figure of `vse_b:electrical` in
+  `signoff/pending`.
+
 ## Targets and results
 
 Every figure is run 16's (`make signoff` of 3bd7504) unless the row names another run.
@@ -89,7 +116,8 @@ Every figure is run 16's (`make signoff` of 3bd7504) unless the row names anothe
 
 In `signoff/pending`, each with its figure and run:
 
-- `vse_b:electrical`, above: the one sign-off item open in the release.
+- `vse_b:electrical`, above: the one sign-off item open in the release. Its best figure since
+  is run 17's trial t20 (4 clock buffer inputs of the frozen tree, no data pin).
 - `overflow`: the top's route stage leaves 100 of global route overflow before detailed
   routing (target 0); detailed routing then leaves 0 violations.
 - Every own check of `make signoff` passes in run 16 (flat timing, the target scripts, the
@@ -101,7 +129,12 @@ Weaknesses, listed in the run records:
   trials of run 15 on the same path (`host_qry_valid` into the loader's buffer entries, whose
   clock is 70 ps before the port reference). The closure ECO's estimate of that path is about
   27 ps short of its routed delay.
-- The ECO's slew repair on the extracted wires skips nets whose only loads are output ports.
+- The ECO's slew repair on the extracted wires skips nets whose only loads are output ports,
+  except in the top's stepping B rounds (since commit 5a46e88).
+- The frozen clock nets' slew moves with the stepping B reroute around them (their own wires or
+  their neighbours'; not told apart): the partition branch's far pair buffer read 132.9 ps at
+  SS on run 16's `vse_a`, 126.9 ps in run 16's `vse_b` and 137.4 ps after the second of run
+  17's three B rounds, on the same cells.
 - `repair_design` stops on RSZ-0074 on the same nets in the top's second closure round; the
   cause was not found, and the guard leaves that repair unfinished after six stops.
 - The top's clock trunk loses its non-default rule at the route stage and routes at the default
