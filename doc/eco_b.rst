@@ -108,8 +108,8 @@ against the stepping A database.
 
 Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``, also in two
 rounds (``build/vse_a1``, then ``build/vse_a``): the first edits the clock tree as below and
-repairs the data paths on the estimate, the second repairs them again on the first round's
-extracted wires and leaves the tree alone (run 15). Only that use
+repairs the data paths on the estimate, the second balances early port register leaves again
+and repairs the data paths on the first round's extracted wires (runs 15 and 19). Only that use
 buffers setup, repairs clock net slew, launches registers early (the register port's address
 registers and the loader's read pointer), balances the clock trunk again on the extracted wires
 and balances the port registers' clocks. The last four change the clock tree, which B freezes.

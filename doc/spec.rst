@@ -312,6 +312,14 @@ Top
   routing (the global router did not finish with them), so the trunk routes at the default
   width on the clock layers M4 to M7; routed, its channel wires lie on M5.
 
+  Every leg of the upper tree above the lanes (the root's net, the north branches' nets and
+  the partition branch) is held to 60 um (``split_clock_legs`` in
+  ``flow/scripts/cts_trunk.tcl``): a BUFx12 repeater goes on each longer leg, along it, and
+  takes the loads beyond it, and a trunk, tap or repeater buffer that would stand on a
+  partition moves 2 um outside its edge. Without it, run 16's routed top read 119.6 to
+  132.9 ps at SS on three of those nets, which stepping B freezes at a 100 ps limit; with it,
+  one net read 105.6 ps (run 19).
+
   The five partition clock pins are taken off the clock before the tree, since the tree builder
   would otherwise put them on a macro tree and delay the top's registers by the views' clock
   arcs (870 ps at SS in run 05). The partitions then get a branch of their own: a BUFx16f at the
@@ -330,7 +338,9 @@ Top
 
   The top's closure ECO (stepping A only, ``flow/scripts/eco.tcl``) then works on the routed and
   extracted tree. A clock net whose loads pass 90% of 150 ps gets a BUFx12f at its loads'
-  centre, or halfway from its driver when it has one load. The register port's access address
+  centre, or halfway from its driver when it has one load; loads in two groups more than 40 um
+  apart get a buffer each, at each group's centre (the register file's ``select_clk`` leaf, run
+  19). The register port's access address
   registers get a clock buffer of their own two nets up their branch, so that they launch
   earlier into the register file across the die (useful skew, ``ECO_EARLY_LAUNCH`` in
   ``flow/eco.mk``). The trunk is then balanced again on the extracted wires
@@ -345,8 +355,10 @@ Top
   partitions' registers at their flat arrival, as sign-off reads it) gets BUFx4 stages ahead of
   its loads. These clock edits are made in the first of the closure ECO's two rounds
   (``vse_a1``). The second round (``vse_a``) starts on the first's routed and extracted
-  database, leaves the tree as it is and repairs data slew, setup and hold again (run 15).
-  Stepping B changes none of this.
+  database, gives every port register leaf still more than 30 ps early on those wires a BUFx4
+  ahead of its loads (run 19: the first round's estimate had put the worst at 38.7 ps, the
+  extracted wires at 54.6 ps), leaves the rest of the tree as it is and repairs data slew,
+  setup and hold again (run 15). Stepping B changes none of this.
 
 The port budgets of every level count from the mean clock arrival at that clock's registers,
 at each corner. Clock gates, SRAMs and partitions are left out of the mean in the level's own

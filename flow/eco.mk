@@ -40,6 +40,7 @@ eco_env = $(call backend_env,$(1)) \
   ECO_SETUP_BUFFERING=$(if $(filter A,$(4)),1,0) \
   ECO_PORT_CLOCKS=$(call eco_clock_edits,$(4),$(6)) \
   ECO_CLOCK_SLEW=$(call eco_clock_edits,$(4),$(6)) \
+  ECO_PORT_CLOCKS_EARLY=$(if $(and $(filter vse,$(1)),$(filter A,$(4)),$(filter data,$(6))),30) \
   ECO_EARLY_LAUNCH="$(if $(filter 1,$(call eco_clock_edits,$(4),$(6))),$(ECO_EARLY_LAUNCH_$(1)))" \
   ECO_ROUTE_END_ITER=$(if $(filter A,$(4)),16) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \

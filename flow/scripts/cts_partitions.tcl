@@ -91,6 +91,20 @@ proc build_partition_clocks {net pins root_cell pair_cell} {
       -location [list $px $py] -buffer_name partition_clock_pair_$index -net_name clk_partitions_pair_$index
   }
   set ::partition_clock_root $root
+  # The branch's legs as the trunk's (split_clock_legs, flow/scripts/cts_trunk.tcl):
+  # on run 16 the root's net ran from the clock port to both lane pair
+  # buffers, 86 and 162 um away, and the closure ECO's slew buffer at their
+  # centre left 126.9 ps at SS on the far pair buffer's input in stepping
+  # B's sign-off.
+  set nets [list $branch]
+  foreach inst [$::block getInsts] {
+    if {[string match partition_clock_pair_* [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach line [split_clock_legs $nets $pair_cell 60.0 clk_partitions] {
+    puts "partition clock leg: $line"
+  }
 }
 
 proc centre_of_box {box} {

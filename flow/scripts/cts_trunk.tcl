@@ -34,10 +34,179 @@ proc clock_tap_cluster {x y lanes width} {
   return north_$bin
 }
 
+# BLOCKS
+# No clock buffer can stand on a partition. A point on one moves to the
+# nearest point 2 um outside it: on run 16's top the tap of the north band's
+# fourth sixth had its centre over the merge, was legalized 48 um west, and
+# its input wire from the north-east branch buffer ran 109 um (120.8 ps of
+# slew at SS in stepping B's sign-off, over the 100 ps clock limit).
+proc clock_blocks {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+    }
+  }
+  return $boxes
+}
+
+proc inside_block {x y} {
+  foreach box [clock_blocks] {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc outside_blocks {x y} {
+  set box [inside_block $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set die [$::block getDieArea]
+  set best ""
+  set best_distance 1e9
+  foreach candidate [list [list [expr {$x0 - 2.0}] $y] [list [expr {$x1 + 2.0}] $y] \
+                          [list $x [expr {$y0 - 2.0}]] [list $x [expr {$y1 + 2.0}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$die xMin] / double($::dbu) + 1.0 || $cx > [$die xMax] / double($::dbu) - 1.0
+        || $cy < [$die yMin] / double($::dbu) + 1.0 || $cy > [$die yMax] / double($::dbu) - 1.0
+        || [inside_block $cx $cy] ne ""} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return $best
+}
+
+# LEG LENGTH
+# A clock net of the upper tree above the lanes gets a repeater on every leg
+# from its driver longer than max_leg um, placed along the leg (first along
+# x, then along y, unless a repeater would then stand on a partition), and
+# the repeater takes every load that lies beyond it. In run 16's sign-off of
+# stepping A, the nets above the lanes whose loads stood 84 to 162 um from
+# their driver read 83 to 133 ps at SS (clock_north_east, the root's net and
+# the partition branch, after the closure ECO's slew buffers), where the
+# strip's splitter, whose two loads stand 84 um away in the open strip below
+# the lanes, read 43.7 ps: the channel under the merge, which the query bus
+# crosses, is the crowded part. The balance that follows gives the shorter
+# branches their delay buffers, so the repeaters take the place of some of
+# them and add little latency.
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc leg_point {x0 y0 x1 y1 distance x_first} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  if {$x_first} {
+    if {$distance <= $dx} {
+      return [list [expr {$x0 + $sx * $distance}] $y0]
+    }
+    return [list $x1 [expr {$y0 + $sy * ($distance - $dx)}]]
+  }
+  if {$distance <= $dy} {
+    return [list $x0 [expr {$y0 + $sy * $distance}]]
+  }
+  return [list [expr {$x0 + $sx * ($distance - $dy)}] $y1]
+}
+
+proc split_clock_legs {nets cell max_leg prefix} {
+  set lines {}
+  set work $nets
+  set count 0
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [iterm_centre $driver] x0 y0
+    set far ""
+    set far_distance $max_leg
+    foreach iterm $loads {
+      lassign [iterm_centre $iterm] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $far_distance} {
+        set far $iterm
+        set far_distance $distance
+      }
+    }
+    if {$far eq ""} {
+      continue
+    }
+    lassign [iterm_centre $far] x1 y1
+    set step [expr {$far_distance / ceil($far_distance / $max_leg)}]
+    set point [leg_point $x0 $y0 $x1 $y1 $step 1]
+    if {[inside_block {*}$point] ne ""} {
+      set other [leg_point $x0 $y0 $x1 $y1 $step 0]
+      if {[inside_block {*}$other] eq ""} {
+        set point $other
+      }
+    }
+    lassign [outside_blocks {*}$point] px py
+    incr count
+    set name ${prefix}_leg_$count
+    # The loads beyond the repeater: those that the way through it lengthens
+    # by 10 um at most.
+    set moved {}
+    foreach iterm $loads {
+      lassign [iterm_centre $iterm] x y
+      set direct [expr {abs($x - $x0) + abs($y - $y0)}]
+      set through [expr {abs($px - $x0) + abs($py - $y0) + abs($x - $px) + abs($y - $py)}]
+      if {$iterm eq $far || $through <= $direct + 10.0} {
+        lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    # insert_buffer keeps the timer's parasitics up to date: with the
+    # repeaters made and connected in the database alone, the partition
+    # balance below read the new nets without wires, and the placement
+    # estimate after it put lane 2 46.4 ps after the top's registers at SS
+    # (trial of run 17).
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $moved] -location [list $px $py] \
+      -buffer_name ${name}_buffer -net_name $name
+    # insert_buffer appends a number to both names: the net is the far load's.
+    set leg [$far getNet]
+    $leg setSigType CLOCK
+    set moved [llength $moved]
+    lappend lines [format "%s: a repeater at %.1f %.1f for %d of %d loads, the farthest %.1f um from the driver" \
+      [$net getName] $px $py $moved [llength $loads] $far_distance]
+    lappend work $leg $net
+    if {[info exists ::trunk_nets] && $net in $::trunk_nets} {
+      lappend ::trunk_nets $leg
+    }
+  }
+  return $lines
+}
+
 # The buffer is named after its output net with a suffix: a net and an
 # instance of one name collide in the netlist and the SPEF (run 13: eight trunk
 # nets read without parasitics at sign-off, and the gate-level build stopped).
 proc trunk_buffer {cell x y input output_name} {
+  lassign [outside_blocks $x $y] x y
   set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $::block $master ${output_name}_buffer]
   set px [expr {round($x * $::dbu) - [$master getWidth] / 2}]
@@ -114,6 +283,12 @@ proc build_clock_trunk {clock_net cell step} {
   set root_net [trunk_buffer $cell $root_x $root_y $clock_net clock_trunk]
 
   # NORTH BAND
+  # Each half's branch buffer stands in the channel under the merge. Placed
+  # at the centre of its taps instead (trial of run 17, t18), the branch
+  # buffers and their repeaters crowded the two rows above the merge, the
+  # legalizer moved the delay buffer of tap north_3 50 um away, and the
+  # clock tree stage read the east branch at 177.7 um of its pins' half
+  # perimeter and setup at -87.7 ps (-34.2 ps with the buffers here).
   set north_y [expr {$lane_top + 3.0}]
   set north_west [trunk_buffer $cell [expr {$width / 4}] $north_y $root_net clock_north_west]
   set north_east [trunk_buffer $cell [expr {3 * $width / 4}] $north_y $root_net clock_north_east]
@@ -142,6 +317,7 @@ proc build_clock_trunk {clock_net cell step} {
     } else {
       set branch [expr {$x < $width / 2 ? $north_west : $north_east}]
     }
+    lassign [outside_blocks $x $y] x y
     set master [[ord::get_db] findMaster $cell]
     set inst [odb::dbInst_create $::block $master clock_tap_buffer_$name]
     $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu) - [$master getHeight] / 2}]
@@ -153,6 +329,10 @@ proc build_clock_trunk {clock_net cell step} {
   }
   puts [format "clock trunk: root at %.1f %.1f, %d channel repeaters at x %.1f, %d taps" \
     $root_x $root_y [expr {$count - 1}] $channel_x [llength $tap_nets]]
+  # The legs above the lanes: the root's net and the north band's branches.
+  foreach line [split_clock_legs [list $root_net $north_west $north_east] $cell 60.0 clock_trunk] {
+    puts "clock trunk leg: $line"
+  }
   return $tap_nets
 }
 

@@ -171,7 +171,56 @@ set port_clock_lines {}
 # run 14's first closure ECO four of the register file's part_select_q
 # registers read 89 ps at SS and 80 ps at TT at sign-off, over its 60 ps at
 # TT, while every other register clock pin read at most 50 ps at SS.
-proc repair_clock_slew {block limit buffer_cell {register_limit 1e9}} {
+#
+# Loads in two groups far apart get a buffer each, at its group's centre: on
+# run 17's trial t17 the register file's select_clk leaf held its part select
+# registers near x = 76 um and its read registers near x = 164 um, the one
+# buffer at the loads' centre (135.3, 189.5) um left 60 um of wire to the part
+# select registers, and part_select_q[5]'s clock pin read 62.1 ps at TT at
+# sign-off (limit 60 ps). The loads split at the widest gap along the axis of
+# their larger spread, when that gap is wider than group_gap um.
+proc clock_load_groups {loads dbu group_gap} {
+  set points {}
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set widest 0.0
+  set split 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $i
+    }
+  }
+  if {$widest > $group_gap} {
+    set parts [list [lrange $sorted 0 [expr {$split - 1}]] [lrange $sorted $split end]]
+  } else {
+    set parts [list $sorted]
+  }
+  set groups {}
+  foreach part $parts {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $part {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    lappend groups [list [lmap point $part {lindex $point 0}] \
+      [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+  }
+  return $groups
+}
+
+proc repair_clock_slew {block limit buffer_cell {register_limit 1e9} {group_gap 40}} {
   set dbu [$block getDbUnitsPerMicron]
   set repaired {}
   # Register names with brackets do not pass get_pins as the database writes
@@ -224,7 +273,10 @@ proc repair_clock_slew {block limit buffer_cell {register_limit 1e9}} {
       set worst [expr {max($worst, $limit)}]
     }
     if {[llength $loads] > 1 && $worst > 0.9 * $limit} {
-      lappend repaired [list $net $loads $measured [expr {double($sum_x) / [llength $loads] / $dbu}] [expr {double($sum_y) / [llength $loads] / $dbu}]]
+      foreach group [clock_load_groups $loads $dbu $group_gap] {
+        lassign $group group_loads x y
+        lappend repaired [list $net $group_loads $measured $x $y]
+      }
     } elseif {[llength $loads] == 1 && $worst > 0.9 * $limit} {
       # A single load gets its buffer halfway along the wire from its driver.
       foreach iterm [$net getITerms] {
@@ -298,6 +350,24 @@ if {[info exists ::env(ECO_PORT_CLOCKS)] && $::env(ECO_PORT_CLOCKS)} {
   foreach line [balance_port_clocks $block [[$block findBTerm clk] getNet] 25 BUFx4_ASAP7_75t_R 46.85 5 0] {
     puts "port register clocks: $line"
     lappend port_clock_lines "port register clocks: $line"
+  }
+}
+
+# EARLY PORT REGISTER LEAVES AGAIN (the top's second closure round,
+# ECO_PORT_CLOCKS_EARLY ps)
+# The first round balances on its own estimate of the nets that it changes.
+# On run 17's trial t17 it estimated the worst port register at 38.7 ps off
+# the mean at SS; on that round's routed and extracted wires the channel
+# slices' header and beat registers of lane 2 read up to 54.6 ps early by the
+# same measure, leaves that the round had not buffered, and sign-off read
+# 47.59 ps (limit 46.85 ps). The second round, on the extracted wires, gives
+# every port register leaf more than this bound early a buffer ahead of its
+# loads, as the first round does; late leaves are left alone.
+if {[info exists ::env(ECO_PORT_CLOCKS_EARLY)] && $::env(ECO_PORT_CLOCKS_EARLY) ne ""} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  foreach line [balance_port_clocks $block [[$block findBTerm clk] getNet] $::env(ECO_PORT_CLOCKS_EARLY) BUFx4_ASAP7_75t_R 46.85 3 0] {
+    puts "early port register leaves: $line"
+    lappend port_clock_lines "early port register leaves: $line"
   }
 }
 
@@ -424,11 +494,15 @@ proc next_size {master_name} {
 # net then gets a BUFx6f halfway between its driver and its worst load, and
 # every load further from the driver than that point moves behind it. The
 # result names the split, or is empty where the net is not wire-dominated.
+# A port (the source of a net that an input port drives) is told from a pin
+# by its name, which has no hierarchy divider: the timer's cells of a port
+# are the top instance, so the earlier test by cells took scan_in[3] for a
+# pin on run 19's first stepping B round, and that net's repair stopped.
 proc pin_centre {pin dbu} {
-  if {[get_cells -quiet -of_objects $pin] ne ""} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-  } else {
+  if {[string first / [get_full_name $pin]] < 0} {
     set box [[lindex [[sta::sta_to_db_port $pin] getBPins] 0] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
@@ -510,85 +584,95 @@ proc repair_extracted_slew {block limit margin report} {
   set buffered 0
   set index 0
   dict for {name slew} $nets {
-    set net [get_nets $name]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    set dbu [$block getDbUnitsPerMicron]
-    # A net whose only load is an output port: on run 16's stepping B
-    # sign-off scan_out[3], [5] and [7] read 107.8 to 126.9 ps at SS, and
-    # this repair had passed them over. In the top's stepping B rounds
-    # (ECO_EXTRACTED_SLEW_FIRST) such a net gets a BUFx6f halfway between its
-    # driver and the port, which drives the port. Stepping A's closure ECO
-    # leaves them as run 16 signed it off (scan_out[5] at 137.3 ps, under the
-    # 150 ps limit). A partition's output ports drive the top's wires, whose
-    # load the SDC only sets, and stay as they were (run 16's vse_merge_b:
-    # res_id[20] at 92.7 ps, under the 100 ps limit).
-    if {[llength $loads] == 0} {
-      set ports [get_ports -quiet -of_objects $net]
-      if {!$::extracted_first} {
-        continue
-      }
-      if {[llength $drivers] != 1 || [llength $ports] != 1} {
-        lappend lines [format "%s: %s ps at a load, no pin load and no single driver and port, left" $name $slew]
-        continue
-      }
-      lassign [pin_centre $drivers $dbu] x0 y0
-      set box [[lindex [[sta::sta_to_db_port $ports] getBPins] 0] getBBox]
-      set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y1 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set xm [expr {($x0 + $x1) / 2.0}]
-      set ym [expr {($y0 + $y1) / 2.0}]
-      incr ::split_index
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list $xm $ym] \
-        -buffer_name extracted_split_buffer_$::split_index -net_name extracted_split_$::split_index
-      incr buffered
-      lappend lines [format "%s: %s ps at the output port, a BUFx6f at %.1f %.1f um ahead of it" $name $slew $xm $ym]
+    # A net whose repair stops on an error is listed in the summary and left.
+    if {[catch {repair_extracted_net $block $name $slew} line]} {
+      puts $::errorInfo
+      lappend lines [format "%s: %s ps at a load, repair stopped: %s" $name $slew $line]
       continue
     }
-    # A wire-dominated net gets a buffer halfway to its worst load, which takes
-    # the loads beyond halfway (split_net below).
-    set split [split_net $block $net $drivers $loads $slew $dbu]
-    if {$split ne ""} {
+    lassign $line kind text
+    if {$kind eq "resized"} {
+      incr resized
+    } elseif {$kind eq "buffered"} {
       incr buffered
-      lappend lines [format "%s: %s ps at a load, %s" $name $slew $split]
-      continue
     }
-    set block_driven 1
-    if {[llength $drivers] == 1} {
-      set cell [get_cells -of_objects $drivers]
-      set master [[sta::sta_to_db_inst $cell] getMaster]
-      set block_driven [$master isBlock]
-      if {!$block_driven} {
-        set bigger [next_size [$master getName]]
-        if {$bigger ne ""} {
-          replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
-          incr resized
-          lappend lines [format "%s: %s ps at a load, driver %s from %s to %s" $name $slew [get_full_name $cell] [$master getName] $bigger]
-        } else {
-          lappend lines [format "%s: %s ps at a load, no larger driver than %s, left" $name $slew [$master getName]]
-        }
-        continue
-      }
-      set box [[sta::sta_to_db_pin $drivers] getBBox]
-    } else {
-      set bterms [[sta::sta_to_db_net $net] getBTerms]
-      if {[llength $bterms] == 0} {
-        lappend lines [format "%s: %s ps at a load, no driver found, left" $name $slew]
-        continue
-      }
-      set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    if {$kind ne "skipped"} {
+      lappend lines $text
     }
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    incr index
-    incr buffered
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
-      -buffer_name extracted_slew_buffer_$index -net_name extracted_slew_$index
-    lappend lines [format "%s: %s ps at a load, a BUFx4 at its driving pin" $name $slew]
   }
   lappend lines "data nets over [format %.1f $bound] ps on the extracted wires: [dict size $nets]; $resized drivers resized, $buffered buffers added"
   return $lines
 }
+# One net of the repair above: returns its kind (resized, buffered, left or
+# skipped) and its summary line.
+proc repair_extracted_net {block name slew} {
+  set net [get_nets $name]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set dbu [$block getDbUnitsPerMicron]
+  # A net whose only load is an output port: on run 16's stepping B
+  # sign-off scan_out[3], [5] and [7] read 107.8 to 126.9 ps at SS, and
+  # this repair had passed them over. In the top's stepping B rounds
+  # (ECO_EXTRACTED_SLEW_FIRST) such a net gets a BUFx6f halfway between its
+  # driver and the port, which drives the port. Stepping A's closure ECO
+  # leaves them as run 16 signed it off (scan_out[5] at 137.3 ps, under the
+  # 150 ps limit). A partition's output ports drive the top's wires, whose
+  # load the SDC only sets, and stay as they were (run 16's vse_merge_b:
+  # res_id[20] at 92.7 ps, under the 100 ps limit).
+  if {[llength $loads] == 0} {
+    set ports [get_ports -quiet -of_objects $net]
+    if {!$::extracted_first} {
+      return [list skipped ""]
+    }
+    if {[llength $drivers] != 1 || [llength $ports] != 1} {
+      return [list left [format "%s: %s ps at a load, no pin load and no single driver and port, left" $name $slew]]
+    }
+    lassign [pin_centre $drivers $dbu] x0 y0
+    set box [[lindex [[sta::sta_to_db_port $ports] getBPins] 0] getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set xm [expr {($x0 + $x1) / 2.0}]
+    set ym [expr {($y0 + $y1) / 2.0}]
+    incr ::split_index
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net $net -location [list $xm $ym] \
+      -buffer_name extracted_split_buffer_$::split_index -net_name extracted_split_$::split_index
+    return [list buffered [format "%s: %s ps at the output port, a BUFx6f at %.1f %.1f um ahead of it" $name $slew $xm $ym]]
+  }
+  # A wire-dominated net gets a buffer halfway to its worst load, which takes
+  # the loads beyond halfway (split_net below).
+  set split [split_net $block $net $drivers $loads $slew $dbu]
+  if {$split ne ""} {
+    return [list buffered [format "%s: %s ps at a load, %s" $name $slew $split]]
+  }
+  set block_driven 1
+  if {[llength $drivers] == 1} {
+    set cell [get_cells -of_objects $drivers]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set block_driven [$master isBlock]
+    if {!$block_driven} {
+      set bigger [next_size [$master getName]]
+      if {$bigger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+        return [list resized [format "%s: %s ps at a load, driver %s from %s to %s" $name $slew [get_full_name $cell] [$master getName] $bigger]]
+      }
+      return [list left [format "%s: %s ps at a load, no larger driver than %s, left" $name $slew [$master getName]]]
+    }
+    set box [[sta::sta_to_db_pin $drivers] getBBox]
+  } else {
+    set bterms [[sta::sta_to_db_net $net] getBTerms]
+    if {[llength $bterms] == 0} {
+      return [list left [format "%s: %s ps at a load, no driver found, left" $name $slew]]
+    }
+    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr ::extracted_slew_index
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+    -buffer_name extracted_slew_buffer_$::extracted_slew_index -net_name extracted_slew_$::extracted_slew_index
+  return [list buffered [format "%s: %s ps at a load, a BUFx4 at its driving pin" $name $slew]]
+}
+set ::extracted_slew_index 0
 set slew_limit [expr {$stepping eq "B" ? 100 : 150}]
 set extracted_slew_lines [repair_extracted_slew $block $slew_limit $slew_margin $reports/eco_slew_extracted.rpt]
 foreach line $extracted_slew_lines {
