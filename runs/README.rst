@@ -65,6 +65,14 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 17t17  8ba1679*    vse        clock tree   -       -34.2 (5)   -378.5       +8.3      -     -
 17t17  8ba1679*    vse        sign-off     -       +15.2       0            +5.9      (23)  4,500.6
 17t20  5a46e88     vse        B sign-off   -       +18.9       0            +5.1      (24)  4,572.0
+18     071f73b     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+18     071f73b     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+18     071f73b     vse        sign-off     27,175  -9.1 (25)   -38.0        +5.2      0     4,522.9
+18     071f73b     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
+18     071f73b     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
+18     071f73b     vse        B sign-off   27,590  +2.9        0            +2.8      (26)  4,571.5
+19t21  0a0d1e0*    vse        sign-off     26,977  +6.1        0            +3.9      0     4,502.1
+19t21  0a0d1e0*    vse        B sign-off   -       -0.2 (27)   -0.2         +5.0      -     -
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -109,7 +117,16 @@ top with every upper clock leg above the lanes held to 60 um; SIGNOFF FAIL on cl
 port registers up to 47.59 ps from the mean; a register clock pin at 62.1 ps at TT); drc and
 lvs pass; the rule is withdrawn. (24) the top's stepping B ECO in three rounds on run 16's
 ``vse_a``; SIGNOFF OPEN on electrical only (4 clock buffer inputs of the frozen tree over 100 ps at SS,
-no data pin); drc and lvs pass.
+no data pin); drc and lvs pass. (25) ``make signoff`` of 071f73b, whose stepping A flow is
+release 1.0's: SIGNOFF FAIL on slack alone, ``host_qry_valid`` into the loader's buffer entries,
+9 endpoints; the closure ECO's second round took a different path from run 16's. (26) SIGNOFF
+OPEN on electrical alone: 6 pins over 100 ps at SS, 4 of them clock buffer inputs of the frozen
+tree (up to 127.5 ps) and 2 data pins (up to 108.5 ps); drc and lvs pass. Run 19's rows are
+trial t21, on a copy of run 17's t17 build folder from the top's closure ECO on; * the flow of
+0a0d1e0 but for comments in ``flow/scripts/cts_trunk.tcl``. (27) only electrical, slack, clocks
+and frozen ran: SIGNOFF FAIL on slack (one endpoint, the same loader path), electrical open
+on 4 pins over 100 ps at SS (3 data pins up to 145.4 ps, one clock pin of the frozen tree at
+100.3 ps).
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -154,5 +171,11 @@ Records
 - ``17_clock_legs_b_rounds.rst``: the upper clock tree's legs held to 60 um at the top (tried,
   stepping A's clocks failed, withdrawn), two other placements of the north branch buffers,
   and the top's stepping B ECO in three rounds with the extracted-slew repair first.
+- ``18_make_signoff_071f73b.rst``: one ``make signoff`` from a clean clone of 071f73b (the top's
+  stepping A sign-off fails setup on the loader's port path, which run 16 had passed), and a
+  third closure round tried on its database (trial t22, worse, not kept).
+- ``19_clock_legs_closure.rst``: the upper clock tree's legs held to 60 um again, with the
+  ``select_clk`` leaf split and a second early-leaf balance in the closure ECO (trial t21):
+  stepping A SIGNOFF PASS, one clock pin of the frozen tree 0.3 ps over stepping B's limit.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

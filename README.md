@@ -58,30 +58,38 @@ signed-off top level in stepping B, nor any check of a chip around the engine.
 
 ## Since release 1.0
 
-Run 17 ([runs/17_clock_legs_b_rounds.rst](runs/17_clock_legs_b_rounds.rst)) worked on `vse_b`'s
-open electrical item on copies of run 16's build folder, with only the stages that each change
-reaches made again. No `make signoff` from an empty build folder has run since release 1.0, so
-the release's figures below stay those of run 16.
+No release since 1.0. The last `make signoff` from an empty build folder is run 18, of commit
+071f73b ([runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst), 2026-12-25): it
+did not repeat release 1.0's `vse` PASS. Work since then is in runs 17 to 19, and the flow at
+the head of main (the top's clock tree and closure ECO of run 19) has not yet had a
+`make signoff` of its own.
 
-- A rule at the top's clock tree stage that held every leg of the upper tree above the lanes to
-  60 um (commit cd48ad0) left one clock net over 100 ps at SS on the routed top (105.4 ps;
-  three in run 16, up to 132.9 ps) and setup -34.2 ps at the clock tree stage (-95.7 ps). But
-  stepping A's sign-off of that top failed clocks (37 port registers up to 47.59 ps from the
-  mean, limit 46.85 ps; a register clock pin at 62.1 ps at TT, limit 60 ps). Two other
-  placements of the north branch buffers were worse at the clock tree stage. The rule is
-  withdrawn (commit 5a46e88), and stepping A keeps run 16's tree.
-- Stepping B's ECO of the top now runs in three rounds, with the repair on the extracted wires
-  ahead of `repair_design` and output-port nets repaired (commit 5a46e88). On run 16's
-  stepping A database its rounds left 85, 8 and then 0 data pins over 100 ps at SS (run 16's
-  two rounds: 68, then 20). Sign-off of that `vse_b` (trial t20): SIGNOFF OPEN, 28 checks
-  passing, slack among them (setup +18.9 ps, hold +5.1 ps at FF under 10 ps), frozen, clocks,
-  drc and lvs too; electrical open on 4 pins over 100 ps at SS, 3 at TT and 2 at FF, all of
-  them clock buffer inputs of the frozen tree that stepping A builds (worst 137.7 ps at
-  `partition_clock_pair_28923/A`), and no data pin. Flat timing of that stepping B passes all
-  18 edges at SS, TT and FF (worst setup +47.0 ps, worst hold +7.1 ps); ECO size 2.29% added or
-  resized and 0.38% moved; hold buffers 7.41%; SLVT 3.0%; IR shares 2.16% and 1.70%; scan
-  shift passes on its 8 chains. This is the best figure of `vse_b:electrical` in
-  `signoff/pending`.
+- **Run 18** (`make signoff` of 071f73b, whose stepping A flow is release 1.0's):
+  the four partition configurations are SIGNOFF PASS again with run 16's figures, and every
+  own check passes; `vse` is **SIGNOFF FAIL** on slack alone (setup -9.1 ps at SS, 9 endpoints,
+  `host_qry_valid` into the loader's buffer entries: the closure ECO's second round took run
+  15's trial a2m course, not run 16's), and `vse_b` SIGNOFF OPEN on electrical alone (6 pins
+  over 100 ps at SS: 4 clock buffer inputs of the frozen tree up to 127.5 ps, 2 data pins up to
+  108.5 ps; setup +2.9 ps).
+- **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)): the
+  rule that holds every leg of the upper clock tree above the lanes to 60 um is back (it had
+  been tried and withdrawn in run 17), with two changes to the top's closure ECO that mend what
+  stepping A's sign-off had failed on then: a clock net whose loads stand in two groups gets a
+  buffer per group (the register file's `select_clk` leaf), and the second round balances the
+  port register leaves that its first round's routed wires left early. On the top of run 17's
+  trial t17 (from its clock tree stage), `vse` is **SIGNOFF PASS** (29 checks): setup +6.1 ps,
+  hold +3.9 ps at FF, port registers at most 42.6 ps off the mean (limit 46.85 ps), register
+  clock slew at most 46.1 ps at TT; one clock net over 100 ps at SS (105.6 ps; run 16: three,
+  up to 132.9 ps). Stepping A's own checks on it pass (flat timing, SLVT, hold buffers, IR
+  share, scan shift). In stepping B (three rounds; four checks of sign-off run) the frozen tree has one
+  clock pin over 100 ps at SS, at 100.3 ps (run 18: four, up to 127.5 ps), but 3 data pins
+  stay over (worst 145.4 ps) and setup misses by 0.2 ps on the same loader path: SIGNOFF FAIL.
+  The flow at the head keeps this tree (commit 0a0d1e0).
+- Run 17 ([runs/17_clock_legs_b_rounds.rst](runs/17_clock_legs_b_rounds.rst)) made the top's
+  stepping B ECO three rounds, with the repair on the extracted wires first and output-port
+  nets repaired (commit 5a46e88); on run 16's stepping A database (trial t20) they left no data
+  pin over 100 ps, and `vse_b` was SIGNOFF OPEN on 4 clock buffer inputs of the frozen tree
+  alone (worst 137.7 ps).
 
 ## Targets and results
 
@@ -89,9 +97,9 @@ Every figure is run 16's (`make signoff` of 3bd7504) unless the row names anothe
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +10.9 ps (`host_qry_valid` into the loader's buffer entries; trials of run 15 read -7.4 to -8.9 ps on the same path) | run 16, 3bd7504 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +10.9 ps (`host_qry_valid` into the loader's buffer entries). Not met in run 18 (`make signoff` of 071f73b, the same stepping A flow): top -9.1 ps on the same path; run 19's trial of the head's flow: top +6.1 ps, stepping B -0.2 ps | run 16, 3bd7504; runs 18 and 19 |
 | hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +5.1 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +5.2 ps (setup +13.7 ps) | run 16, 3bd7504 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: every level passes; B: both partitions pass, 24 pins over 100 ps at SS on the top (20 data pins, worst 217.9 ps; 4 clock buffer inputs, worst 126.9 ps), open | run 16, 3bd7504 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: every level passes; B: both partitions pass, 24 pins over 100 ps at SS on the top (20 data pins, worst 217.9 ps; 4 clock buffer inputs, worst 126.9 ps), open. Run 18: 6 on the top (2 data, 4 clock up to 127.5 ps); run 19's trial: 4 (3 data up to 145.4 ps, 1 clock at 100.3 ps) | run 16, 3bd7504; runs 18 and 19 |
 | port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 35.5 ps (worst off the mean at SS) | run 16, 3bd7504 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | sign-off's sdc, constrained and exceptions checks pass on every level | run 16, 3bd7504 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
@@ -109,28 +117,41 @@ Every figure is run 16's (`make signoff` of 3bd7504) unless the row names anothe
 | stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.26% / 0.11% over its two rounds | `make target-eco-size`, run 16 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (run 06); top 100% of those drawn and 95% in control logic: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, runs 06 and 16 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, with reasoned exclusions | sign-off, run 16; in CI since RTL freeze |
-| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane, vse_merge, vse_lane_b, vse_merge_b PASS; vse PASS (28 checks, run again on run 16's databases with `vse:slack` taken out of `signoff/pending`; SIGNOFF FAIL on that row alone in the run itself); vse_b OPEN (28 checks pass, electrical open) | run 16, 3bd7504 |
+| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane, vse_merge, vse_lane_b, vse_merge_b PASS; vse PASS (28 checks, run again on run 16's databases with `vse:slack` taken out of `signoff/pending`; SIGNOFF FAIL on that row alone in the run itself); vse_b OPEN (28 checks pass, electrical open). Run 18: the four partition configurations PASS, vse FAIL on slack, vse_b OPEN on electrical; run 19's trial: vse PASS (29 checks), vse_b FAIL on slack with electrical open (4 checks run) | run 16, 3bd7504; runs 18 and 19 |
 
 
 ## Open items and weaknesses
 
 In `signoff/pending`, each with its figure and run:
 
-- `vse_b:electrical`, above: the one sign-off item open in the release. Its best figure since
-  is run 17's trial t20 (4 clock buffer inputs of the frozen tree, no data pin).
+- `vse_b:electrical`: pins over 100 ps of slew at SS on the top in stepping B. Run 18 read 6
+  (4 clock buffer inputs of the frozen tree up to 127.5 ps, 2 data pins); run 19's trial of the
+  head's clock tree read 4 (one clock pin at 100.3 ps, 3 data pins up to 145.4 ps); run 17's
+  t20 left no data pin. Four attempts at the clock pins are in runs 15, 17 and 19.
 - `overflow`: the top's route stage leaves 100 of global route overflow before detailed
   routing (target 0); detailed routing then leaves 0 violations.
-- Every own check of `make signoff` passes in run 16 (flat timing, the target scripts, the
-  ECO sizes, scan shift and the four-state check), so their earlier rows are removed.
+
+Open without a row of `signoff/pending`, since the flow at the head passed it in its trial
+and a row over a passing item fails the run:
+
+- `vse` slack: run 18's `make signoff` read -9.1 ps at SS, 9 endpoints, on `host_qry_valid`
+  into the loader's buffer entries; run 16 read +10.9 ps and run 19's trial +6.1 ps on the same
+  path, and run 19's stepping B -0.2 ps. The closure ECO's estimate of that path falls up to
+  31 ps short of its routed delay, and a third closure round on the estimate made it worse
+  (runs/18, trial t22). The next step is at the path: a later clock for the capture registers
+  within the port register bound, and no hold buffer on the port ahead of the select's fan-out.
 
 Weaknesses, listed in the run records:
 
-- The top's setup margin is thin and has varied: +10.9 ps in run 16, -7.4 to -8.9 ps in three
-  trials of run 15 on the same path (`host_qry_valid` into the loader's buffer entries, whose
-  clock is 70 ps before the port reference). The closure ECO's estimate of that path is about
-  27 ps short of its routed delay.
+- The top's stepping A result is not repeatable from one clean build to the next: run 18's
+  closure ECO took a different course from run 16's on the same flow (one hold buffer more in
+  its second round), from a first round that differed by 0.1 ps of total hold. The cause was
+  not found.
+- The stepping B rounds do not bring the top's data pins to 0 on every database: none left on
+  run 16's `vse_a` (run 17), 2 on run 18's, 3 on run 19's.
 - The ECO's slew repair on the extracted wires skips nets whose only loads are output ports,
-  except in the top's stepping B rounds (since commit 5a46e88).
+  except in the top's stepping B rounds (since commit 5a46e88); `scan_out[3]` reads 145.5 ps
+  at SS in run 19's stepping A, against its 150 ps limit.
 - The frozen clock nets' slew moves with the stepping B reroute around them (their own wires or
   their neighbours'; not told apart): the partition branch's far pair buffer read 132.9 ps at
   SS on run 16's `vse_a`, 126.9 ps in run 16's `vse_b` and 137.4 ps after the second of run
@@ -138,7 +159,9 @@ Weaknesses, listed in the run records:
 - `repair_design` stops on RSZ-0074 on the same nets in the top's second closure round; the
   cause was not found, and the guard leaves that repair unfinished after six stops.
 - The top's clock trunk loses its non-default rule at the route stage and routes at the default
-  width, and the trunk adds about 60 ps of latency against a stock tree.
+  width.
+- A release run from a clone outside the working tree leaves every sign-off run's `lock` check
+  not applicable (runs 16 and 18); the working tree's `signoff lock` is the comparison.
 
 Earlier runs and their causes are in [runs/README.rst](runs/README.rst), one record a run.
 
