@@ -487,7 +487,76 @@ proc balance_tap_branches {tap_nets buffer_cell tolerance} {
   return $added
 }
 
+# UPPER TREE SLEW
+# A net of the upper tree, whose loads are clock buffers and partition clock
+# pins alone, that reads over the bound on the placement estimate has its legs
+# split again at 40 um, ahead of the balance. The bound is 70 ps against the
+# 100 ps clock limit, because routed nets of the upper tree ran up to 1.75
+# times their half perimeter (run 19: clock_north_west, 195 um routed for
+# 111 um, 105.6 ps at SS).
+proc upper_clock_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && [$master getName] ni {vse_lane vse_merge}} {
+        set loads -1
+        break
+      }
+      incr loads
+    }
+    if {$loads > 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [iterm_name $iterm]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc repair_upper_clock_slew {bound cell max_leg} {
+  estimate_parasitics -placement
+  set over {}
+  foreach net [upper_clock_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew > $bound} {
+      lappend over $net
+      puts [format "upper clock net %s: %.1f ps on the estimate" [$net getName] $slew]
+    }
+  }
+  set lines [split_clock_legs $over $cell $max_leg clock_slew]
+  estimate_parasitics -placement
+  foreach net [upper_clock_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew > $bound} {
+      lappend lines [format "%s: still %.1f ps on the estimate" [$net getName] $slew]
+    }
+  }
+  return $lines
+}
+
 proc balance_clock_trunk {tap_nets buffer_cell tolerance} {
+  foreach line [repair_upper_clock_slew 70.0 BUFx12_ASAP7_75t_R 40.0] {
+    puts "upper clock slew: $line"
+  }
   set ::trunk_delays 0
   set added [balance_tap_branches $tap_nets $buffer_cell $tolerance]
   # A buffer ahead of one branch moves the others by its load on the net that
