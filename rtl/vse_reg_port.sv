@@ -105,12 +105,15 @@ module vse_reg_port (
 
   // The register file takes three cycles for a read, from the decoded select to
   // access_rdata, so the acknowledge waits for the last.
+  // A core reset keeps an acknowledge that the register side still requests, because
+  // its synchronizer may already hold it. Carrying the access out again would change
+  // access_rdata under that capture.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_stage <= '0;
-      core_busy    <= 1'b0;
-      core_ack     <= 1'b0;
+      core_busy    <= core_ack && request_seen;
+      core_ack     <= core_ack && request_seen;
     end else begin
       access_valid <= begin_access;
       access_stage <= {access_stage[0], access_valid};

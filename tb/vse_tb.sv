@@ -124,16 +124,41 @@ module vse_tb;
     end
   end
 
+  // A test can delay reg_clk against clk by reg_clk_slip picoseconds. The slip is taken at
+  // most 50 ps a half period, so that every reg_clk period stays within 0.5% of 20 ns.
+  longint reg_clk_slip;
+
   initial begin
+    longint step;
     reg_clk = 1'b0;
+    reg_clk_slip = 0;
     forever begin
-      #10.0;
+      step = reg_clk_slip < 50 ? reg_clk_slip : 50;
+      reg_clk_slip -= step;
+      #(10.0 + real'(step) / 1000.0);
       reg_clk = ~reg_clk;
     end
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // clk edge times
+  longint clk_edge_ps;
+  longint clk_period_ps;
+
+  // The time is copied before the cast, because the simulator truncates a cast of $realtime
+  // to whole nanoseconds.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_period_ps = now_ps() - clk_edge_ps;
+    clk_edge_ps = now_ps();
   end
 
   // HOST QUERY LOADER
@@ -663,6 +688,14 @@ module vse_tb;
   // RESETS
   logic [31:0] table_image [4][17];   // predicate table as written
 
+  function automatic void clear_table_image();
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < 17; i++) begin
+        table_image[e][i] = '0;
+      end
+    end
+  endfunction
+
   task automatic flush_channels();
     for (int lane = 0; lane < LANES; lane++) begin
       header_queue[lane].delete();
@@ -681,11 +714,7 @@ module vse_tb;
     repeat (6) @(posedge clk);
     result_jobs.delete();
     result_index = 0;
-    for (int e = 0; e < 4; e++) begin
-      for (int i = 0; i < 17; i++) begin
-        table_image[e][i] = '0;
-      end
-    end
+    clear_table_image();
   endtask
 
   task automatic release_core_reset();
@@ -753,6 +782,66 @@ module vse_tb;
     if (completed && data != value) begin
       fail($sformatf("register %h: expected %h, read %h", address, value, data));
     end
+  endtask
+
+  // READ ACROSS A SHORT CORE RESET
+  // The host raises a table read after reg_clk edge r0, and r5 raises reg_ack on the core's
+  // first acknowledge. A core reset of 4 edges is released 9 clk edges before r5. A read
+  // carried out again would reload the read data at edge 10 after the release, which is
+  // placed offset_ps before r5. The reg_clk phase is set 17 cycles ahead, so that the slip
+  // is done before the request.
+  localparam longint REG_PERIOD_PS = 20000;
+
+  task automatic read_across_reset(input logic [15:0] address, input longint offset_ps,
+                                   output logic [31:0] data, output bit completed);
+    longint ack_edge_ps;
+    longint reload_edge_ps;
+    longint phase;
+    int waited;
+
+    // reg_clk phase
+    @(posedge reg_clk);
+    ack_edge_ps = now_ps() + 17 * REG_PERIOD_PS;
+    phase = (ack_edge_ps - clk_edge_ps) % clk_period_ps;
+    reg_clk_slip = ((offset_ps - phase) % clk_period_ps + clk_period_ps) % clk_period_ps;
+    ack_edge_ps += reg_clk_slip;
+    repeat (12) @(posedge reg_clk);
+    if (reg_clk_slip != 0 || (ack_edge_ps - clk_edge_ps - offset_ps) % clk_period_ps != 0) begin
+      fail("read across a core reset: reg_clk phase not set");
+    end
+    reload_edge_ps = ack_edge_ps - offset_ps;
+
+    // The request is raised between edges, so that r1 samples it whatever the event order.
+    fork
+      begin
+        #5.0;
+        reg_we = 1'b0;
+        reg_addr = address;
+        reg_req = 1'b1;
+        completed = 1'b0;
+        waited = 0;
+        while (!completed && waited < 20) begin
+          @(posedge reg_clk);
+          completed = reg_ack;
+          data = reg_rdata;
+          waited++;
+        end
+        reg_req <= 1'b0;
+        while (reg_ack && waited < 40) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+      end
+      begin
+        // 4 edges low, released 10 edges before the reload edge
+        #(real'(reload_edge_ps - 14 * clk_period_ps + 200 - now_ps()) / 1000.0);
+        rst_n = 1'b0;
+        #(real'(reload_edge_ps - 10 * clk_period_ps + 100 - now_ps()) / 1000.0);
+        rst_n = 1'b1;
+        clear_table_image();
+      end
+    join
+    wait_core_out_of_reset();
   endtask
 
   function automatic logic [15:0] entry_address(int entry, int index);
@@ -971,6 +1060,7 @@ module vse_tb;
   // RUN: CORE RESET ALONE
   task automatic run_core_reset();
     logic [31:0] data;
+    logic [31:0] across [2];
     bit completed;
     int beats;
     set_memory(0, 0, 0, 100);
@@ -1050,6 +1140,23 @@ module vse_tb;
     wait_done(5, 8000);
     expect_in_use(0, 0, 0, 0);
     reg_expect(16'h0008, status_word(16, 0, 1'b0));
+
+    // table read across a short core reset, reg_clk 1 ps early then late
+    // The core acknowledges the read before the reset reaches it, so both passes return the word
+    // from before the reset.
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(entry_address(2, 6), 32'hA5C3_F00F);
+      read_across_reset(entry_address(2, 6), pass == 0 ? -1 : 1, across[pass], completed);
+      if (!completed) begin
+        fail("read across a core reset not completed");
+      end
+    end
+    $display("read across a core reset: %h with reg_clk 1 ps before clk, %h 1 ps after", across[0], across[1]);
+    if (across[0] != across[1] || across[0] != 32'hA5C3_F00F) begin
+      fail($sformatf("read across a core reset: %h and %h, expected %h twice", across[0], across[1],
+                     32'hA5C3_F00F));
+    end
+    reg_expect(entry_address(2, 6), 32'h0);
   endtask
 
   // RUN: REGISTER PORT RESET ALONE
