@@ -116,7 +116,7 @@ not yet seen as a possible beat 0, so ready is also low at these times:
 - While exactly one slot is free, ready is high in at most every other cycle between queries, and
   low in the cycle after beat 0 is taken.
 - When a query has taken the last free slot, ready is high in at most every other cycle while beat
-  8 is awaited.
+  8 is awaited, once beats 0 to 7 have been taken.
 
 The loader frames queries as follows:
 
@@ -134,10 +134,10 @@ cycles.
 Registers
 ---------
 
-Registers are 32 bits at byte addresses. Reads of unmapped addresses return 0. Writes to read-only
-or unmapped addresses are ignored and acknowledged. The predicate table and the in-use counts live
-in the core domain, so a core reset sets them to the values below and a register port reset does
-not touch them.
+Registers are 32 bits at byte addresses. An address that is not a multiple of 4 is unmapped.
+Reads of unmapped addresses return 0. Writes to read-only or unmapped addresses are ignored and
+acknowledged. The predicate table and the in-use counts live in the core domain, so a core reset
+sets them to the values below and a register port reset does not touch them.
 
 =======================  ====  ===========  ===================================================
 address                  kind  reset        contents
@@ -151,12 +151,15 @@ address                  kind  reset        contents
 0x0104 + 0x80e + 0x10t   RW    0x00000000   ``MASK_HI``, attribute bits [63:32]
 0x0108 + 0x80e + 0x10t   RW    0x00000000   ``MATCH_LO``
 0x010C + 0x80e + 0x10t   RW    0x00000000   ``MATCH_HI``
-0x0140 + 0x80e           RW    0x00000000   ``ENABLE`` of entry e, term t in bit t [3:0]
+0x0140 + 0x80e           RW    0x00000000   ``ENABLE`` of entry e, term t in bit t [3:0],
+                                            bits [31:4] read 0
 =======================  ====  ===========  ===================================================
 
 Here e and t run from 0 to 3. ``STATUS`` counts a slot as used from the load of its query, once
 beat 8 is taken, until its drain has ended, and ``busy`` is set while any slot is used. A query
-whose beats are still arriving is not counted. A loaded query starts when the lanes take it up.
+whose beats are still arriving is not counted. A loaded query starts when the sequencer has sent its
+START, 20 cycles after every lane has finished the query before. Query store writes, which take the
+bus first, and a register read that meets a predicate part can delay the START by up to 5 cycles.
 ``IN_USE[e]`` counts the loaded queries that select entry e and whose drain has not ended. A
 drain ends when the merge partition has passed the query's K-th record to the result drain. That
 is before the record leaves on ``host_res``: a few cycles when the host takes records at once, and
@@ -183,6 +186,9 @@ cycles after ``reg_req`` is first sampled high and falls at most 6 cycles after 
 sampled low. Most of that is the two synchronizers. The access itself takes a few core cycles,
 well within the bound. Accesses never overlap, so two accesses to one address take effect in the
 order of their handshakes.
+
+``reg_clk`` may stop in its low phase and restart, outside a register port reset. Scanning goes on,
+and a pending access completes once ``reg_clk`` runs again.
 
 Resets
 ------
@@ -218,14 +224,18 @@ A core reset alone, in mid-traffic, has this outcome:
   stays truncated (fewer than K records and no last), since ``host_res_valid`` falls without a
   transfer.
 - The predicate table, the in-use counts and all thresholds return to their reset values, and all
-  16 slots are free. A write whose ``reg_ack`` reaches the host while the core reset is under way
-  may stand or be cleared, so the host writes the table again after a core reset.
+  16 slots are free. A write that meets a core reset may stand or be cleared (below), so the host
+  writes the table again after a core reset.
 - Vector requests issued before the reset are forgotten. The memory controller's queues for this
   engine and the host fabric's query and result channels must be reset with ``rst_n``.
-- A register access that is pending is held without ``reg_ack`` until the core leaves reset, and
-  then carried out on the reset state. An access that the core had begun, and whose ack the
-  register side had not yet seen, is carried out again from the start. A write in either case is
-  not lost.
+- A register access that the core side has not acknowledged by edge 4 is held without
+  ``reg_ack`` until the core leaves reset, and then carried out from the start on the reset state,
+  also when the core had begun it. A read returns the reset value, and a write stands.
+- An access that the core side has acknowledged by edge 4 is not carried out again. The register
+  side completes it on that acknowledge, with ``reg_ack`` rising by the third rising edge of
+  ``reg_clk`` after edge 5 (the fourth when the synchronizer resolves late), which can come after
+  the release. A read returns the word from before the reset, whole. A write took effect before
+  the reset and is cleared by it.
 - The register domain keeps running and no handshake is broken.
 
 A register port reset alone has this outcome:
@@ -264,8 +274,8 @@ Register write during a query load
   the query starts, which is after its load and cannot be seen by the host. A write to the
   selected entry during the load, or at any time before the start, is therefore a rewrite under
   the rule below. A write to another entry, a read, or a write to a read-only address has no
-  effect on the load. ``STATUS`` and ``IN_USE`` count a query a few cycles after the loader has
-  taken its beat 8.
+  effect on the load. ``STATUS`` and ``IN_USE`` count a query from the third ``clk`` edge after
+  the one that takes its beat 8.
 
 Register read during a predicate send
   A register read of the table and the sequencer's sending of an entry share the table's
@@ -340,7 +350,9 @@ receiver's pin. Ready is a registered level from the receiver that means room fo
 transfers. The sender registers ready at its pin and launches a transfer only in a cycle in which
 its registered copy is 1. The receiver must take every transfer that arrives up to 3 cycles after it
 drove ready low, and its buffer is sized for that. The top units that face a partition follow
-the same rule. ``rst_n`` of a partition is a synchronous reset from the top's reset stage.
+the same rule. ``rst_n`` of a partition is a synchronous reset from the top's reset stage. It
+stays low for at least 4 cycles, and every valid and ready output is low after the second edge
+that samples it low.
 
 ``vse_lane`` ports:
 
