@@ -318,7 +318,11 @@ Top
   takes the loads beyond it, and a trunk, tap or repeater buffer that would stand on a
   partition moves 2 um outside its edge. Without it, run 16's routed top read 119.6 to
   132.9 ps at SS on three of those nets, which stepping B freezes at a 100 ps limit; with it,
-  one net read 105.6 ps (run 19).
+  one net read 105.6 ps (run 19). Ahead of the balance, every net of the upper tree (loads
+  that are clock buffers and partition clock pins alone) that reads over 70 ps at SS on the
+  placement estimate has its legs split again at 40 um. The bound leaves 30 ps for routing,
+  because routed nets of the upper tree ran up to 1.75 times their half perimeter (run 19:
+  ``clock_north_west``, 195 um for 111 um).
 
   The five partition clock pins are taken off the clock before the tree, since the tree builder
   would otherwise put them on a macro tree and delay the top's registers by the views' clock
@@ -337,7 +341,7 @@ Top
   after that is hung through a BUFx2 of its own.
 
   The top's closure ECO (stepping A only, ``flow/scripts/eco.tcl``) then works on the routed and
-  extracted tree. A clock net whose loads pass 90% of 150 ps gets a BUFx12f at its loads'
+  extracted tree. A clock net whose loads pass 90% of the 100 ps clock limit gets a BUFx12f at its loads'
   centre, or halfway from its driver when it has one load; loads in two groups more than 40 um
   apart get a buffer each, at each group's centre (the register file's ``select_clk`` leaf, run
   19). The register port's access address
@@ -643,10 +647,11 @@ with margins for B. Each was set from a trial B ECO:
   The top's stepping B ECO therefore starts with 153 (run 14) to 175 (run 15) data pins over
   100 ps, and runs in two rounds. Its rerouted repairs come back longer than estimated, and it
   still left 20 data pins over 100 ps at SS in run 15.
-- The closure ECO judges clock nets at 150 ps with 10% margin. Stepping B's 100 ps limit binds
-  the clock pins too, and 4 inputs of the trunk's clock buffers read up to 126.9 ps in run 15's
-  stepping B. B freezes the tree, so that bound has to be met at the clock tree stage, which it
-  is not yet.
+- The clock limit of 100 ps is the same in both steppings, and B freezes the tree, so it is
+  met in A: at the clock tree stage with 30 ps of margin on the estimate for the upper tree,
+  and in the closure ECO with 10% margin on the extracted wires. The project's own check
+  ``clock-slew-<configuration>`` reads every pin of every clock net at SS, TT and FF in both
+  modes, since sign-off judges clock buffer inputs as data.
 - Each SRAM is clocked early enough that its inputs keep 10 ps of hold at FF under 10 ps of
   uncertainty, and its clock buffer is a BUFx8, so that B's frozen tree meets the 100 ps clock
   limit.

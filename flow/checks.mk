@@ -39,3 +39,32 @@ formal-qbus-pred-part:
 	$(PIN) $(PYTHON) tests/formal/qbus_pred_part/pred_part_equiv.py
 
 .PHONY: formal-qbus-pred-part
+
+# CLOCK NET SLEW
+# Every pin of every clock net against the specification's 100 ps, in both steppings, at
+# SS, TT and FF in both modes. signoff judges a clock buffer's input of stepping A as data
+# at 150 ps. clock-slew-<config> reads the database that the configuration's sign-off
+# reads, with its SPEF, and the top reads its partitions' views of the same stepping.
+# clock-slew-cases runs the check on a small clock tree, where it must pass once and fail
+# on a slow clock net, a clock net without parasitics and a missing corner.
+CLOCK_SLEW_CONFIGS := $(LEVELS) $(addsuffix _b,$(LEVELS))
+clock_slew_views = $(if $(filter vse,$(1)),$(call partition_libs,$(2)))$(if $(filter vse_b,$(1)),$(call partition_b_libs,$(2)))
+clock_slew_command = NAME=$(1) STEPPING=$(if $(filter %_b,$(1)),B,A) \
+  DB=$(call signoff_database_dir,$(1))/6_final.odb SPEF=$(call signoff_database_dir,$(1))/6_final.spef \
+  SDC=flow/constraints/$(patsubst %_b,%,$(1)).sdc \
+  $(foreach c,$(TARGET_CORNERS),LIBS_$(c)="$(call corner_libs,$(c)) $(call clock_slew_views,$(1),$(c))") \
+  REPORT=$(TARGET_BUILD)/clock_slew_$(1).rpt OPENROAD=$(OPENROAD) THREADS=$(TARGET_THREADS) \
+  $(PIN) $(OPENROAD) -no_init -no_splash -exit flow/scripts/clock_slew_check.tcl
+
+define clock_slew_rule
+clock-slew-$(1):
+	@$$(call target_log,$$(call clock_slew_command,$(1)),clock_slew_$(1))
+endef
+$(foreach c,$(CLOCK_SLEW_CONFIGS),$(eval $(call clock_slew_rule,$(c))))
+
+clock-slew-cases:
+	OUT=$(BUILD)/clock_slew_cases LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" OPENROAD=$(OPENROAD) \
+	  $(foreach c,$(TARGET_CORNERS),LIBS_$(c)="$(call cell_libs,$(PRIMARY_VT),$(c)) $(MACRO_LIBS)") \
+	  $(PIN) $(OPENROAD) -no_init -no_splash -exit tests/clock_slew/clock_slew_cases.tcl
+
+.PHONY: $(addprefix clock-slew-,$(CLOCK_SLEW_CONFIGS)) clock-slew-cases

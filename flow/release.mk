@@ -14,7 +14,7 @@ config_stepping = $(if $(filter %_b,$(1)),B,A)
 RELEASE_ITEMS := $(addprefix signoff-,$(SIGNOFF_CONFIGS)) \
   $(foreach c,$(TARGET_CORNERS),flat-timing-$(c)) $(foreach c,$(TARGET_CORNERS),flat-timing-b-$(c)) \
   $(addprefix slvt-,$(SIGNOFF_CONFIGS)) $(addprefix utilization-,$(UTILIZATION_LEVELS)) channels ir-share ir-share-b \
-  $(addprefix hold-buffers-,$(SIGNOFF_CONFIGS)) $(foreach l,$(LEVELS),eco-size-$(l)_b) \
+  $(addprefix hold-buffers-,$(SIGNOFF_CONFIGS)) $(addprefix clock-slew-,$(SIGNOFF_CONFIGS)) $(foreach l,$(LEVELS),eco-size-$(l)_b) \
   $(addprefix scan-sim-,$(SIGNOFF_CONFIGS)) xcheck xcheck-netlist
 
 .PHONY: signoff release-items $(addprefix release-,$(RELEASE_ITEMS))
@@ -67,6 +67,10 @@ release-slvt-$(1): $(call signoff_database_dir,$(1))/6_final.odb | release-signo
 
 release-hold-buffers-$(1): $(call signoff_database_dir,$(1))/6_final.odb | release-signoff-$(1)
 	$$(call release_check,hold-buffers-$(1),DATABASE=$(call signoff_database_dir,$(1))/6_final.odb $$(call target_openroad,hold_buffers),= \K[0-9.]+%)
+
+release-clock-slew-$(1): $(call signoff_database_dir,$(1))/6_final.odb \
+  $(foreach c,$(TARGET_CORNERS),$(call clock_slew_views,$(1),$(c))) | release-signoff-$(1)
+	$$(call release_check,clock-slew-$(1),$$(call clock_slew_command,$(1)),^clock_slew \S+: worst \K[0-9.]+ ps at \S+ \(\S+ \S+\))
 
 release-scan-sim-$(1): $(call scan_final_databases,$(call config_level,$(1)),$(call config_stepping,$(1))) | release-signoff-$(1)
 	$$(call release_check,scan-sim-$(1),$$(call scan_sim,$(call config_level,$(1)),$(call config_stepping,$(1))),[0-9]+ chains)

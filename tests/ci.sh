@@ -53,12 +53,13 @@ flow_checks() {
   fi
 }
 
-# MODEL, FOUR-STATE CHECK, FORMAL CHECK, BENCH AND MUTANTS
+# MODEL, FOUR-STATE CHECK, FORMAL CHECK, CLOCK SLEW CASES, BENCH AND MUTANTS
 function_checks() {
   step model python3 model/test_vse_model.py
   step model_selftest python3 model/vse_model.py --selftest
   step xcheck make xcheck
   step formal_qbus_pred_part make formal-qbus-pred-part
+  step clock_slew_cases make clock-slew-cases
   signoff_step bench signoff/vse.toml --only lock,design,bench,mutants -j 4 --out build/signoff/vse.ci
   # COVERAGE
   # From RTL freeze on, every level's coverage.

@@ -175,7 +175,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the formal mutant check, bench and mutants under `signoff`, the lane through placement with its stage gate and floorplan check, and the early sign-off checks of every level |
+| `make ci` | the test command: model tests, the formal mutant check, the clock slew check's cases, bench and mutants under `signoff`, the lane through placement with its stage gate and floorplan check, and the early sign-off checks of every level |
 | `make synth` | synthesis of every level, with cell counts (`build/<level>/1_synth.stat`) and netlist timing |
 | `make place-<level>` | floorplan, power grid and placement of `vse_lane`, `vse_merge` or `vse` |
 | `make gate-<level>`, `make check-floorplan-<level>` | the stage gate and the floorplan and scan target check of a placed level |
@@ -191,8 +191,9 @@ signed off.
 three stepping B ECOs included, with each partition's timing views at SS, TT and FF. It then
 runs `signoff run signoff/<level>.toml --record` on `vse_lane`, `vse_merge`, `vse`,
 `vse_lane_b`, `vse_merge_b` and `vse_b`, one at a time and in this order, and our own checks of
-both steppings: flat timing at SS, TT and FF, the target scripts, the ECO sizes, the scan shift
-simulation of every level's final netlists and the four-state check. It takes hours and runs
+both steppings: flat timing at SS, TT and FF, the target scripts, the clock net slew of every
+configuration, the ECO sizes, the scan shift simulation of every level's final netlists and the
+four-state check. It takes hours and runs
 outside CI. The target starts its own make with `-j3`, so it is called without `-j`, and every
 step has a fixed thread count (the flow's stages their own, each sign-off run 4 cores, the
 target scripts 2). A failed item does not stop the run. At the end a table of every item with
@@ -201,7 +202,10 @@ the run fails unless every item passed. A sign-off run that ends OPEN, and an it
 not run, count as failed. The items' logs are in `build/release/`. The stepping B checks also run alone, as
 `make flat-timing-b-<corner>`, `make target-slvt-<level>_b`, `make target-hold-buffers-<level>_b`
 and `make target-ir-share-b`, and `make scan-sim-final-<level>` and
-`make scan-sim-final-<level>_b` shift the final netlists of each stepping.
+`make scan-sim-final-<level>_b` shift the final netlists of each stepping. `make clock-slew-<config>`
+holds every pin of every clock net in the configuration's sign-off database to 100 ps at SS, TT
+and FF in both modes (`build/targets/clock_slew_<config>.rpt`), since `signoff` judges stepping A's
+clock buffer inputs as data at 150 ps.
 
 Build results go to `build/`, which may be a link to a cache folder. A synthesis stage is
 redone when the content of its inputs changes, not their dates.
@@ -212,7 +216,7 @@ redone when the content of its inputs changes, not their dates.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds behavioural models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench |
-| `tests/cases/` | case files that `tests/cases/gen_cases.py` generates from the reference model |
+| `tests/cases/` | case files that `tests/cases/gen_cases.py` generates from the reference model, and the small clock tree of the clock slew check's cases |
 | `model/` | the reference model and its tests |
 | `flow/` | synthesis and place-and-route scripts by stage, settings and constraints (`flow/constraints/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the open items (`signoff/pending`) |
