@@ -46,7 +46,7 @@ eco_env = $(call backend_env,$(1)) \
   ECO_PARTITION_HOLD_MARGIN=$(if $(filter vse,$(1)),20) \
   ECO_PARTITION_OUTPUT_HOLD_MARGIN=$(if $(filter vse,$(1)),5) \
   ECO_CLEANUP_ROUNDS=0 \
-  ECO_EXTRACTED_SLEW_FIRST=$(if $(and $(filter vse,$(1)),$(filter B,$(4))),1,0) \
+  ECO_EXTRACTED_SLEW_FIRST=$(if $(and $(filter vse,$(1)),$(or $(filter B,$(4)),$(filter data,$(6)))),1,0) \
   OPENROAD=$(OPENROAD) \
   GDS_FILES="$(CELL_GDS) $(if $(filter vse,$(1)),$(5))" \
   $(if $(filter vse,$(1)),$(if $(filter B,$(4)),SLOW_LIBS="$(SLOW_LIBS) $(call partition_b_libs,SS)" \
@@ -88,6 +88,12 @@ endef
 # round read +1.4 ps of hold at FF on its estimate and -1.7 ps (11 endpoints)
 # after its own reroute and extraction, and sign-off read -0.3 ps of hold and
 # -6.7 ps of setup on paths that the round's estimate had passed.
+# The second round repairs slew on the first round's extracted wires before
+# its repair on the estimate, as the stepping B rounds do: on run 20 the
+# estimate put a BUFx16f ahead of the query bus driver's 28-load select net,
+# which the first round had left at 164.7 ps, the extracted repair then read
+# that net on the estimate and passed it, and routed it read 179.6 ps and
+# cost the query bus data registers 44 ps of setup.
 $(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a1,A,$(PARTITION_GDS)))
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a1,$(BUILD)/vse_a,A,$(PARTITION_GDS),data))
 $(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
