@@ -431,7 +431,8 @@ proc repair_design_guarded {slew_margin} {
     $net setDoNotTouch 0
   }
 }
-# ECO_EXTRACTED_SLEW_FIRST = 1 (the top's stepping B rounds, flow/eco.mk) runs
+# ECO_EXTRACTED_SLEW_FIRST = 1 (the top's second closure round and its stepping B
+# rounds, flow/eco.mk) runs
 # the extracted-slew repair below ahead of this one. On run 16's second B
 # round the repeater input wire16293/A read 234.9 ps on the first round's
 # extracted wires; repair_design mended its net on the placement estimate,
@@ -606,11 +607,9 @@ proc repair_extracted_net {block name slew} {
   set dbu [$block getDbUnitsPerMicron]
   # A net whose only load is an output port: on run 16's stepping B
   # sign-off scan_out[3], [5] and [7] read 107.8 to 126.9 ps at SS, and
-  # this repair had passed them over. In the top's stepping B rounds
-  # (ECO_EXTRACTED_SLEW_FIRST) such a net gets a BUFx6f halfway between its
-  # driver and the port, which drives the port. Stepping A's closure ECO
-  # leaves them as run 16 signed it off (scan_out[5] at 137.3 ps, under the
-  # 150 ps limit). A partition's output ports drive the top's wires, whose
+  # this repair had passed them over. Where ECO_EXTRACTED_SLEW_FIRST is set
+  # such a net gets a BUFx6f halfway between its driver and the port, which
+  # drives the port, and elsewhere it is left as it is. A partition's output ports drive the top's wires, whose
   # load the SDC only sets, and stay as they were (run 16's vse_merge_b:
   # res_id[20] at 92.7 ps, under the 100 ps limit).
   if {[llength $loads] == 0} {
