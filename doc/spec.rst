@@ -322,7 +322,10 @@ Top
   that are clock buffers and partition clock pins alone) that reads over 70 ps at SS on the
   placement estimate has its legs split again at 40 um. The bound leaves 30 ps for routing,
   because routed nets of the upper tree ran up to 1.75 times their half perimeter (run 19:
-  ``clock_north_west``, 195 um for 111 um).
+  ``clock_north_west``, 195 um for 111 um). On run 20 it split the two lane pair nets of the
+  partition branch (106 ps on the estimate, the lanes' clock pins being a heavy load), and the
+  routed top read no clock pin over 86.6 ps at SS before the closure ECO, the upper tree's
+  worst at 72.2 ps.
 
   The five partition clock pins are taken off the clock before the tree, since the tree builder
   would otherwise put them on a macro tree and delay the top's registers by the views' clock
