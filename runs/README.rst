@@ -73,6 +73,13 @@ run    commit      level      stage        cells   WNS (ps)    TNS (ps)     hold
 18     071f73b     vse        B sign-off   27,590  +2.9        0            +2.8      (26)  4,571.5
 19t21  0a0d1e0*    vse        sign-off     26,977  +6.1        0            +3.9      0     4,502.1
 19t21  0a0d1e0*    vse        B sign-off   -       -0.2 (27)   -0.2         +5.0      -     -
+20     b355fea     vse_lane   sign-off     35,301  +10.0       0            +3.3      0     5,093.9
+20     b355fea     vse_merge  sign-off     19,913  +11.6       0            +4.1      0     2,945.7
+20a1   30f8ccb     vse        trial        -       -26.9 (28)  -447.4       +4.7      -     -
+20     b355fea     vse        sign-off     27,294  +16.5 (29)  0            +5.0      0     4,526.0
+20     b355fea     vse_lane   B sign-off   35,440  +29.3       0            +5.0      0     5,111.4
+20     b355fea     vse_merge  B sign-off   20,066  +16.5       0            +4.2      0     2,962.6
+20     b355fea     vse        B sign-off   -       +20.4 (30)  0            +4.1      -     -
 =====  ==========  =========  ===========  ======  ==========  ===========  ========  ====  ==========
 
 (1) netlist timing, no wires. * run on the scripts that ab42c76 then committed, with the RTL of 5523938. (2) dominated by the scan_en tree, then timed at half the period;
@@ -127,6 +134,15 @@ trial t21, on a copy of run 17's t17 build folder from the top's closure ECO on;
 and frozen ran: SIGNOFF FAIL on slack (one endpoint, the same loader path), electrical open
 on 4 pins over 100 ps at SS (3 data pins up to 145.4 ps, one clock pin of the frozen tree at
 100.3 ps).
+Run 20 is one ``make signoff`` of b355fea whose build folder held the partitions and the top up to
+its route stage from the same day's builds of inputs of the same content; its last items ran as
+the same make targets beside each other (runs/20). (28) the first attempt's second closure round,
+from its own ECO report after routing: the query bus data registers behind a net that the round
+had buffered on its estimate; its sign-off, stopped before the end, failed slack and electrical
+(17 data pins over 150 ps). (29) SIGNOFF FAIL on electrical alone: one data pin at 154.8 ps at
+SS (limit 150 ps); no clock pin over 100 ps at any corner (own check). (30) the sign-off had not reached its verdict when recorded: 25 checks passed and electrical was
+open on its pending row (one data pin at 100.7 ps at SS, no clock pin); drc and mutants were
+still running.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554
 to 621 at placement (trials), 7,283 at its first global route after the clock tree; run 07 top
@@ -177,5 +193,10 @@ Records
 - ``19_clock_legs_closure.rst``: the upper clock tree's legs held to 60 um again, with the
   ``select_clk`` leaf split and a second early-leaf balance in the closure ECO (trial t21):
   stepping A SIGNOFF PASS, one clock pin of the frozen tree 0.3 ps over stepping B's limit.
+- ``20_make_signoff_b355fea.rst``: one ``make signoff`` of b355fea, with the register port mend,
+  the upper clock tree held to 70 ps at the clock tree stage, the own clock slew check and the
+  second closure round's slew repair on extracted wires first: every clock pin under 100 ps in
+  both steppings; the top's stepping A sign-off fails on one data pin, and its stepping B
+  sign-off had one data pin open when recorded.
 
 Pictures and report excerpts are in ``pictures/`` and ``excerpts/``.

@@ -58,38 +58,32 @@ signed-off top level in stepping B, nor any check of a chip around the engine.
 
 ## Since release 1.0
 
-No release since 1.0. The last `make signoff` from an empty build folder is run 18, of commit
-071f73b ([runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst), 2026-12-25): it
-did not repeat release 1.0's `vse` PASS. Work since then is in runs 17 to 19, and the flow at
-the head of main (the top's clock tree and closure ECO of run 19) has not yet had a
-`make signoff` of its own.
+No release since 1.0. The last `make signoff` is run 20, of commit b355fea
+([runs/20_make_signoff_b355fea.rst](runs/20_make_signoff_b355fea.rst), 2026-12-26), in a clean
+checkout whose build folder held the partitions and the top up to its route stage, built the
+same day from inputs of the same content; the record names each step. Its figures are in the
+tables below where a row names run 20. Commits after b355fea change comments, documents,
+`signoff/pending` and records only.
 
-- **Run 18** (`make signoff` of 071f73b, whose stepping A flow is release 1.0's):
-  the four partition configurations are SIGNOFF PASS again with run 16's figures, and every
-  own check passes; `vse` is **SIGNOFF FAIL** on slack alone (setup -9.1 ps at SS, 9 endpoints,
-  `host_qry_valid` into the loader's buffer entries: the closure ECO's second round took run
-  15's trial a2m course, not run 16's), and `vse_b` SIGNOFF OPEN on electrical alone (6 pins
-  over 100 ps at SS: 4 clock buffer inputs of the frozen tree up to 127.5 ps, 2 data pins up to
-  108.5 ps; setup +2.9 ps).
-- **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)): the
-  rule that holds every leg of the upper clock tree above the lanes to 60 um is back (it had
-  been tried and withdrawn in run 17), with two changes to the top's closure ECO that mend what
-  stepping A's sign-off had failed on then: a clock net whose loads stand in two groups gets a
-  buffer per group (the register file's `select_clk` leaf), and the second round balances the
-  port register leaves that its first round's routed wires left early. On the top of run 17's
-  trial t17 (from its clock tree stage), `vse` is **SIGNOFF PASS** (29 checks): setup +6.1 ps,
-  hold +3.9 ps at FF, port registers at most 42.6 ps off the mean (limit 46.85 ps), register
-  clock slew at most 46.1 ps at TT; one clock net over 100 ps at SS (105.6 ps; run 16: three,
-  up to 132.9 ps). Stepping A's own checks on it pass (flat timing, SLVT, hold buffers, IR
-  share, scan shift). In stepping B (three rounds; four checks of sign-off run) the frozen tree has one
-  clock pin over 100 ps at SS, at 100.3 ps (run 18: four, up to 127.5 ps), but 3 data pins
-  stay over (worst 145.4 ps) and setup misses by 0.2 ps on the same loader path: SIGNOFF FAIL.
-  The flow at the head keeps this tree (commit 0a0d1e0).
-- Run 17 ([runs/17_clock_legs_b_rounds.rst](runs/17_clock_legs_b_rounds.rst)) made the top's
-  stepping B ECO three rounds, with the repair on the extracted wires first and output-port
-  nets repaired (commit 5a46e88); on run 16's stepping A database (trial t20) they left no data
-  pin over 100 ps, and `vse_b` was SIGNOFF OPEN on 4 clock buffer inputs of the frozen tree
-  alone (worst 137.7 ps).
+- **Run 20** carries the register port mend (commit 70b60fc: a core reset keeps an
+  acknowledge that the register side still requests, so read data no longer changes under a
+  capture already committed; the bench's `test=core_reset` reads a table word across such a
+  reset with `reg_clk` 1 ps either side of the `clk` edge, and failed before the mend), the
+  clock tree stage's upper tree bound and the closure ECO's 100 ps judgement of clock nets
+  (e5a02e8), the own check `clock-slew-<configuration>` (d5595e7) and the second closure
+  round's repair on extracted wires first (b355fea). Results:
+  the four partition configurations are SIGNOFF PASS with run 16's figures; `vse` is
+  **SIGNOFF FAIL** on electrical alone, one data pin 4.8 ps over its 150 ps limit, with setup
+  +16.5 ps and hold +5.0 ps; `vse_b`'s sign-off had not reached its verdict when these records were written: 25 checks had passed, setup +20.4 ps among them, and electrical was open on its pending row (one data pin at 100.7 ps). The own clock slew check passes every configuration: no
+  clock pin over 100 ps at SS, TT or FF in either stepping (top 84.0 ps at SS; runs 16 to 19 left
+  1 to 4 frozen clock pins over 100 ps in stepping B). Its first attempt, on 30f8ccb, failed
+  `vse` on setup (-26.9 ps) and data slew after the second closure round buffered a net on its
+  estimate, which b355fea mends.
+- **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)) and
+  **run 18** (`make signoff` of 071f73b,
+  [runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst)) are the leg rule's
+  trial and the last build of release 1.0's stepping A flow: run 18's `vse` failed setup by
+  9.1 ps on the loader path that run 16 had passed, and t21's passed (29 checks).
 
 ## Targets and results
 
@@ -97,71 +91,62 @@ Every figure is run 16's (`make signoff` of 3bd7504) unless the row names anothe
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +10.9 ps (`host_qry_valid` into the loader's buffer entries). Not met in run 18 (`make signoff` of 071f73b, the same stepping A flow): top -9.1 ps on the same path; run 19's trial of the head's flow: top +6.1 ps, stepping B -0.2 ps | run 16, 3bd7504; runs 18 and 19 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +5.1 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +5.2 ps (setup +13.7 ps) | run 16, 3bd7504 |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | A: every level passes; B: both partitions pass, 24 pins over 100 ps at SS on the top (20 data pins, worst 217.9 ps; 4 clock buffer inputs, worst 126.9 ps), open. Run 18: 6 on the top (2 data, 4 clock up to 127.5 ps); run 19's trial: 4 (3 data up to 145.4 ps, 1 clock at 100.3 ps) | run 16, 3bd7504; runs 18 and 19 |
-| port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 35.5 ps (worst off the mean at SS) | run 16, 3bd7504 |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +16.5 ps (`u_reg_file/read_word[1]`); B: lane +29.3 ps, merge +16.5 ps, top +20.4 ps. Run 20's first attempt: top -26.9 ps (the query bus data registers, behind a net that the second closure round buffered on its estimate); run 18: top -9.1 ps (the loader's buffer entries) | run 20, b355fea; runs 16 and 18 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +5.0 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +4.1 ps at FF under 10 ps of uncertainty | run 20, b355fea |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | data, sign-off: A: both partitions pass, the top has one pin over 150 ps (154.8 ps at `u_reg_file/place7042/A`, open); B: both partitions pass, the top has one pin over 100 ps (100.7 ps at `u_reg_file/place7041/A`, open). Clock, `make clock-slew-<configuration>` (every pin of every clock net, SS, TT and FF, both modes): lane 87.9 ps, merge 56.0 ps, top 84.0 ps at SS (`u_qbus_driver/u_data_gate/gate_clock_delay_19017/A`; 72.7 ps at TT, 67.8 ps at FF), no pin over 100 ps; B: lane 88.3 ps, merge 58.0 ps, top 84.0 ps; on the top's routed database before the closure ECO, 86.6 ps | run 20, b355fea |
+| port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 29.3 ps (worst off the mean at SS) | run 20, b355fea |
 | port budgets, uncertainty, derates in the SDC | the locked limits | sign-off's sdc, constrained and exceptions checks pass on every level | run 16, 3bd7504 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, run 16 |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,586; 153,286 in all; placed: lane 35,301, merge 19,913, top 27,176 | run 16, 3bd7504 |
-| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9%, top 2.9%; B: lane 1.0%, merge 1.1%, top 3.1% | `make target-slvt-<level>`, run 16 |
+| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9%, top 3.3%; B: lane 1.0%, merge 1.1%, top 3.3% | `make target-slvt-<level>`, run 20 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 16 |
 | channels between partitions | at most 12 um | widest 9.36 um (8.37 um between lanes) | `make target-channels`, run 16 |
-| top overflow before detailed routing | 0 | not met: the top's route stage leaves 100 (96 at its slew stage, run 12: 106); partitions 0; detailed route and sign-off's routing check: 0 violations | run 16, 3bd7504 |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33%, top 1.36% (VDD); sums 2.16% (lane and top) and 1.70% (merge and top); B: 2.16% and 1.70% | sign-off and `make target-ir-share`, run 16 |
-| DRC and LVS | clean | 0 deck markers and 0 router violations at every level; lvs passes at every level | sign-off, run 16 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%, top 7.06%; B: lane 2.48%, merge 2.26%, top 7.37% | `make target-hold-buffers-<level>`, run 16 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | A: all 18 edges pass at SS, TT and FF (worst setup +34.0 ps at SS, top into lane 3; worst hold +7.5 ps at FF, the merge into the top); B: all 18 edges pass at SS, TT and FF (worst setup +17.9 ps at SS, top into lane 3; worst hold +5.2 ps at FF, the merge into the top) | `make flat-timing-<corner>`, run 16 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.26% / 0.11% over its two rounds | `make target-eco-size`, run 16 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | merge 30 of 30 (100%), 18 of 20 in control logic (run 06); top 100% of those drawn and 95% in control logic: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, runs 06 and 16 |
+| top overflow before detailed routing | 0 | not met: the top's route stage leaves 92 (137 at its slew stage; run 16: 100 and 96); partitions 0; detailed route and sign-off's routing check: 0 violations | run 20, b355fea |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33%, top 1.36% (VDD); sums 2.16% (lane and top) and 1.70% (merge and top); B: not run in run 20 (run 16: 2.16% and 1.70%) | sign-off and `make target-ir-share`, run 20 |
+| DRC and LVS | clean | 0 deck markers and 0 router violations at every level; lvs passes at every level; `vse_b`'s DRC deck had not finished in run 20 | sign-off, run 20 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%, top 6.57%; B: lane 2.48%, merge 2.26%, top 6.90% | `make target-hold-buffers-<level>`, run 20 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | A: all 18 edges pass at SS, TT and FF (worst setup +73.0 ps at SS, top into lane 3; worst hold +6.2 ps at FF, the merge into the top); B: not run in run 20, since it reads `vse_b`'s sign-off outputs (run 16: all 18 edges pass) | `make flat-timing-<corner>`, run 20 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.16% / 0.41% over its three rounds | `make target-eco-size`, run 20 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | lane 90%, 75% in control logic; merge 100%, 90%; top 100% of those drawn and 95% in control logic: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, run 20 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, with reasoned exclusions | sign-off, run 16; in CI since RTL freeze |
-| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane, vse_merge, vse_lane_b, vse_merge_b PASS; vse PASS (28 checks, run again on run 16's databases with `vse:slack` taken out of `signoff/pending`; SIGNOFF FAIL on that row alone in the run itself); vse_b OPEN (28 checks pass, electrical open). Run 18: the four partition configurations PASS, vse FAIL on slack, vse_b OPEN on electrical; run 19's trial: vse PASS (29 checks), vse_b FAIL on slack with electrical open (4 checks run) | run 16, 3bd7504; runs 18 and 19 |
+| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane (28 checks), vse_merge (27), vse_lane_b (29), vse_merge_b (28) PASS; vse FAIL on electrical alone (28 checks pass; one data pin at 154.8 ps, now a pending row); vse_b: no verdict yet (25 checks passed, electrical open on its pending row, drc and mutants still running when recorded). Release 1.0 (run 16): the partitions PASS, vse PASS (run again with a corrected pending list), vse_b OPEN on electrical | run 20, b355fea; run 16 |
 
 
 ## Open items and weaknesses
 
 In `signoff/pending`, each with its figure and run:
 
-- `vse_b:electrical`: pins over 100 ps of slew at SS on the top in stepping B. Run 18 read 6
-  (4 clock buffer inputs of the frozen tree up to 127.5 ps, 2 data pins); run 19's trial of the
-  head's clock tree read 4 (one clock pin at 100.3 ps, 3 data pins up to 145.4 ps); run 17's
-  t20 left no data pin. Four attempts at the clock pins are in runs 15, 17 and 19.
-- `overflow`: the top's route stage leaves 100 of global route overflow before detailed
-  routing (target 0); detailed routing then leaves 0 violations.
-
-Open without a row of `signoff/pending`, since the flow at the head passed it in its trial
-and a row over a passing item fails the run:
-
-- `vse` slack: run 18's `make signoff` read -9.1 ps at SS, 9 endpoints, on `host_qry_valid`
-  into the loader's buffer entries; run 16 read +10.9 ps and run 19's trial +6.1 ps on the same
-  path, and run 19's stepping B -0.2 ps. The closure ECO's estimate of that path falls up to
-  31 ps short of its routed delay, and a third closure round on the estimate made it worse
-  (runs/18, trial t22). The next step is at the path: a later clock for the capture registers
-  within the port register bound, and no hold buffer on the port ahead of the select's fan-out.
+- `vse:electrical:slew/*`: one data pin over 150 ps at SS on the top in stepping A, 154.8 ps at
+  `u_reg_file/place7042/A`, the far load of the register port's `access_wdata[4]` (run 20). The
+  closure ECO's repair on the extracted wires takes a driver one size up a round, which was not
+  enough here. The row was written after run 20's sign-off of `vse`, which therefore reads FAIL.
+- `vse_b:electrical:slew/*`: pins over 100 ps at SS on the top in stepping B. Run 20 left one
+  data pin, `u_reg_file/place7041/A` at 100.7 ps after the last B round, and no clock pin; runs
+  16 to 19 left 2 to 20 data pins and 1 to 4 clock pins of the frozen tree.
+- `overflow`: the top's route stage leaves 92 of global route overflow before detailed routing
+  (target 0); detailed routing then leaves 0 violations.
 
 Weaknesses, listed in the run records:
 
-- The top's stepping A result is not repeatable from one clean build to the next: run 18's
-  closure ECO took a different course from run 16's on the same flow (one hold buffer more in
-  its second round), from a first round that differed by 0.1 ps of total hold. The cause was
-  not found.
+- The top's closure is not repeatable from one build to the next: the same flow passed setup
+  in run 16 and failed it in run 18, and run 20's first attempt failed on a path that its
+  second attempt passed by 16.5 ps. Each round's estimate passes every path by 20 ps, and the
+  routed result moves by tens of picoseconds with which nets the round buffers.
 - The stepping B rounds do not bring the top's data pins to 0 on every database: none left on
-  run 16's `vse_a` (run 17), 2 on run 18's, 3 on run 19's.
-- The ECO's slew repair on the extracted wires skips nets whose only loads are output ports,
-  except in the top's stepping B rounds (since commit 5a46e88); `scan_out[3]` reads 145.5 ps
-  at SS in run 19's stepping A, against its 150 ps limit.
-- The frozen clock nets' slew moves with the stepping B reroute around them (their own wires or
-  their neighbours'; not told apart): the partition branch's far pair buffer read 132.9 ps at
-  SS on run 16's `vse_a`, 126.9 ps in run 16's `vse_b` and 137.4 ps after the second of run
-  17's three B rounds, on the same cells.
+  run 16's `vse_a` (run 17), 2 on run 18's, 3 on run 19's, 1 on run 20's.
+- The ECO stages compare file dates and do not hash their settings: a change of `flow/eco.mk`
+  alone does not redo them, and run 20 removed the top's ECO folders by hand to take b355fea.
 - `repair_design` stops on RSZ-0074 on the same nets in the top's second closure round; the
   cause was not found, and the guard leaves that repair unfinished after six stops.
 - The top's clock trunk loses its non-default rule at the route stage and routes at the default
   width.
-- A release run from a clone outside the working tree leaves every sign-off run's `lock` check
-  not applicable (runs 16 and 18); the working tree's `signoff lock` is the comparison.
+- The clock slew check reads each pin in its own library's thresholds: the SRAM views measure
+  20 to 80%, the cells and partition views 10 to 90%.
+- The bench's read across a core reset catches the defect only while a repeated read would
+  reload `access_rdata` on the tenth edge after the release; a change of the register file's
+  read latency would leave it passing without that power.
 
 Earlier runs and their causes are in [runs/README.rst](runs/README.rst), one record a run.
 
