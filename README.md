@@ -78,7 +78,9 @@ tables below where a row names run 20. Commits after b355fea change comments, do
   clock pin over 100 ps at SS, TT or FF in either stepping (top 84.0 ps at SS; runs 16 to 19 left
   1 to 4 frozen clock pins over 100 ps in stepping B). Its first attempt, on 30f8ccb, failed
   `vse` on setup (-26.9 ps) and data slew after the second closure round buffered a net on its
-  estimate, which b355fea mends.
+  estimate, which b355fea mends. Of the run's 46 items, 38 passed and 8 had no result when it was
+  recorded: `vse_b`'s sign-off, the stepping B flat timing and IR share that read it, and the
+  top's scan shift in both steppings.
 - **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)) and
   **run 18** (`make signoff` of 071f73b,
   [runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst)) are the leg rule's
