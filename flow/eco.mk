@@ -98,17 +98,19 @@ $(eval $(call eco_rule,vse,$(BUILD)/vse,$(BUILD)/vse_a1,A,$(PARTITION_GDS)))
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a1,$(BUILD)/vse_a,A,$(PARTITION_GDS),data))
 $(foreach l,$(PARTITIONS),$(eval $(call eco_rule,$(l),$(call stepping_a_dir,$(l)),$(BUILD)/$(l)_b,B,$(ECO_PARTITION_GDS))))
 
-# The top's stepping B ECO runs in three rounds: each round after the first,
+# The top's stepping B ECO runs in four rounds: each round after the first,
 # on the previous round's routed and extracted database, repairs what that
 # round's reroute left. On run 14c's closure ECO database one round left 64
 # data pins over 100 ps after its reroute (worst 252.4 ps), where its
-# estimate had left 3; on run 16 two rounds left 68 and then 20.
+# estimate had left 3; on run 16 two rounds left 68 and then 20; on run 20
+# three rounds left 50, 6 and then 1 (100.7 ps at u_reg_file/place7041/A).
 $(eval $(call eco_rule,vse,$(BUILD)/vse_a,$(BUILD)/vse_b1,B,$(ECO_PARTITION_GDS)))
 $(eval $(call eco_rule,vse,$(BUILD)/vse_b1,$(BUILD)/vse_b2,B,$(ECO_PARTITION_GDS)))
-$(eval $(call eco_rule,vse,$(BUILD)/vse_b2,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_b2,$(BUILD)/vse_b3,B,$(ECO_PARTITION_GDS)))
+$(eval $(call eco_rule,vse,$(BUILD)/vse_b3,$(BUILD)/vse_b,B,$(ECO_PARTITION_GDS)))
 
 $(BUILD)/vse_a1/6_final.odb $(BUILD)/vse_a/6_final.odb: $(PARTITION_GDS)
-$(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b2/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) \
+$(BUILD)/vse_b1/6_final.odb $(BUILD)/vse_b2/6_final.odb $(BUILD)/vse_b3/6_final.odb $(BUILD)/vse_b/6_final.odb: $(ECO_PARTITION_GDS) \
   $(call partition_b_libs,SS) $(call partition_b_libs,FF)
 
 define eco_size_rule

@@ -449,9 +449,11 @@ if {!$extracted_first} {
 # over 150 ps on the extracted wires (the register port's access data into the
 # register file, INVx2 drivers on 17 fF of wire for 30 um between the pins)
 # and changed none. Each data net whose extracted slew at a load exceeds the
-# limit less the margin gets its driver one size up in its family and Vt, and
-# one driven by a partition pin or a port gets a BUFx4 at that pin ahead of
-# its loads. The net is then routed anew with the cells that changed.
+# limit less the margin gets its driver one size up in its family and Vt
+# (sized until its loads read within the bound, where ECO_EXTRACTED_SLEW_FIRST
+# is set: size_measured below), and one driven by a partition pin or a port
+# gets a BUFx4 at that pin ahead of its loads. The net is then routed anew
+# with the cells that changed.
 proc next_size {master_name} {
   if {![regexp {^([A-Za-z0-9]+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} $master_name -> family drive fraction fast vt]} {
     return ""
@@ -501,7 +503,7 @@ proc pin_centre {pin dbu} {
   }
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-proc split_net {block net drivers loads slew dbu} {
+proc split_net {block net drivers loads slew dbu {force 0}} {
   if {[llength $drivers] == 1} {
     set source $drivers
   } else {
@@ -523,7 +525,7 @@ proc split_net {block net drivers loads slew dbu} {
   }
   lassign [pin_centre $worst $dbu] x1 y1
   set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  if {$worst_slew <= 2.0 * $driver_slew || $distance <= 10.0} {
+  if {(!$force && $worst_slew <= 2.0 * $driver_slew) || $distance <= 10.0} {
     return ""
   }
   set xm [expr {($x0 + $x1) / 2.0}]
@@ -642,6 +644,9 @@ proc repair_extracted_net {block name slew} {
     set cell [get_cells -of_objects $drivers]
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set block_driven [$master isBlock]
+    if {!$block_driven && $::extracted_first} {
+      return [size_measured $block $net $cell $master $drivers $loads $name $slew $dbu]
+    }
     if {!$block_driven} {
       set bigger [next_size [$master getName]]
       if {$bigger ne ""} {
@@ -665,6 +670,73 @@ proc repair_extracted_net {block name slew} {
     -buffer_name extracted_slew_buffer_$::extracted_slew_index -net_name extracted_slew_$::extracted_slew_index
   return [list buffered [format "%s: %s ps at a load, a BUFx4 at its driving pin" $name $slew]]
 }
+# SIZING MEASURED ON THE EXTRACTED WIRES (ECO_EXTRACTED_SLEW_FIRST = 1)
+# One size up a round was not enough where the wire is long: on run 20's
+# second closure round access_wdata[4] read 170.6 ps at its one load,
+# u_reg_file/place7042/A, the round took its INVx3 driver to INVx4, and
+# sign-off read 154.8 ps. A resized cell keeps its net's extracted wires in
+# this session, so each size is timed on them: on that database INVx4, INVx6
+# and INVx8 read 156.6, 145.7 and 140.9 ps at that load, while the driver's
+# own input rose from 87.9 to 124.6 ps. The driver goes up one size at a time
+# until its worst load reads within the bound. A size whose own input reads
+# over the bound, or the end of the family, stops the steps; the driver then
+# goes back to its first size and the net gets a buffer halfway to its worst
+# load (split_net), where that load lies over 10 um away, or else keeps the
+# size that read best.
+proc worst_load_slew {loads} {
+  set worst 0.0
+  foreach load $loads {
+    set value [get_property $load slew_max]
+    if {$value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+proc size_measured {block net cell master drivers loads name slew dbu} {
+  set bound [expr {$::slew_limit * (1.0 - $::slew_margin / 100.0)}]
+  set first [$master getName]
+  set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+  set current $first
+  set best $first
+  set best_slew $slew
+  set tried {}
+  while {1} {
+    set bigger [next_size $current]
+    if {$bigger eq ""} {
+      break
+    }
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    set current $bigger
+    set load_slew [worst_load_slew $loads]
+    set input_slew [worst_load_slew $inputs]
+    lappend tried [format "%s %.1f ps (input %.1f ps)" $bigger $load_slew $input_slew]
+    if {$input_slew > $bound} {
+      break
+    }
+    if {$load_slew < $best_slew} {
+      set best $bigger
+      set best_slew $load_slew
+    }
+    if {$load_slew <= $bound} {
+      return [list resized [format "%s: %s ps at a load, driver %s from %s to %s: %s" \
+        $name $slew [get_full_name $cell] $first $bigger [join $tried ", "]]]
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$first] 0]
+  set split [split_net $block $net $drivers $loads $slew $dbu 1]
+  if {$split ne ""} {
+    return [list buffered [format "%s: %s ps at a load, no size of %s within %.1f ps (%s): %s" \
+      $name $slew $first $bound [join $tried ", "] $split]]
+  }
+  if {$best ne $first} {
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    return [list resized [format "%s: %s ps at a load, no size within %.1f ps and the load near: driver %s from %s to %s (%.1f ps): %s" \
+      $name $slew $bound [get_full_name $cell] $first $best $best_slew [join $tried ", "]]]
+  }
+  return [list left [format "%s: %s ps at a load, no larger driver than %s that helps, left" $name $slew $first]]
+}
+
 set ::extracted_slew_index 0
 set slew_limit [expr {$stepping eq "B" ? 100 : 150}]
 set extracted_slew_lines [repair_extracted_slew $block $slew_limit $slew_margin $reports/eco_slew_extracted.rpt]
