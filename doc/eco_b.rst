@@ -70,6 +70,15 @@ The script, in order:
    ``repair_design``: run 16's second B round had let ``repair_design`` mend the net of
    ``wire16293/A`` (234.9 ps on the first round's extracted wires) on the placement estimate,
    the extracted repair then read the estimate and passed it, and routed it read 217.9 ps. In
+   those rounds, and in the top's second closure round, a driver is sized up one step at a
+   time on its net's extracted wires, which a resized cell keeps in the session, until its
+   worst load reads within the bound; a size whose own input reads over the bound, or the
+   end of the family, stops the steps, and the driver then goes back to its first size and
+   the net gets the BUFx6f halfway to its worst load (commit ae38572). On run 20's second
+   closure round one step, INVx3 to INVx4, left ``access_wdata[4]`` at 154.8 ps at sign-off;
+   timed in a session of its own on that round's start database (``build/vse_a1``), INVx4 to
+   INVx11 read 156.6 to 136.9 ps at its load against the 135 ps bound, and INVx11's input
+   148.2 ps. In
    those rounds a net whose only load is an output port also gets a BUFx6f halfway between its
    driver and the port (in run 16's ``vse_b`` sign-off ``scan_out[3]``, ``[5]`` and ``[7]`` read
    107.8 to 126.9 ps). Elsewhere such nets are not repaired on the extracted wires, since the
@@ -99,12 +108,13 @@ The script, in order:
 10. It inserts fill, checks placement, antennas and the grid, writes the database, netlist, DEF
     and GDS, extracts the SPEF and writes the final figures.
 
-At the top the script runs three times for stepping B (``build/vse_b1``, ``build/vse_b2``,
-then ``build/vse_b``, since run 17): each round after the first works on the previous round's
-routed and extracted database and repairs what that round's reroute left. On run 14c's closure
-ECO database one round left 64 data pins over 100 ps after its reroute, where its estimate had
-left 3; in run 16 two rounds left 68 and then 20. The size limits hold for all rounds together,
-against the stepping A database.
+At the top the script runs four times for stepping B (``build/vse_b1``, ``build/vse_b2``,
+``build/vse_b3``, then ``build/vse_b``; three rounds from run 17 to run 20, four since commit
+ae38572): each round after the first works on the previous round's routed and extracted
+database and repairs what that round's reroute left. On run 14c's closure ECO database one
+round left 64 data pins over 100 ps after its reroute, where its estimate had left 3; in run 16
+two rounds left 68 and then 20, and in run 20 three rounds left 50, 6 and then 1. The size
+limits hold for all rounds together, against the stepping A database.
 
 Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``, also in two
 rounds (``build/vse_a1``, then ``build/vse_a``): the first edits the clock tree as below and
