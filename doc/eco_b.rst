@@ -113,8 +113,9 @@ At the top the script runs four times for stepping B (``build/vse_b1``, ``build/
 ae38572): each round after the first works on the previous round's routed and extracted
 database and repairs what that round's reroute left. On run 14c's closure ECO database one
 round left 64 data pins over 100 ps after its reroute, where its estimate had left 3; in run 16
-two rounds left 68 and then 20, and in run 20 three rounds left 50, 6 and then 1. The size
-limits hold for all rounds together, against the stepping A database.
+two rounds left 68 and then 20, in run 20 three rounds left 50, 6 and then 1, and in run 21
+four rounds left 57, 24, 0 and 0. The size limits hold for all rounds together, against the
+stepping A database.
 
 Stepping A's closure ECO of the top uses the same script with ``STEPPING=A``, also in two
 rounds (``build/vse_a1``, then ``build/vse_a``): the first edits the clock tree as below and
@@ -163,6 +164,7 @@ A's 90 ps on the placement estimate only (10a)   -             -             5.4
 A's 90 ps also on the global route (run 12)      -             -             2.07%
 the same, two B rounds (runs 14 and 16)          -             -             2.54%, 2.26%
 three B rounds, extracted repair first (17, t20) -             -             2.29%
+four B rounds, sized on extracted wires (21)     0.45%         1.05%         2.06%
 ===============================================  ============  ============  ==========
 
 The trials of runs 06 and 07 passed on size, but left data pins up to 3.4 ps over 100 ps once
@@ -218,6 +220,14 @@ them). Electrical
 read 4 pins over 100 ps at SS, 3 at TT and 2 at FF, all of them clock buffer inputs of the
 frozen tree (worst 137.7 ps at ``partition_clock_pair_28923/A``), and no data pin. ECO size
 2.29% added or resized and 0.38% moved over the three rounds; hold buffers 7.41% of cell area.
+
+Run 21, ``make signoff`` of ae38572 (``runs/21_make_signoff_ae38572.rst``), with four B rounds
+that size drivers on the extracted wires: the rounds left 57, 24, 0 and 0 data pins over
+100 ps at SS on their own extracted wires, and every stepping B configuration is SIGNOFF PASS.
+``vse_b`` passes 30 checks: setup +21.4 ps, hold +5.0 ps at FF under 10 ps, worst data pin
+92.2 ps and worst clock pin 84.3 ps at SS, frozen with 0 changes, drc and lvs. ECO size 2.06%
+added or resized and 0.38% moved over the four rounds; hold buffers 6.85% of cell area.
+``vse_lane_b`` and ``vse_merge_b`` give run 20's figures (29 and 28 checks).
 
 Each ECO netlist is shown equivalent to the frozen RTL by sign-off's ``equiv`` check, which
 compares the B database's netlist with stepping A's synthesized netlist (``[files] synth``); it

@@ -649,8 +649,8 @@ with margins for B. Each was set from a trial B ECO:
   under 150 ps): a 90 ps bound there took 5,116 nets through the incremental route (run 11).
   The top's stepping B ECO therefore starts with 153 (run 14) to 175 (run 15) data pins over
   100 ps, and runs in four rounds, each on the previous round's extracted wires
-  (``doc/eco_b.rst``). Its rerouted repairs come back longer than estimated: three rounds
-  left 1 data pin over 100 ps at SS in run 20.
+  (``doc/eco_b.rst``). Its rerouted repairs come back longer than estimated: in run 21 the
+  first two rounds left 57 and then 24 data pins over 100 ps at SS, the third none.
 - The clock limit of 100 ps is the same in both steppings, and B freezes the tree, so it is
   met in A: at the clock tree stage with 30 ps of margin on the estimate for the upper tree,
   and in the closure ECO with 10% margin on the extracted wires. The project's own check
