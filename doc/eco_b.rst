@@ -154,18 +154,18 @@ back longer than placed; its second round, with halfway splits of the wire-domin
 
 The margins in stepping A set these sizes:
 
-===============================================  ============  ============  ==========
-stepping B ECO, added and resized                vse_lane      vse_merge     vse
-===============================================  ============  ============  ==========
-no ECO margins, A's slew at 97.5 ps (run 06)     0.15%         0.14%         -
-ECO margins, A's slew at 97.5 ps (run 08)        1.69%         2.05%         -
-ECO margins, A's margins (runs 09 and 12)        0.42%         0.96%         -
-A's 90 ps on the placement estimate only (10a)   -             -             5.42%
-A's 90 ps also on the global route (run 12)      -             -             2.07%
-the same, two B rounds (runs 14 and 16)          -             -             2.54%, 2.26%
-three B rounds, extracted repair first (17, t20) -             -             2.29%
-four B rounds, sized on extracted wires (21)     0.45%         1.05%         2.06%
-===============================================  ============  ============  ==========
+=================================================  ============  ============  ==========
+stepping B ECO, added and resized                  vse_lane      vse_merge     vse
+=================================================  ============  ============  ==========
+no ECO margins, A's slew at 97.5 ps (run 06)       0.15%         0.14%         -
+ECO margins, A's slew at 97.5 ps (run 08)          1.69%         2.05%         -
+ECO margins, A's margins (runs 09 and 12)          0.42%         0.96%         -
+A's 90 ps on the placement estimate only (10a)     -             -             5.42%
+A's 90 ps also on the global route (run 12)        -             -             2.07%
+the same, two B rounds (runs 14 and 16)            -             -             2.54%, 2.26%
+three B rounds, extracted repair first (17, t20)   -             -             2.29%
+four B rounds, sized on extracted wires (21)       0.45%         1.05%         2.06%
+=================================================  ============  ============  ==========
 
 The trials of runs 06 and 07 passed on size, but left data pins up to 3.4 ps over 100 ps once
 routed, so the ECO itself repairs with margins since run 08.
