@@ -58,29 +58,35 @@ signed-off top level in stepping B, nor any check of a chip around the engine.
 
 ## Since release 1.0
 
-No release since 1.0. The last `make signoff` is run 20, of commit b355fea
-([runs/20_make_signoff_b355fea.rst](runs/20_make_signoff_b355fea.rst), 2026-12-26), in a clean
-checkout whose build folder held the partitions and the top up to its route stage, built the
-same day from inputs of the same content; the record names each step. Its figures are in the
-tables below where a row names run 20. Commits after b355fea change comments, documents,
-`signoff/pending` and records only.
+No release since 1.0. The last `make signoff` is run 21, of commit ae38572
+([runs/21_make_signoff_ae38572.rst](runs/21_make_signoff_ae38572.rst), 2026-12-26), in the
+clean checkout of run 20 brought to ae38572, with run 20's build folder: every stage whose
+inputs are unchanged in content was kept, and every ECO, sign-off run and own check ran again.
+Its figures are in the tables below where a row names run 21. Commits after ae38572 change
+`signoff/pending`, documents and records only.
 
-- **Run 20** carries the register port mend (commit 70b60fc: a core reset keeps an
-  acknowledge that the register side still requests, so read data no longer changes under a
-  capture already committed; the bench's `test=core_reset` reads a table word across such a
-  reset with `reg_clk` 1 ps either side of the `clk` edge, and failed before the mend), the
-  clock tree stage's upper tree bound and the closure ECO's 100 ps judgement of clock nets
-  (e5a02e8), the own check `clock-slew-<configuration>` (d5595e7) and the second closure
-  round's repair on extracted wires first (b355fea). Results:
-  the four partition configurations are SIGNOFF PASS with run 16's figures; `vse` is
-  **SIGNOFF FAIL** on electrical alone, one data pin 4.8 ps over its 150 ps limit, with setup
-  +16.5 ps and hold +5.0 ps; `vse_b`'s sign-off had not reached its verdict when these records were written: 25 checks had passed, setup +20.4 ps among them, and electrical was open on its pending row (one data pin at 100.7 ps). The own clock slew check passes every configuration: no
-  clock pin over 100 ps at SS, TT or FF in either stepping (top 84.0 ps at SS; runs 16 to 19 left
-  1 to 4 frozen clock pins over 100 ps in stepping B). Its first attempt, on 30f8ccb, failed
-  `vse` on setup (-26.9 ps) and data slew after the second closure round buffered a net on its
-  estimate, which b355fea mends. Of the run's 46 items, 38 passed and 8 had no result when it was
-  recorded: `vse_b`'s sign-off, the stepping B flat timing and IR share that read it, and the
-  top's scan shift in both steppings.
+- **Run 21** carries two changes to the top's ECO rounds (ae38572): a driver is sized on its
+  net's extracted wires until its loads read within the bound, or else the net gets a buffer
+  halfway to its worst load, and stepping B has a fourth round. All six configurations are
+  **SIGNOFF PASS**: `vse_lane` (28 checks), `vse_merge` (27), `vse` (29; setup +14.7 ps, hold
+  +4.5 ps, worst data pin 132.6 ps at SS), `vse_lane_b` (29), `vse_merge_b` (28) and `vse_b`
+  (30; setup +21.4 ps, hold +5.0 ps under 10 ps of uncertainty, worst data pin 92.2 ps).
+  All 40 own checks of `make signoff` pass, and `make handoff` writes and checks the hand-off
+  views of every level in both steppings. `signoff run --release` on the same databases passes
+  on five configurations; `vse_b`'s had not finished when this was written. `vse`'s sign-off in `make signoff` read FAIL on one item, since
+  `signoff/pending` still held the row `vse:electrical:slew/*` under which nothing failed;
+  commit 9651907 took the row out and the sign-off ran again on the same databases, which is
+  the verdict above. Commit 4e718fb took out `vse_b:electrical:slew/*` before `vse_b`'s run.
+- **Run 20** (`make signoff` of b355fea,
+  [runs/20_make_signoff_b355fea.rst](runs/20_make_signoff_b355fea.rst)) carries the register
+  port mend (commit 70b60fc: a core reset keeps an acknowledge that the register side still
+  requests, so read data no longer changes under a capture already committed; the bench's
+  `test=core_reset` reads a table word across such a reset with `reg_clk` 1 ps either side of
+  the `clk` edge, and failed before the mend), the clock tree stage's upper tree bound and the
+  closure ECO's 100 ps judgement of clock nets (e5a02e8), the own check
+  `clock-slew-<configuration>` (d5595e7) and the second closure round's repair on extracted
+  wires first (b355fea). It left one data pin over its limit in each stepping of the top (154.8
+  and 100.7 ps), which run 21 mends.
 - **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)) and
   **run 18** (`make signoff` of 071f73b,
   [runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst)) are the leg rule's
@@ -93,51 +99,51 @@ Every figure is run 16's (`make signoff` of 3bd7504) unless the row names anothe
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +16.5 ps (`u_reg_file/read_word[1]`); B: lane +29.3 ps, merge +16.5 ps, top +20.4 ps. Run 20's first attempt: top -26.9 ps (the query bus data registers, behind a net that the second closure round buffered on its estimate); run 18: top -9.1 ps (the loader's buffer entries) | run 20, b355fea; runs 16 and 18 |
-| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +5.0 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +4.1 ps at FF under 10 ps of uncertainty | run 20, b355fea |
-| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | data, sign-off: A: both partitions pass, the top has one pin over 150 ps (154.8 ps at `u_reg_file/place7042/A`, open); B: both partitions pass, the top has one pin over 100 ps (100.7 ps at `u_reg_file/place7041/A`, open). Clock, `make clock-slew-<configuration>` (every pin of every clock net, SS, TT and FF, both modes): lane 87.9 ps, merge 56.0 ps, top 84.0 ps at SS (`u_qbus_driver/u_data_gate/gate_clock_delay_19017/A`; 72.7 ps at TT, 67.8 ps at FF), no pin over 100 ps; B: lane 88.3 ps, merge 58.0 ps, top 84.0 ps; on the top's routed database before the closure ECO, 86.6 ps | run 20, b355fea |
-| port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 29.3 ps (worst off the mean at SS) | run 20, b355fea |
+| core clock, setup at SS, 5% OCV, 28 ps | 0.937 ns, WNS >= 0 at sign-off | sign-off, extracted: lane +10.0 ps, merge +11.6 ps, top +14.7 ps (`u_reg_file/read_word[4]`); B: lane +29.3 ps, merge +16.5 ps, top +21.4 ps (`u_loader/u_buffer/entry0[105]`). Run 20's first attempt: top -26.9 ps (the query bus data registers, behind a net that the second closure round buffered on its estimate); run 18: top -9.1 ps (the loader's buffer entries) | run 21, ae38572; runs 18 and 20 |
+| hold at SS and FF, 5 ps (A), 10 ps (B) | WNS >= 0 | sign-off, extracted, A: lane +3.3 ps, merge +4.1 ps, top +4.5 ps at FF; B: lane +5.0 ps, merge +4.2 ps, top +5.0 ps at FF under 10 ps of uncertainty | run 21, ae38572 |
+| max transition, data / clock | 150 ps (A), 100 ps (B) / 100 ps | data, sign-off, worst pin at SS: A: lane 113.7 ps, merge 118.6 ps, top 132.6 ps (`u_reg_file/place7041/A`); B: lane 91.3 ps, merge 92.7 ps, top 92.2 ps (`u_loader/u_buffer/place5752/A`). Run 20 left one top pin over in each stepping (154.8 and 100.7 ps). Clock, `make clock-slew-<configuration>` (every pin of every clock net, SS, TT and FF, both modes): lane 87.9 ps, merge 56.0 ps, top 84.1 ps at SS (`u_qbus_driver/u_data_gate/gate_clock_delay_19017/A`); B: lane 88.3 ps, merge 58.0 ps, top 84.3 ps; no pin over 100 ps | run 21, ae38572 |
+| port register skew | within 46.85 ps of the mean on `clk` at every corner | lane 19.3 ps, merge 13.6 ps, top 29.4 ps (worst off the mean at SS); B: lane 19.2 ps, merge 14.3 ps, top 29.3 ps | run 21, ae38572 |
 | port budgets, uncertainty, derates in the SDC | the locked limits | sign-off's sdc, constrained and exceptions checks pass on every level | run 16, 3bd7504 |
 | cycles per header | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
 | cycles per scored line | at most 8.0 | 8.000 | bench `test=workload`, run 16 |
 | cycles per result | at most 1.0 | 1.000 | bench `test=workload`, run 16 |
 | cells of each level (synthesized, all cells) | lane 22,000, merge 19,000, top 10,000 planned; ceilings 44,000, 38,000, 20,000 | lane 30,157, merge 17,072, top 15,586; 153,286 in all; placed: lane 35,301, merge 19,913, top 27,176 | run 16, 3bd7504 |
-| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9%, top 3.3%; B: lane 1.0%, merge 1.1%, top 3.3% | `make target-slvt-<level>`, run 20 |
+| SLVT share, every level | at most 28% | lane 1.0%, merge 0.9%, top 3.2%; B: lane 1.0%, merge 1.1%, top 3.4% | `make target-slvt-<level>`, run 21 |
 | starting utilization | lane 52%, merge 50% | lane 52.0%, merge 50.0% | `make target-utilization-<level>`, run 16 |
 | channels between partitions | at most 12 um | widest 9.36 um (8.37 um between lanes) | `make target-channels`, run 16 |
-| top overflow before detailed routing | 0 | not met: the top's route stage leaves 92 (137 at its slew stage; run 16: 100 and 96); partitions 0; detailed route and sign-off's routing check: 0 violations | run 20, b355fea |
-| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33%, top 1.36% (VDD); sums 2.16% (lane and top) and 1.70% (merge and top); B: not run in run 20 (run 16: 2.16% and 1.70%) | sign-off and `make target-ir-share`, run 20 |
-| DRC and LVS | clean | 0 deck markers and 0 router violations at every level; lvs passes at every level; `vse_b`'s DRC deck had not finished in run 20 | sign-off, run 20 |
-| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%, top 6.57%; B: lane 2.48%, merge 2.26%, top 6.90% | `make target-hold-buffers-<level>`, run 20 |
-| flat timing of the hierarchy | every partition edge met at SS, TT and FF | A: all 18 edges pass at SS, TT and FF (worst setup +73.0 ps at SS, top into lane 3; worst hold +6.2 ps at FF, the merge into the top); B: not run in run 20, since it reads `vse_b`'s sign-off outputs (run 16: all 18 edges pass) | `make flat-timing-<corner>`, run 20 |
-| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.16% / 0.41% over its three rounds | `make target-eco-size`, run 20 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | lane 90%, 75% in control logic; merge 100%, 90%; top 100% of those drawn and 95% in control logic: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, run 20 |
+| top overflow before detailed routing | 0 | not met: the top's route stage leaves 92 (137 at its slew stage; run 16: 100 and 96); partitions 0; detailed route and sign-off's routing check: 0 violations | run 20, b355fea, kept by run 21 |
+| static IR drop | 1.0% lane, 1.0% merge, 2.0% top, 3% in all | lane 0.80%, merge 0.33%, top 1.36% (VDD); sums 2.16% (lane and top) and 1.70% (merge and top); B: 2.16% (lane and top) and 1.70% (merge and top) | sign-off and `make target-ir-share`, run 21 |
+| DRC and LVS | clean | 0 deck markers and 0 router violations at every level in both steppings; lvs passes at every level | sign-off, run 21 |
+| hold buffers after ECO | under 8% of cell area per level | lane 2.40%, merge 1.94%, top 6.57%; B: lane 2.48%, merge 2.26%, top 6.85% | `make target-hold-buffers-<level>`, run 21 |
+| flat timing of the hierarchy | every partition edge met at SS, TT and FF | A: all 18 edges pass at SS, TT and FF (worst setup +73.0 ps at SS, the top into lane 3; worst hold +6.2 ps at FF, the merge into the top); B: all 18 pass (worst setup +76.6 ps at SS, the top into lane 3; worst hold +6.3 ps at FF under 10 ps, lane 2 into the top) | `make flat-timing-<corner>`, run 21 |
+| stepping B ECO size | 4% added or resized, 5% moved | lane 0.45% / 0.02%, merge 1.05% / 0.03%, top 2.06% / 0.38% over its four rounds | `make target-eco-size`, run 21 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | lane 90%, 75% in control logic; merge 100%, 90%; top 100% of those drawn and 95% in control logic in both steppings: its one survivor (100) is proved equivalent by `make formal-qbus-pred-part` | sign-off, run 21 |
 | coverage | 90% of lines and branches | 100% of lines and branches at every level, with reasoned exclusions | sign-off, run 16; in CI since RTL freeze |
-| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane (28 checks), vse_merge (27), vse_lane_b (29), vse_merge_b (28) PASS; vse FAIL on electrical alone (28 checks pass; one data pin at 154.8 ps, now a pending row); vse_b: no verdict yet (25 checks passed, electrical open on its pending row, drc and mutants still running when recorded). Release 1.0 (run 16): the partitions PASS, vse PASS (run again with a corrected pending list), vse_b OPEN on electrical | run 20, b355fea; run 16 |
+| sign-off at every level, both steppings | SIGNOFF PASS | vse_lane (28 checks), vse_merge (27), vse (29, run again with a corrected pending list), vse_lane_b (29), vse_merge_b (28), vse_b (30): all SIGNOFF PASS. Release 1.0 (run 16): the partitions PASS, vse PASS, vse_b OPEN on electrical | run 21, ae38572; run 16 |
 
 
 ## Open items and weaknesses
 
-In `signoff/pending`, each with its figure and run:
+In `signoff/pending`, with its figure and run:
 
-- `vse:electrical:slew/*`: one data pin over 150 ps at SS on the top in stepping A, 154.8 ps at
-  `u_reg_file/place7042/A`, the far load of the register port's `access_wdata[4]` (run 20). The
-  closure ECO's repair on the extracted wires takes a driver one size up a round, which was not
-  enough here. The row was written after run 20's sign-off of `vse`, which therefore reads FAIL.
-- `vse_b:electrical:slew/*`: pins over 100 ps at SS on the top in stepping B. Run 20 left one
-  data pin, `u_reg_file/place7041/A` at 100.7 ps after the last B round, and no clock pin; runs
-  16 to 19 left 2 to 20 data pins and 1 to 4 clock pins of the frozen tree.
 - `overflow`: the top's route stage leaves 92 of global route overflow before detailed routing
-  (target 0); detailed routing then leaves 0 violations.
+  (target 0; run 20's route stage, which run 21 kept); detailed routing then leaves 0
+  violations and sign-off's routing check passes.
 
 Weaknesses, listed in the run records:
 
 - The top's closure is not repeatable from one build to the next: the same flow passed setup
   in run 16 and failed it in run 18, and run 20's first attempt failed on a path that its
-  second attempt passed by 16.5 ps. Each round's estimate passes every path by 20 ps, and the
+  second attempt passed by 16.5 ps. Run 21's first closure round read setup -4.7 ps and 15
+  data pins over 150 ps after its reroute, where run 20's read -1.8 ps and 12 pins from the
+  same database and settings. Each round's estimate passes every path by 20 ps, and the
   routed result moves by tens of picoseconds with which nets the round buffers.
-- The stepping B rounds do not bring the top's data pins to 0 on every database: none left on
-  run 16's `vse_a` (run 17), 2 on run 18's, 3 on run 19's, 1 on run 20's.
+- The stepping B rounds brought the top's data pins to 0 in run 21 in three rounds, and the
+  fourth changed no net for slew; runs 18 to 20 left 1 to 3 with three rounds. The flow has no
+  round after the fourth, should a database need one.
+- Where a driver has no larger size (a scan flop, since `SDF*` is barred, or a hold buffer),
+  the rounds now buffer its net when its worst load lies over 10 um away, even where the
+  driver's own slew is most of the load's: 20 of run 21's first B round's 92 buffers.
 - The ECO stages compare file dates and do not hash their settings: a change of `flow/eco.mk`
   alone does not redo them, and run 20 removed the top's ECO folders by hand to take b355fea.
 - `repair_design` stops on RSZ-0074 on the same nets in the top's second closure round; the
@@ -175,7 +181,7 @@ signed off.
 | `make signoff` | the release run: every level to GDS with its ECOs, all six sign-off runs and our own checks of both steppings, with a summary table |
 
 `make signoff` builds every level from a clean checkout to GDS, the top's closure ECO and the
-three stepping B ECOs included, with each partition's timing views at SS, TT and FF. It then
+three stepping B ECOs included (the top's in four rounds), with each partition's timing views at SS, TT and FF. It then
 runs `signoff run signoff/<level>.toml --record` on `vse_lane`, `vse_merge`, `vse`,
 `vse_lane_b`, `vse_merge_b` and `vse_b`, one at a time and in this order, and our own checks of
 both steppings: flat timing at SS, TT and FF, the target scripts, the clock net slew of every
