@@ -143,14 +143,13 @@ Hand-off views
 ``MANIFEST.txt``, and every check of the abstract, the netlists, the Liberty views at SS, TT and
 FF and the written SDC of each mode passed.
 
-Not run or not checked
-----------------------
+Release runs and what was not checked
+-------------------------------------
 
 - ``signoff run --release`` ran on the run's databases from 10:59, each configuration in a
   folder of its own under ``build/signoff_release`` (``excerpts/21_release_runs.txt``):
   SIGNOFF PASS for ``vse_lane`` (29 checks), ``vse_merge`` (28), ``vse`` (30), ``vse_lane_b``
-  (30) and ``vse_merge_b`` (29). ``vse_b``'s had passed every check up to gatesim and was still
-  running its mutants and DRC deck when this record was written.
+  (30), ``vse_merge_b`` (29) and ``vse_b`` (31). This run's databases are release 1.1.
 - The top's first closure round read differently from run 20's on the same database; the cause
   was not looked for.
 - To keep the machine within its memory, the scan shift simulation of the top was held

@@ -151,7 +151,8 @@ open on its pending row (one data pin at 100.7 ps at SS, no clock pin); drc and 
 still running.
 Run 21 is one ``make signoff`` of ae38572 in run 20's checkout and build folder, with every ECO,
 sign-off run and own check run again (runs/21). Every configuration is SIGNOFF PASS, and every
-own check passes. (31) the run in ``make signoff`` failed on its pending row alone (nothing
+own check passes; its databases, with ``signoff run --release`` passing on every configuration,
+are release 1.1. (31) the run in ``make signoff`` failed on its pending row alone (nothing
 failed under ``vse:electrical:slew/*``); run again with the row taken out, SIGNOFF PASS.
 
 Overflow: run 02 lane 0, merge 0, top 63,674; run 03 lane 0, merge 0, top 1,111; run 06 top 554

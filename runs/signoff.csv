@@ -2,35 +2,35 @@ name,figure,value
 vse,bench_cycles_per_header,1
 vse,bench_cycles_per_result,1
 vse,bench_cycles_per_scored_line,8
-vse,cell_area_um2,4522.93
+vse,cell_area_um2,4526.05
 vse,core_area_um2,64165.5
 vse,die_area_um2,64346.8
 vse,excepted_endpoints,514
 vse,exceptions,11
-vse,hold_slack_ns,0.00513
-vse,max_delays_ns,53.4357
+vse,hold_slack_ns,0.004538
+vse,max_delays_ns,53.4547
 vse,period_ns,0.937
-vse,power_mw,83.7289
-vse,setup_slack_ns,0.010892
+vse,power_mw,83.9103
+vse,setup_slack_ns,0.014677
 vse,synth_cells,15586
 vse,timed_endpoints,30850
-vse,wire_length_um,316786
+vse,wire_length_um,314747
 vse_b,bench_cycles_per_header,1
 vse_b,bench_cycles_per_result,1
 vse_b,bench_cycles_per_scored_line,8
-vse_b,cell_area_um2,4584.26
+vse_b,cell_area_um2,4570.29
 vse_b,core_area_um2,64165.5
 vse_b,die_area_um2,64346.8
 vse_b,excepted_endpoints,514
 vse_b,exceptions,11
-vse_b,hold_slack_ns,0.005182
-vse_b,max_delays_ns,53.4371
+vse_b,hold_slack_ns,0.005026
+vse_b,max_delays_ns,53.4557
 vse_b,period_ns,0.937
-vse_b,power_mw,83.7845
-vse_b,setup_slack_ns,0.013708
+vse_b,power_mw,83.9622
+vse_b,setup_slack_ns,0.021364
 vse_b,synth_cells,15586
 vse_b,timed_endpoints,30850
-vse_b,wire_length_um,320745
+vse_b,wire_length_um,315938
 vse_lane,bench_cycles_per_header,1
 vse_lane,bench_cycles_per_result,1
 vse_lane,bench_cycles_per_scored_line,8

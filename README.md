@@ -16,77 +16,61 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration requirements in
 [doc/integration.rst](doc/integration.rst). The reference model is `model/vse_model.py`.
 
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its figures come from run 21
+([runs/21_make_signoff_ae38572.rst](runs/21_make_signoff_ae38572.rst), 2026-12-26), one
+`make signoff` of commit ae38572 in a clean checkout whose build folder held run 20's results.
+Make kept every stage whose inputs are unchanged in content (synthesis, floorplan, placement,
+clock tree and route of every level, and the partitions' views) and ran every ECO, sign-off run
+and own check again; the record names each step. `runs/signoff.csv` is that run's record. The
+commits from ae38572 to `v1.1` change no RTL, test, constraint, flow script or sign-off
+configuration. They change `signoff/pending`, records and documents. One of them (9651907)
+takes the row `vse:electrical:slew/*` out of `signoff/pending`: in run 21 nothing failed under
+it, and such a row fails the run, so the run's own sign-off of `vse` read SIGNOFF FAIL on that
+item alone. `signoff run signoff/vse.toml --record` then ran again on run 21's databases with
+the corrected list, and its verdict and figures stand in place of that item.
+
+**Signed off**, every level in both steppings (SIGNOFF PASS, and PASS again with
+`signoff run --release` on the same databases):
+
+- `vse_lane` (28 checks; setup +10.0 ps, hold +3.3 ps) and `vse_merge` (27; +11.6 / +4.1 ps);
+- `vse`, the top in stepping A (29; +14.7 / +4.5 ps; worst data pin 132.6 ps at SS);
+- `vse_lane_b` (29; +29.3 / +5.0 ps at 10 ps of hold uncertainty), `vse_merge_b` (28;
+  +16.5 / +4.2 ps) and `vse_b` (30; +21.4 / +5.0 ps; worst data pin 92.2 ps), by ECO on the
+  stepping A databases (2.06% of the top's cells added or resized, 0.38% moved).
+
+Every own check of `make signoff` passes: clock net slew in every configuration (worst
+88.3 ps), flat timing of all 18 partition edges at SS, TT and FF in both steppings, the target
+scripts, the ECO sizes, the scan shift of every level's final netlists and the four-state
+check. **One target is not met**: the top's global route leaves 92 of overflow before detailed
+routing, against 0 (`overflow` in `signoff/pending`); detailed routing then leaves 0
+violations and sign-off's routing check passes.
+
+1.1 contains 1.0's contents with the register port mend (commit 70b60fc: a core reset keeps
+an acknowledge that the register side still requests; the bench's `test=core_reset` failed
+before it), the clock tree stage's upper tree bound and the closure ECO's 100 ps judgement of
+clock nets, the own check `clock-slew-<configuration>`, and the top's ECO rounds that size
+drivers on the extracted wires, with four stepping B rounds. It also contains the hand-off
+views of every level in both steppings (`make handoff`, built from run 21's databases with
+every check passing, not committed). It does not contain any check of a chip around the
+engine.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one `make signoff` from a clean
-clone of commit 3bd7504 with an empty build folder (run 16,
-[runs/16_release_1_0.rst](runs/16_release_1_0.rst), 2026-12-25, 5 hours 20 minutes; 38 of its 40 items pass), and
-`runs/signoff.csv` is that run's record. The commits from 3bd7504 to `v1.0` change no RTL, test,
-constraint, flow script or sign-off configuration. They change `signoff/pending`, records and
-documents. One of them takes the row `vse:slack` out of `signoff/pending`: in run 16 nothing
-failed under it, and such a row fails the run, so the run's own sign-off of `vse` read SIGNOFF
-FAIL on that item alone. `signoff run signoff/vse.toml --record` then ran again on run 16's
-databases with the corrected list, and its verdict and figures stand in place of that item.
+Release 1.0 (`v1.0`, run 16, [runs/16_release_1_0.rst](runs/16_release_1_0.rst), one
+`make signoff` of 3bd7504 from a clean clone with an empty build folder) signed off `vse_lane`,
+`vse_merge`, `vse`, `vse_lane_b` and `vse_merge_b`. `vse_b` was open on electrical: 24 pins
+over 100 ps of slew at SS, 20 data pins and 4 clock buffer inputs of the frozen tree.
 
-**Signed off** (SIGNOFF PASS, and PASS again with `signoff run --release`):
+## Runs since release 1.0
 
-- `vse_lane` (27 checks; setup +10.0 ps, hold +3.3 ps) and `vse_merge` (26; +11.6 / +4.1 ps);
-- `vse`, the top in stepping A (28 checks with the corrected list; setup +10.9 ps, hold +5.1 ps,
-  drc, lvs, clocks, electrical and IR drop among them; SIGNOFF PASS with `--release`, 29 checks);
-- `vse_lane_b` (28; +29.3 / +5.0 ps at 10 ps of hold uncertainty) and `vse_merge_b` (27;
-  +16.5 / +4.2 ps), the partitions' stepping B ECOs (0.45% and 1.05% of the cells added or
-  resized, 0.02% and 0.03% moved).
-
-**Not signed off**: `vse_b`, the top in stepping B, so **release 1.0 as a whole is not signed
-off**. Its open items are rows of `signoff/pending` with their best figure and cause:
-
-- `vse_b:electrical`: 24 pins over 100 ps of slew at SS, 10 at TT and 9 at FF. Of those at SS,
-  20 are data pins (worst 217.9 ps at `wire16293/A`), whose repairs in the B ECO came back
-  longer once routed, and 4 are clock buffer inputs of the frozen partition clock branch
-  (worst 126.9 ps), which stepping A judges as data at 150 ps. Both causes and the next step at
-  each are in [runs/16_release_1_0.rst](runs/16_release_1_0.rst). Every other check of `vse_b`
-  passes, slack (setup +13.7 ps, hold +5.2 ps at FF under 10 ps), clocks, frozen, drc and lvs
-  among them.
-
-1.0 contains the frozen RTL (commit d07daa2) with its reference model, bench, cases and
-mutants; the flow that builds every level to GDS with the top's closure ECO and the three
-stepping B ECOs; the constraints and sign-off configurations of all six configurations; the
-project's own checks (`make signoff` runs them all); the hand-off views of every level in both
-steppings (`make handoff`, built from run 16's databases, not committed); and the
-specification, interface, integration, review and stepping B documents. It does not contain a
-signed-off top level in stepping B, nor any check of a chip around the engine.
-
-## Since release 1.0
-
-No release since 1.0. The last `make signoff` is run 21, of commit ae38572
-([runs/21_make_signoff_ae38572.rst](runs/21_make_signoff_ae38572.rst), 2026-12-26), in the
-clean checkout of run 20 brought to ae38572, with run 20's build folder: every stage whose
-inputs are unchanged in content was kept, and every ECO, sign-off run and own check ran again.
-Its figures are in the tables below where a row names run 21. Commits after ae38572 change
-`signoff/pending`, documents and records only.
-
-- **Run 21** carries two changes to the top's ECO rounds (ae38572): a driver is sized on its
-  net's extracted wires until its loads read within the bound, or else the net gets a buffer
-  halfway to its worst load, and stepping B has a fourth round. All six configurations are
-  **SIGNOFF PASS**: `vse_lane` (28 checks), `vse_merge` (27), `vse` (29; setup +14.7 ps, hold
-  +4.5 ps, worst data pin 132.6 ps at SS), `vse_lane_b` (29), `vse_merge_b` (28) and `vse_b`
-  (30; setup +21.4 ps, hold +5.0 ps under 10 ps of uncertainty, worst data pin 92.2 ps).
-  All 40 own checks of `make signoff` pass, and `make handoff` writes and checks the hand-off
-  views of every level in both steppings. `signoff run --release` on the same databases passes
-  on five configurations; `vse_b`'s had not finished when this was written. `vse`'s sign-off in `make signoff` read FAIL on one item, since
-  `signoff/pending` still held the row `vse:electrical:slew/*` under which nothing failed;
-  commit 9651907 took the row out and the sign-off ran again on the same databases, which is
-  the verdict above. Commit 4e718fb took out `vse_b:electrical:slew/*` before `vse_b`'s run.
 - **Run 20** (`make signoff` of b355fea,
-  [runs/20_make_signoff_b355fea.rst](runs/20_make_signoff_b355fea.rst)) carries the register
-  port mend (commit 70b60fc: a core reset keeps an acknowledge that the register side still
-  requests, so read data no longer changes under a capture already committed; the bench's
-  `test=core_reset` reads a table word across such a reset with `reg_clk` 1 ps either side of
-  the `clk` edge, and failed before the mend), the clock tree stage's upper tree bound and the
-  closure ECO's 100 ps judgement of clock nets (e5a02e8), the own check
-  `clock-slew-<configuration>` (d5595e7) and the second closure round's repair on extracted
-  wires first (b355fea). It left one data pin over its limit in each stepping of the top (154.8
-  and 100.7 ps), which run 21 mends.
+  [runs/20_make_signoff_b355fea.rst](runs/20_make_signoff_b355fea.rst)) carried the register
+  port mend, the clock tree stage's upper tree bound and the closure ECO's 100 ps judgement of
+  clock nets (e5a02e8), the own check `clock-slew-<configuration>` (d5595e7) and the second
+  closure round's repair on extracted wires first (b355fea). It left one data pin over its
+  limit in each stepping of the top (154.8 and 100.7 ps), which run 21 mends.
 - **Run 19** (trial t21, [runs/19_clock_legs_closure.rst](runs/19_clock_legs_closure.rst)) and
   **run 18** (`make signoff` of 071f73b,
   [runs/18_make_signoff_071f73b.rst](runs/18_make_signoff_071f73b.rst)) are the leg rule's
@@ -95,7 +79,7 @@ Its figures are in the tables below where a row names run 21. Commits after ae38
 
 ## Targets and results
 
-Every figure is run 16's (`make signoff` of 3bd7504) unless the row names another run.
+Every figure is run 21's (`make signoff` of ae38572) unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
